@@ -1,0 +1,62 @@
+// Coefficient and error memory of 256 words by 128 bits with registered inputs and read data.
+module sram_256x128 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        request,      // access in the next cycle
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data     // two edges after the request is registered
+);
+
+  logic        request_q;
+  logic        write_q;
+  logic [7:0]  address_q;
+  logic [127:0] write_data_q;
+  logic        read_pending;
+  logic [127:0] macro_data;
+
+  // INPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q <= 1'b0;
+      write_q <= 1'b0;
+    end else begin
+      request_q <= request;
+      write_q <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request) begin
+      address_q <= address;
+      write_data_q <= write_data;
+    end
+  end
+
+  // MACRO
+  fakeram_256x128 u_macro (
+    .clk(clk),
+    .ce_in(request_q),
+    .we_in(write_q),
+    .addr_in(address_q),
+    .wd_in(write_data_q),
+    .rd_out(macro_data)
+  );
+
+  // READ DATA REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= request_q && !write_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule
