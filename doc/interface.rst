@@ -302,9 +302,10 @@ Partition ports
 ---------------
 
 Every partition input is registered beside its pin, and every partition output
-comes from a register. Times are edges after the input cycle t of the bin or
-configuration word that the value belongs to; a register loaded at edge e holds
-the value during cycle t + e + 1. c is the slice number.
+comes from a register. The Edge column gives the edge, after the input cycle t
+of the bin or configuration word that the value belongs to, at which the
+partition's own register for that port is loaded; a register loaded at edge e
+holds the value during cycle t + e + 1. c is the slice number.
 
 Slice ``gadolinite_slice``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,13 +328,14 @@ Port                      Dir    W    Edge     Meaning
                                                X_m-1 in [127:64]
                                       7 + c    phase B: X_m-2 in [63:0],
                                                X_m-3 in [127:64]
-``spec_out_*``            out         6 + c    the same fields one cycle later,
+``spec_out_*``            out         5 + c    the input registers themselves,
                                                ``update`` shifted right by one
-``result_in_valid``       in     1    13 + c   result chain from the west
-``result_in_kind``        in     1    13 + c   0: bin, 1: response
-``result_in_first``       in     1    13 + c
-``result_in_data``        in     96   13 + c
-``result_out_*``          out         14 + c   see Result chain
+``result_in_valid``       in     1    14 + c   result chain from the west
+``result_in_kind``        in     1    14 + c   0: bin, 1: response
+``result_in_first``       in     1    14 + c
+``result_in_data``        in     96   14 + c
+``result_out_*``          out         14 + c   the chain register, see Result
+                                               chain
 ``cfg_in_valid``          in     1    5 + c    configuration beat
 ``cfg_in_hop``            in     2    5 + c    slices to pass before acting
 ``cfg_in_op``             in     2    5 + c    0 read, 1 read second word,
@@ -342,7 +344,7 @@ Port                      Dir    W    Edge     Meaning
 ``cfg_in_bin``            in     8    5 + c    bin (read, write)
 ``cfg_in_data``           in     64   5 + c    read: the header word;
                                                writes: the data word
-``cfg_out_*``             out         6 + c    hop decreased by one; a beat
+``cfg_out_*``             out         5 + c    hop decreased by one; a beat
                                                with hop 0 stops here
 ``inc_valid``             in     1    12 + c   increment present
 ``inc_data``              in     128  12 + c   increment word for bin k
@@ -405,14 +407,14 @@ this slice's update bit set.
 Hierarchy
 ---------
 
-=========================  ===================================================
-Instance                   Module
-=========================  ===================================================
-``u_slice0`` .. ``u_slice3``  ``gadolinite_slice``, west to east
-``u_gradient``             ``gadolinite_gradient``
-``u_delay_line``           ``delay_line``: eight ``sram_256x64``, the slot
-                           marks and the broadcast
-=========================  ===================================================
+================================  ============================================
+Instance                          Module
+================================  ============================================
+``u_slice0`` to ``u_slice3``      ``gadolinite_slice``, west to east
+``u_gradient``                    ``gadolinite_gradient``
+``u_delay_line``                  ``delay_line``: eight ``sram_256x64``, the
+                                  slot marks and the broadcast
+================================  ============================================
 
 Scan chains at the top: ``scan_in[4c+3:4c]`` and ``scan_out[4c+3:4c]`` belong
 to slice c, ``[19:16]`` to the gradient and ``[23:20]`` to the top's own

@@ -1,0 +1,155 @@
+Gadolinite-FDE design review
+============================
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it, and only faults shown with a failing case are
+listed. R1 to R11 come from the first review. S1 to S4 come from a second
+review, and their fixes are part of the architecture as it now stands in the
+plan and the specification. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - D = 3 and p = 3, pass in blocks 14 and 15 on error block 10. Block 15
+       needs X_7 at age 8, but slot 7 is being rewritten with X_15, and slices
+       2 and 3 are updated with conj(X_15).
+     - high
+     - D counts from the output block to the first block of the pass (2 to
+       4), and the feed reads ages 2 to 8. It reads the slot being overwritten
+       in phase A, before phase B writes X_m into it.
+     - ``adapt_d4``
+   * - R2
+     - With D = 1 the tail of an error block (bins 200 to 255) is still being
+       written while its pass reads bins 0 to 55 of the same half.
+     - medium
+     - D is at least 2. A pass starts only on a ready half, and an error
+       block is written only into an empty half.
+     - ``error_phase``
+   * - R3
+     - D = 1 and p = 0. Increments 0 and 1 had a top station and 2 and 3 had
+       none, so the feed read moved by three cycles between the two blocks of
+       the pass and met the filter's read of X_m-3.
+     - medium
+     - Each increment bus passes one top station. With D of 2 or more all
+       feed reads fall in phase A, and the slot table gives each access a
+       cycle of its own.
+     - assertion in every bench run that no delay-line macro sees two
+       accesses in a cycle
+   * - R4
+     - The latency table left out the coefficient wrapper's address register.
+       The slice has its read data one edge later than listed, and the count
+       was one stage short.
+     - medium
+     - The control word with the bin index runs one cycle ahead of the phase
+       A data, and the phase A sum is folded into the last tree stage of
+       phase B. The latency is 20 cycles for each bin against a limit of 22.
+     - latency of each bin in all runs, figures ``latency_cycles`` and
+       ``latency_min_cycles``
+   * - R5
+     - Random start, D = 1, no error words. The pass on partition 0 reads
+       random error data and writes increments into slices 0 and 1, so
+       gate-level runs from different starts disagree.
+     - high
+     - Both error halves are empty after reset, a pass starts only on a
+       ready half, and a block with no pass sends no increments.
+     - ``reset_mid``, ``malformed``, gate-level runs from random starts
+   * - R6
+     - ``func`` holds ``scan_en`` at 0 and ``shift`` at 1, so the enable tree
+       is never timed and the check for unconstrained endpoints fails.
+     - high
+     - ``shift`` leaves ``scan_en`` free and times it as an input on the 10 ns
+       clock.
+     - sign-off timing in ``func`` and ``shift``, scan shift simulation
+       through every chain
+   * - R7
+     - A pass takes each coefficient macro's spare cycle for a whole block.
+       A configuration write to the macro being updated then waits up to 512
+       cycles, and readback responses can outrun the free output slots.
+     - medium
+     - Each coefficient access is tied to its input cycle. A configuration
+       access takes the filter-read slot of its word, which no bin uses,
+       and its response takes that word's output slot. An update that meets
+       it is dropped.
+     - ``config_pass``
+   * - R8
+     - An output register behind a gate enabled by a running pass starts with
+       ``inc_valid`` at 1. The gate closes at the first reset edge and the
+       stale increment stays through reset.
+     - medium
+     - The clock-gate wrapper opens its gate while reset is asserted. The
+       minimum reset length of 8 cycles covers the reset pipeline and the
+       gate's latch.
+     - ``reset_mid``, gate-level runs from random starts and from all ones
+   * - R9
+     - ``LANES`` cannot be a parameter of a hardened partition. The top's
+       broadcast and pacing depend on it, a hardened block takes no override,
+       and 5 to 7 lanes have no phase mapping.
+     - medium
+     - ``LANES`` is a package constant read by every level. The RTL is built
+       for 8 only, which keeps one block every 512 cycles.
+     - first synthesis cell report
+   * - R10
+     - The gradient's west edge (54 um) cannot hold about 470 pins on M6,
+       which gives about 348 slots at two tracks a pin after the straps.
+     - medium
+     - With its macros upright the gradient is about 92 um tall. Its 443 west
+       pins are split between M6 (increments 0 and 1, feed, 47% full) and M4
+       (error, 11% full).
+     - floorplan check of pin sides and layers
+   * - R11
+     - The locked cell counts are twice the estimates, and a slice of 40,000
+       cells passes the lock while exceeding its estimate by two thirds.
+     - medium
+     - None. Synthesis settings alone move the count by half, so the lock is
+       a ceiling, and each level's count is reported against its estimate.
+     - first synthesis cell report
+   * - S1
+     - D = 3, an error block in every input block, passes at blocks n and
+       n + 2. Error block n - 1 has filled one half and waits for the pass at
+       block n + 2, while the other half serves the pass of block n. Error
+       block n arrives from cycle 100 of block n + 1 to cycle 100 of block
+       n + 2 and goes to the half that no pass is reading, so it overwrites
+       n - 1 and the pass at block n + 2 reads a mix of both blocks.
+     - high
+     - Halves are tagged with their block number, and an error block is
+       written only if its pass start block is free. With continuous errors
+       every other block is used.
+     - ``continuous_errors``
+   * - S2
+     - No interface carried the partition being updated. After a pass skipped
+       for lack of a ready half, a slice counting passes on its own moves to
+       the next partition while the gradient stays, and the slice applies
+       increments to the wrong coefficients.
+     - high
+     - One scheduler in the top owns the rotation and sends the partition in
+       the control word of each bin. The gradient needs no partition number.
+     - ``partition_rotation``
+   * - S3
+     - The error-buffer macros were turned by 90 degrees along the gradient's
+       south edge. A FinFET SRAM may be placed only in R0, R180, MX or MY, so
+       the floorplan cannot be built.
+     - high
+     - The macros stand upright and the south band grows to about 95 um
+       before the outline is frozen. The die grows to about 554 by 222 um at
+       the estimates.
+     - floorplan check that all macros are in R0, R180, MX or MY
+   * - S4
+     - Updates were written in the macro's spare phase. After an odd gap
+       between bins (bins at t and t + 3) the phases shift by one cycle, and a
+       pending write lands on a filter read of the same macro.
+     - high
+     - Each coefficient access is tied to its input cycle by a fixed offset.
+       An update write meets a filter read only when the next bin came seven
+       cycles later. It then moves one cycle later, which is free.
+     - ``odd_gaps``
+
+Hold at the register-to-register hops between partitions, which have no logic
+between them, was noted without a finding. Hold buffers go in the top's strips
+and channels.

@@ -1,0 +1,567 @@
+Gadolinite-FDE plan
+===================
+
+Gadolinite-FDE is a four-channel frequency-domain MIMO equalizer for a
+multimode fiber receiver, built in ASAP7 at 1.0 GHz. One instance owns 256 bins
+of a 4,096-point transform. It filters four input spectra (two mode groups, two
+polarizations) into four output channels with a filter of four partitions, and
+adapts the filter by LMS from error spectra returned by the downstream
+neighbor. What is seen at the ports and registers is defined in the
+specification, *Gadolinite-FDE interface*. This note describes how the block is
+built.
+
+Design
+------
+
+A bin arrives every two cycles and a block of 256 bins takes 512 cycles. Each
+output bin is a sum of 16 complex products (four partitions by four inputs),
+which each slice computes with eight complex multiply-accumulate lanes
+(``LANES`` = 8 in ``gadolinite_pkg``). The RTL is built for eight lanes only.
+In phase A of a bin the lanes use partitions 0 and 1 with X_m and X_m-1, and in
+phase B partitions 2 and 3 with X_m-2 and X_m-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_slice0`` to ``u_slice3``
+     - ``gadolinite_slice``
+     - one output channel: four coefficient macros, eight lanes, the
+       coefficient update and its place in the result chain
+   * - ``u_gradient``
+     - ``gadolinite_gradient``
+     - the error buffer (two macros) and four complex multipliers that form
+       the increments
+   * - ``u_delay_line``
+     - ``delay_line``
+     - eight spectrum macros, their empty marks and the spectra broadcast
+   * - (top)
+     - ``gadolinite``
+     - ports, input decode and block numbering, the pass scheduler and
+       error-buffer bookkeeping, the configuration unit, and the bus stations
+
+The slices and the gradient are hardened as partitions and are instantiated
+with no parameter override. All sizes come from the package. The four slices
+are identical and sit west to east in channel order. There is one clock
+(``clk``) and one synchronous reset (``rst_n``, active low), and two modes:
+``func`` at 1.0 GHz with ``scan_en`` at 0, and ``shift`` at 100 MHz. Every flop
+has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+one. There are no clock-domain crossings.
+
+Pass scheduling
+~~~~~~~~~~~~~~~
+
+A pass updates one filter partition of all four slices over two input blocks,
+channels 0 and 1 in the first and channels 2 and 3 in the second. The pass
+scheduler and the error-buffer bookkeeping sit in the top beside the input
+decoder, which numbers the blocks. At bin 0 of each input block the scheduler
+applies the rules of the specification's Error blocks section, and it then
+tells each partition, bin by bin, what to do:
+
+* The slices get the pass on the control word of the spectra broadcast. It
+  carries one update bit per slice, the partition being updated, the ``LEAK``
+  value latched at the pass start and the active count. A slice acts on bit 0
+  and shifts the update bits right by one as it passes the word on.
+* The gradient gets the error half to read, the pair of slices (0 and 1, or 2
+  and 3) and the ``STEP`` value on its feed control. It is a datapath and has
+  no partition number.
+
+Because one unit owns the rotation, a pass skipped for lack of a ready error
+block cannot leave a slice and the gradient working on different partitions.
+
+Error words arrive at up to one per cycle and independently of the input. The
+bookkeeping tags each error block with n = b - 1, where b is the latest input
+block whose bin 0 arrived before the error block's first word. A block is
+written into a half only if its pass start block n + D is still free, and is
+otherwise discarded. A half is empty, filling, ready or being read, and a pass
+starts only on a ready half. No half is therefore written while a pass reads
+it. With an error block in each input block, every other one is used. Tags are
+four bits and compare modulo 16.
+
+The pass reads X_n-p at age D + p in its first block and D + p + 1 in its
+second. With D from 2 to 4 and p up to 3, the feed reads ages 2 to 8.
+
+Coefficient access
+~~~~~~~~~~~~~~~~~~
+
+Each coefficient macro takes one access a cycle. We tie each access to the
+input cycle t of the word that causes it, which lets collisions be found from
+the input timing alone. Below, c is the slice and o is 0 for partitions 0 and 1
+and 1 for partitions 2 and 3.
+
+=============================================  ==============================
+Access                                         Macro cycle
+=============================================  ==============================
+filter read of the bin of cycle t              t + 7 + c + o
+configuration read, header at t                t + 7 + c + o
+configuration write, last word at t            t + 7 + c + o
+update write of the bin of cycle t             t + 14 + c + o
+=============================================  ==============================
+
+A configuration word and a bin do not share an input cycle, and a configuration
+access therefore cannot meet a filter read or wait for one. An update write
+meets a filter read only when the next bin arrived exactly seven cycles after
+the bin being updated. The write then moves one cycle later, and that cycle is
+free because bins are at least two cycles apart. The specification's section
+Coefficient access and the update pass lists the cases in which a configuration
+access wins and the update is dropped.
+
+Pipeline and latency
+--------------------
+
+Edges count from the input cycle t of a bin. A register loaded at edge e holds
+its value in cycle t + e + 1. The output port register, loaded at edge 19,
+puts the bin on the output in cycle t + 20. That is 20 register stages against
+the specification's limit of 22. The limit leaves room for two more stations
+should the layout need them, though adding one changes the specified latency.
+
+=======  ===========================================================  ============
+Edge     Registers                                                    Level
+=======  ===========================================================  ============
+0        input port register                                          top, west
+1        decode, block number, delay-line phase A requests            top
+2        phase A macro access, phase B requests, feed control         top
+         station
+3        phase A read register, broadcast control word register       top
+3        feed control register                                        gradient
+4        phase B read register, broadcast data A, west station        top
+         control, feed register
+5        broadcast data B, west station data A, feed station          top
+6        west station data B                                          top
+6        error read data and feed data registers                      gradient
+7 to 10  products                                                     gradient
+10 + c   increment output for slice c                                 gradient
+11 + c   increment station                                            top
+18       east strip station                                           top, east
+19       output port register                                         top, east
+=======  ===========================================================  ============
+
+Inside slice c:
+
+==========  ============================================================
+Edge        Registers
+==========  ============================================================
+5 + c       control word and configuration beat
+6 + c       spectra, phase A
+7 + c       spectra, phase B
+8 + c       coefficient read register, phase A
+9 + c       coefficient read register, phase B
+9 + c to    products
+11 + c
+11 + c to   adder tree, with the phase A sum folded into the last phase B
+13 + c      stage
+12 + c      increment register
+14 + c      result chain register (17 in slice 3)
+==========  ============================================================
+
+A few points make this work with no alignment registers:
+
+* The control word, with the bin index, runs one cycle ahead of its phase A
+  data, so the coefficient address is registered while the spectra are still
+  on their way. Each SRAM wrapper costs three edges (request register, macro
+  access, read register), and this hides one of them.
+* Spectra and results both flow west to east with one register per slice on
+  each chain. Slice c is c cycles late on the way in and 3 - c cycles early on
+  the way out. All four channels of a bin meet at slice 3 and the latency is
+  the same for each bin.
+* X_m is taken from the input pipeline, not from its macro.
+* The gradient forms the increment word of the first slice of a pair in the
+  first cycle of a bin and that of the second in the next cycle, and holds the
+  words for slices 2 and 3 two cycles longer. Each increment bus then passes
+  one station in the top, so slice c receives its word at edge 12 + c in both
+  blocks of a pass.
+* In the slice the word read at 8 + c + o waits for the increment, and the
+  updated word goes back at macro cycle t + 14 + c + o.
+
+The testbench measures the latency of each bin and the block period.
+
+Memories
+--------
+
+There are 26 macros, all ASAP7 fakeram, single port, with a clock to output of
+218 ps from their one typical view (an estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 8 20 32
+
+   * - Role
+     - Macro
+     - Count
+     - Where
+     - Accesses per bin
+   * - delay line, one spectrum each
+     - fakeram_256x64
+     - 8
+     - top, ``u_delay_line``
+     - see the slot table below
+   * - coefficients, one per partition
+     - fakeram_256x128
+     - 16
+     - four in each slice
+     - one filter read, and one update write or configuration access
+   * - error buffer, two halves
+     - fakeram_256x128
+     - 2
+     - gradient
+     - the filling half takes error words, the other serves the pass
+
+A delay-line macro takes one access a cycle. By the age of the spectrum it
+holds, in the two cycles of a bin:
+
+======================================  ========================  ==================
+Age of the slot                         Phase A cycle             Phase B cycle
+======================================  ========================  ==================
+8, the slot being overwritten           feed read of X_m-8        write of X_m
+1                                       filter read of X_m-1      free
+2 and 3                                 feed read                 filter read
+4 to 7                                  feed read                 free
+======================================  ========================  ==================
+
+Because D is at least 2 the feed does not read age 1. All feed reads fall in
+phase A and take a different macro from the filter read. The slot being
+overwritten still holds X_m-8 in phase A, which covers the oldest age a pass
+needs. A testbench assertion checks that no macro sees two accesses in one
+cycle.
+
+Each macro sits behind a wrapper (``sram_256x64``, ``sram_256x128``) with
+registered inputs and a read data register beside the macro. The kit's
+simulation model ORs written data into the old word, and the project keeps a
+corrected model in its place. Contents are not reset. After reset the
+delay-line slots and both error halves are marked empty, and each slice clears
+its four coefficient macros in parallel over 256 cycles before ``in_ready``
+rises.
+
+Partitions and ports
+--------------------
+
+Each partition input is registered within a few microns of its pin, and each
+partition output comes from a register. The port timing is in the
+specification. The sides and widths are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 10 20
+
+   * - Level
+     - Ports
+     - Bits
+     - Side and layer
+   * - ``gadolinite``
+     - ``rst_n``, ``in_*``, ``in_ready``
+     - 69
+     - west
+   * -
+     - ``out_*``
+     - 99
+     - east
+   * -
+     - ``clk``, ``err_*``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 148
+     - south
+   * - ``gadolinite_slice``
+     - ``spec_in_*`` (150), ``result_in_*`` (99)
+     - 249
+     - west, M6
+   * -
+     - ``cfg_in_*``
+     - 79
+     - west, M4
+   * -
+     - ``spec_out_*``, ``result_out_*``, ``cfg_out_*``
+     - 328
+     - east, same heights and layers as west
+   * -
+     - ``inc_*``, ``clk``, ``rst_n``, ``scan_*``
+     - 140
+     - south, M5
+   * - ``gadolinite_gradient``
+     - ``inc0_*``, ``inc1_*`` (258), ``feed_*`` (79)
+     - 337
+     - west, M6
+   * -
+     - ``err_*``
+     - 106
+     - west, M4
+   * -
+     - ``inc2_*``, ``inc3_*``
+     - 258
+     - north, M5, under slices 2 and 3
+   * -
+     - ``clk``, ``rst_n``, ``scan_*``
+     - 11
+     - north, M5
+
+The broadcast is 150 bits wide. A 22-bit control word (valid, first, bin,
+update, partition, leak, active) goes one cycle ahead of the bin's phase A
+data, and the phase B data follows on the same 128 bits. The configuration
+chain is 79 bits (valid, hop, op, partition, bin and 64 data bits) and each
+increment bus is 129.
+
+The edges have room at two tracks a pin (M4 and M5 at 0.096 um a pin, M6 at
+0.128 um):
+
+* Slice west edge, 117 um. M6 gives 914 slots for 249 pins (27%). The
+  configuration chain runs on M4 in the 31 um below the macros, 323 slots for
+  79 pins (24%), and its feedthrough passes under them.
+* Gradient west edge, 92 um. M6 gives 718 slots for 337 pins (47%), and M4 958
+  slots for 106 (11%).
+* Gradient north edge, about 42 um under each of slices 2 and 3. M5 gives
+  about 437 slots for each 129-bit bus (30%).
+
+Each slice inserts its bin into the result chain by shifting the chain input
+down by 24 bits and putting the new bin at the top. The slices thus need no
+position straps. Configuration beats carry a hop count that each slice
+decrements. Register-read responses come from the top and enter the result
+chain at slice 0's west edge at edge 13, and the slices pass them through
+unchanged, because no slice has a bin or a response in that slot.
+
+Bus plan
+--------
+
+About 1,030 bits cross between levels, on these buses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 40 14 18
+
+   * - Bus
+     - Bits
+     - Path
+     - Layers
+     - Stations
+   * - spectra broadcast
+     - 150
+     - delay line, north to the west strip, slice 0 west edge, then through
+       each slice
+     - M7 north, M6 east
+     - broadcast register and west station in the top, one in each slice
+   * - result chain
+     - 99
+     - through each slice, east strip, output port
+     - M6
+     - one in each slice, east strip station
+   * - configuration chain
+     - 79
+     - configuration unit, west strip, then through each slice
+     - M7 north, M4 east
+     - with the control word, two in the top and one in each slice
+   * - feed
+     - 79
+     - delay line east along the band to the gradient's west edge
+     - M6
+     - feed control station, feed register and feed station
+   * - error
+     - 106
+     - south pins beside the gradient, to its west edge
+     - M4
+     - port register and two stations
+   * - increments 0 and 1
+     - 2 x 129
+     - gradient west edge, west along the band, north into slices 0 and 1
+     - M6 west, M7 north
+     - one each, halfway
+   * - increments 2 and 3
+     - 2 x 129
+     - gradient north edge, across the channel into slices 2 and 3
+     - M5
+     - one each, in the channel
+
+Inside a slice the feedthroughs run east on M6 over the macros, whose
+obstructions stop at M4. M7 at the top is kept for north-south legs and the
+clock.
+
+Floorplan
+---------
+
+The outline is a 2.5:1 rectangle. The four slices sit in one row along the
+north, with 10 um channels between them, 10 um strips of the top west of slice
+0 and east of slice 3, and a 10 um channel under the row. The south band holds
+the top region in the west and the gradient in the east.
+
+Sizes
+~~~~~
+
+Each partition is sized for 56% utilization with its macros counted, at 0.11
+um2 a cell and the macro outlines (fakeram_256x128 16.72 by 84 um,
+fakeram_256x64 16.72 by 42 um). The figures below are estimates. The floorplan
+script recomputes them with the same formulas from the first synthesis's cell
+areas, and the layout run records the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Item
+     - Derivation
+     - Estimate
+   * - slice
+     - (24,000 x 0.11 + 4 x 1,404) / 0.56
+     - 14,750 um2
+   * - gradient
+     - (19,000 x 0.11 + 2 x 1,404) / 0.56
+     - 8,750 um2, 95 by 92 um
+   * - top region
+     - (10,000 x 0.11 + 8 x 702) / 0.56
+     - 12,000 um2, 126 by 95 um
+   * - south band height
+     - gradient 84 um macros, 2 um halo below, 6 um of output registers
+       above, and 3 um to the die edge
+     - 95 um
+   * - slice outline w by h
+     - w h = 14,750 and 10 + 4 w + 30 + 10 = 2.5 (h + 10 + 95)
+     - 126 by 117 um
+   * - die
+     - 554 by (117 + 10 + 95)
+     - 554 by 222 um, 123,000 um2
+
+The upright error-buffer macros set the band at about 95 um. Lying down they
+would have allowed a 58 um band, for which the same formula gives 499 by
+200 um, so standing them upright costs about 23% of die area. The band then
+has about 32,000 um2 that neither the top region nor the gradient needs. It
+holds the increment, feed and error stations, the clock entry and the hold
+buffers.
+
+Placement
+~~~~~~~~~
+
+A FinFET macro may be placed only in R0, R180, MX or MY. All macros stand
+upright with their pin edge (west in R0) facing a register channel of about 8 um.
+The upright macros also put their M4 supply pins across the M5 straps.
+
+* Slice, 126 by 117 um. The four coefficient macros stand in R0 in a row
+  along the north edge, about 99 um wide with their channels, leaving about
+  13 um at each side for the chain registers. Their read data pins are at the
+  lower end of the pin edge, next to the lanes, which fill the 31 um below the
+  macros beside the increment pins on the south edge.
+* Gradient, 95 by 92 um, centered under the channel between slices 2 and 3
+  (x from about 366 to 461 um). The two error-buffer macros stand in R0 at the
+  east side with their pins facing west, and the multipliers and input
+  registers fill the west side next to its pins.
+* Top region, 126 by 95 um at the west end of the band. The eight delay-line
+  macros stand in two rows of four, the upper row in R0 and the lower in MX,
+  so that the read data pins of both rows face the middle, where the read
+  registers and the slot multiplexers sit. All accesses of a bin use the
+  same address, which one register drives to all eight. The input ports,
+  decode, pass scheduler and configuration unit sit west of them, next to the
+  input pins.
+
+``in_*`` and ``rst_n`` enter on the west edge in the band, ``out_*`` leave on
+the east edge beside the east strip, and ``err_*`` and scan enter on the south
+edge just west of the gradient. The error data waits there in its port
+register and two stations. Only the valid and first bits travel west to the
+bookkeeping, which sends back the half and the bin in time for the gradient's
+error registers.
+
+Clocking
+--------
+
+``clk`` enters on the south edge near the middle of the die (x about 277 um),
+so that the trunk reaches slices 0 and 3 over equal lengths. The trunk runs
+north through the band to the channel under the slice row and then east and
+west in it, with drops north into each slice's ``clk`` pin in the middle of its
+south edge and south into the gradient and the top region. The top's tree is
+balanced against the insertion delay that each partition's timing view reports
+at its ``clk`` pin.
+
+We budget 350 ps of insertion and 40 ps of skew at the slow corner between any
+two registers that talk, measured flat. Clock gates sit in the ``clock_gate``
+wrapper, which holds the gate open while reset is asserted so that a
+synchronous reset reaches the flops behind it. ``scan_en`` drives the test
+enable of each gate.
+
+Reset
+~~~~~
+
+``rst_n`` is registered at its port and then once more, in a separate register
+for the top's logic and for each partition, placed beside its destination. The
+flops thus see reset two cycles after the port does, which gives the ``out_valid`` timing
+of the specification's Reset section. The specified minimum of 8 cycles
+covers this pipeline and a clock gate's latch.
+
+Power grid
+----------
+
+* Partitions use M1 and M2 rails and M5 and M6 straps, have their supply pins
+  on M6 and stay at or below M6.
+* The top uses the same rails and straps in its region and strips, M7 stubs,
+  and an M8 and M9 mesh over the whole die.
+* The mesh is fed on M9 from a modeled bump array of 16 um pads with each rail
+  at a 50 um pitch, about 44 bumps a rail at the estimated die.
+
+Static drop must stay within 3% per rail. The drops of the two levels add, so
+we give 2.0% to the top and 1.0% to each partition. The macros are taken at
+4 mW for each of the 18 fakeram_256x128 and 2.5 mW for each of the eight
+fakeram_256x64 (92 mW in all), and the logic at the activity of the
+testbench's workload run. The strap pitch is set where the first placed slice
+meets its 1.0%.
+
+Scan and Vt
+-----------
+
+There are 24 scan chains, four in each slice, four in the gradient and four in
+the top's registers, each under about 1,300 flops (an estimate). The RTL has
+no chains and drives ``scan_out`` to 0. Flops are swapped for scan flops after
+the floorplan, and chains are stitched by location after the first global
+placement. ASAP7 scan flops have only a QN output. The chains therefore
+invert, and the scan shift simulation expects it.
+
+``func`` holds ``scan_en`` at 0. ``shift`` leaves it free and times it as an
+ordinary input on the 10 ns clock, so the enable's buffer tree is timed and
+repaired for hold.
+
+Flops and clock buffers are LVT. SLVT is used only where a path needs it, and
+hold buffers may be RVT.
+
+Budgets
+-------
+
+Each partition port has its register within a few microns, and the register
+at the far end sits in the next slice, the gradient or a top station. We share
+a hop of 1,000 ps as 270 ps inside the launching partition, 430 ps of top
+wiring, 270 ps inside the capturing partition and 30 ps of uncertainty. Each
+partition port therefore sees 700 ps outside. The 270 ps covers clock to
+output or setup and the 126 um feedthrough from a slice's west-edge registers
+to its east pins. The 430 ps, less up to 40 ps of skew, is enough for the
+longest top hop (about 200 um, from the delay line to the west station or on
+either side of the increment 0 station) with repeaters. Hold at these hops is
+repaired at the top in the strips and channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Budget
+     - Value
+   * - clock
+     - 1.000 ns in ``func`` and 10 ns in ``shift``, uncertainty 30 ps setup
+       and 8 ps hold, 5% OCV and 10% on the SRAMs, which have one view
+   * - clock tree
+     - 350 ps insertion, 40 ps skew between registers that talk, slow corner
+   * - top ports, ``func``
+     - ``in_*`` and ``rst_n`` 400 ps, ``out_*`` 450 ps, ``err_*`` 550 ps from
+       the clock, driven by BUFx4 into 5 fF
+   * - top ports, ``shift``
+     - 4.0 ns in and out
+   * - partition ports, ``func``
+     - 0.70 ns input and output delay, not locked
+   * - cells (estimates)
+     - slice 24,000, gradient 19,000, top 10,000. The locked counts are twice
+       these as a ceiling, and each level's count is reported against its
+       estimate
+   * - utilization
+     - 56% in each partition
+   * - routing
+     - M1 to M6 in partitions, M1 to M7 at the top, M8 and M9 for power
+   * - Vt
+     - SLVT at most 32% of the cells of each level
+   * - static IR drop
+     - 2.0% top, 1.0% each partition
+   * - latency
+     - 20 cycles for each bin, limit 22 (testbench figures
+       ``latency_cycles`` and ``latency_min_cycles``)
+   * - throughput
+     - one block every 512 cycles (figure ``block_cycles``)
