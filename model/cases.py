@@ -38,8 +38,8 @@ def spectrum_word(rng):
     return pack([(sample(rng, 8), sample(rng, 8)) for _ in range(4)], 8)
 
 
-def error_word(rng):
-    return pack([(sample(rng, 12), sample(rng, 12)) for _ in range(4)], 12)
+def error_word(rng, bits=12):
+    return pack([(sample(rng, bits), sample(rng, bits)) for _ in range(4)], 12)
 
 
 def coefficient_word(rng):
@@ -86,12 +86,12 @@ class Case:
         row.in_first = first
         row.in_data = word
 
-    def error(self, cycle, first=0, data=None):
+    def error(self, cycle, first=0, data=None, bits=12):
         row = self.row(cycle)
         assert not row.err_valid, f"{self.name}: error cycle {cycle} used twice"
         row.err_valid = 1
         row.err_first = first
-        row.err_data = error_word(self.random) if data is None else data
+        row.err_data = error_word(self.random, bits) if data is None else data
 
     def block(self, start, count=BINS, spacing=2, first=True):
         cycles = []
@@ -102,10 +102,10 @@ class Case:
             cycle += spacing(index) if callable(spacing) else spacing
         return cycles
 
-    def error_block(self, start, count=BINS, spacing=1, first=True):
+    def error_block(self, start, count=BINS, spacing=1, first=True, bits=12):
         cycles = [start + j * spacing for j in range(count)]
         for j, cycle in enumerate(cycles):
-            self.error(cycle, first=int(first and j == 0))
+            self.error(cycle, first=int(first and j == 0), bits=bits)
         return cycles
 
     # CONFIGURATION PACKETS
@@ -247,21 +247,30 @@ def workload():
 
 
 def adapt_d4():
-    case = Case("adapt_d4", 202, "D = 4 with four active partitions and errors every block, then a coefficient readback.")
+    case = Case("adapt_d4", 202, "D = 4 with four active partitions and errors every block, the last two passes "
+                "at STEP 0 and 2 on small errors, then a coefficient readback.")
     case.reset(0)
     case.register_write(FIRST_READY + 1, DELAY, 4)
     case.register_write(FIRST_READY + 3, STEP, 6)
 
     starts = full_blocks(case, 13)
     case.load_coefficients(starts[0] + 1, 24)
+
+    # E_5 and E_7 serve the passes at blocks 9 and 11, whose increments must not saturate
+    small = {5: 8, 7: 10}
     for number in range(12):
-        case.error_block(starts[number + 1] + 40)
+        case.error_block(starts[number + 1] + 40, bits=small.get(number, 12))
+    case.register_write(starts[8] + 301, STEP, 0)
+    case.register_write(starts[10] + 301, STEP, 2)
 
     end = starts[12] + BLOCK_CYCLES
     cycle = end + 1
-    for channel, partition, index in ((2, 3, 0), (3, 3, 17), (2, 3, 128), (3, 3, 255), (0, 3, 64),
-                                      (1, 2, 200), (2, 1, 99), (0, 0, 5), (3, 0, 250)):
-        cycle = case.coefficient_read(cycle, channel, partition, index) + 1
+    readback = [(2, 3, 0), (3, 3, 17), (2, 3, 128), (3, 3, 255), (0, 3, 64),
+                (1, 2, 200), (2, 1, 99), (0, 0, 5), (3, 0, 250)]
+    readback += [(channel, partition, index) for channel in range(4) for partition in (2, 3)
+                 for index in (1, 90, 171)]
+    for target in readback:
+        cycle = case.coefficient_read(cycle, *target) + 1
     case.register_read(cycle + 1, PASSES)
     case.register_read(cycle + 3, ERRDROP)
     finish(case, cycle + 3)
@@ -341,6 +350,7 @@ def config_pass():
     case.coefficient_read(base + 120 + 7, 0, 0, 10, exact=True)       # takes the update slot of bin 60
     case.coefficient_write(base + 140 + 7, 0, 0, 70, last=True)       # lands in the update slot of bin 70 itself
     case.coefficient_write(base + 160 + 9, 1, 0, 80, last=True)       # lands after the update of bin 80
+    case.coefficient_write(base + 180 + 5, 1, 0, 90, last=True)       # lands between read and update of bin 90
     case.register_write(base + 201, STEP, 3)
     case.register_read(base + 301, STEP)
     case.register_read(base + 303, PASSES)
@@ -350,6 +360,7 @@ def config_pass():
     case.coefficient_write(base + 10 + 5, 3, 0, 5, last=True)
     case.coefficient_read(base + 30 + 7, 2, 0, 15, exact=True)
     case.coefficient_read(base + 50 + 11, 2, 0, 25, exact=True)
+    case.coefficient_write(base + 80 + 1, 2, 0, 40, last=True)
     case.register_write(base + 301, LEAK, 5)
     case.register_read(base + 401, LEAK)
 
@@ -359,15 +370,22 @@ def config_pass():
     base = starts[7]
     case.coefficient_write(base + 20 + 3, 0, 2, 10, last=True)
     case.coefficient_read(base + 40 + 1, 1, 2, 20, exact=True)
+    case.coefficient_write(base + 100 + 5, 1, 2, 50, last=True)
     case.register_write(base + 301, ACTIVE, 1)
     case.register_read(base + 401, ACTIVE)
     case.register_write(starts[8] + 301, ACTIVE, 3)
     case.register_read(starts[8] + 401, ERRDROP)
 
+    # second block of the pass on partition 3
+    base = starts[10]
+    case.coefficient_write(base + 60 + 1, 2, 3, 30, last=True)
+    case.coefficient_write(base + 200 + 3, 3, 3, 100, last=True)
+
     end = starts[10] + BLOCK_CYCLES
     cycle = end + 1
     readback = [(0, 0, 20), (1, 0, 30), (0, 0, 40), (1, 0, 50), (1, 0, 200), (0, 0, 60), (0, 0, 70),
-                (1, 0, 80), (3, 0, 5), (2, 0, 15), (0, 2, 10), (2, 2, 10), (3, 3, 100)] + targets[:4]
+                (1, 0, 80), (1, 0, 90), (3, 0, 5), (2, 0, 15), (2, 0, 40), (0, 2, 10), (2, 2, 10), (1, 2, 50),
+                (2, 3, 30), (3, 3, 100)] + targets[:4]
     for target in readback:
         cycle = case.coefficient_read(cycle, *target) + 1
     case.register_read(cycle + 1, PASSES)
