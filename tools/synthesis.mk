@@ -1,0 +1,50 @@
+SYNTHESIS := gatesyn
+SYNTHESIS_SCRIPT := tools/synthesis.tcl
+SYNTHESIS_THREADS := 8
+EQUIVALENCE := eqcheck
+EQUIVALENCE_JOB := tools/equivalence/job.yaml
+EQUIVALENCE_WALL_S := 3600
+
+# KIT VIEWS
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF := $(PLATFORM_DIR)/lef
+
+# Slow corner only. Flops and clock gates are LVT, logic may take any of the three flavours.
+CELL_LIBS := $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(foreach vt,LVT RVT SLVT, \
+    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeram_256x128.lib
+LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram_256x128.lef
+
+# A partition is a black box at the top until the layout has written its slow view.
+block_libs = $(foreach block,$(BLOCKS_$(1)),$(realpath $(call block_view,$(block))))
+block_boxes = $(foreach block,$(BLOCKS_$(1)),$(if $(wildcard $(call block_view,$(block))),,$(block)))
+libraries = $(CELL_LIBS) $(MACRO_LIBS) $(call block_libs,$(1))
+
+# SYNTHESIS
+# $(call synthesize,LEVEL) writes build/LEVEL/synth/LEVEL.v, its reference and stages for the equivalence check, and reports.
+synthesize = mkdir -p $(BUILD)/$(1)/synth && PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(BUILD)/$(1)/synth constraints/$(1)_func.sdc \
+  threads=$(SYNTHESIS_THREADS) $(addprefix lib=,$(call libraries,$(1))) $(addprefix lef=,$(LEFS)) \
+  $(addprefix block=,$(call block_boxes,$(1))) $(addprefix keep=,$(KEEP_$(1))) $(call design_files,$(1)) \
+  > $(BUILD)/$(1)/synth/synthesis.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synthesis.log; exit 1; }
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with
+# its inputs one level down. Only exit status 0 is a pass.
+quoted_libraries = $(subst $() ,$(comma) ,$(patsubst %,'%',$(call libraries,$(1))))
+comma := ,
+
+define check_equivalence
+@work=$$(cd $(BUILD)/$(1)/synth && pwd -P)/equivalence && rm -rf $$work && mkdir -p $$work/in && \
+  cp -r $(addprefix $(BUILD)/$(1)/synth/,$(1).v $(1).ref.v $(1).ref.v.boxes stages) $$work/in/ && \
+  sed -e "s|@TOP@|$(1)|g" -e "s|@LIBRARIES@|$(call quoted_libraries,$(1))|" -e "s|@WALL_S@|$(EQUIVALENCE_WALL_S)|" \
+    -e "s|@THREADS@|$(SYNTHESIS_THREADS)|" $(EQUIVALENCE_JOB) > $$work/job.yaml && \
+  cd $$work && { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; grep -m1 Verdict run.log; exit $$status; }
+endef
