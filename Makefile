@@ -1,0 +1,56 @@
+LEVELS := gadolinite_slice gadolinite_gradient gadolinite
+BLOCKS_gadolinite := gadolinite_slice gadolinite_gradient
+KEEP_gadolinite_slice := complex_multiplier
+BUILD := build
+PYTHON := python3
+SIGNOFF := signoff
+.DEFAULT_GOAL := synth
+
+# Each level's RTL is the file list of its design description.
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+netlist = $(BUILD)/$(1)/synth/$(1).v
+block_view = $(BUILD)/$(1)/views/$(1)_slow.lib
+
+include tools/synthesis.mk
+-include flow/layout.mk
+
+.PHONY: synth cells equiv bench early validate clean
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+
+# LEVELS
+define level_rules
+synth-$(1): $(call netlist,$(1))
+
+$(call netlist,$(1)): $(call design_files,$(1)) constraints/$(1)_func.sdc $(SYNTHESIS_SCRIPT) tools/synthesis.mk $(call block_libs,$(1))
+	@echo "synthesis of $(1), log in $(BUILD)/$(1)/synth/synthesis.log"
+	@$$(call synthesize,$(1))
+
+equiv-$(1): $(call netlist,$(1))
+	@echo "equivalence of $(1) with its RTL"
+	$$(call check_equivalence,$(1))
+
+early-$(1): $(call netlist,$(1))
+	$(SIGNOFF) run signoff/$(1).toml --early $$(or $$(EARLY_INPUT_$(1)),$(call netlist,$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ALL LEVELS
+synth: $(addprefix synth-,$(LEVELS))
+	$(PYTHON) scripts/cell_report.py $(foreach level,$(LEVELS),$(call netlist,$(level)))
+
+cells:
+	$(PYTHON) scripts/cell_report.py $(foreach level,$(LEVELS),$(call netlist,$(level)))
+
+equiv: $(addprefix equiv-,$(LEVELS))
+
+# A level is checked on its placed design where the layout names one (EARLY_INPUT_LEVEL), else on its netlist.
+early: $(addprefix early-,$(LEVELS))
+
+bench:
+	$(SIGNOFF) run signoff/gadolinite.toml --only design,bench
+
+validate:
+	for level in $(LEVELS); do $(SIGNOFF) validate signoff/$$level.toml || exit 1; done
+
+clean::
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth)

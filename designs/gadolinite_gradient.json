@@ -1,0 +1,90 @@
+{
+  "top": "gadolinite_gradient",
+  "files": [
+    "rtl/gadolinite_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/error_buffer.sv",
+    "rtl/gradient_products.sv",
+    "rtl/gadolinite_gradient.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "gadolinite_tb",
+    "instance": "dut.u_gradient",
+    "files": [
+      "rtl/sram_256x64.sv",
+      "rtl/bus_station.sv",
+      "rtl/reset_pipeline.sv",
+      "rtl/input_port.sv",
+      "rtl/output_port.sv",
+      "rtl/top_block_counter.sv",
+      "rtl/top_word_pipeline.sv",
+      "rtl/config_unit.sv",
+      "rtl/pass_scheduler.sv",
+      "rtl/delay_line.sv",
+      "rtl/complex_multiplier.sv",
+      "rtl/slice_lanes.sv",
+      "rtl/coefficient_bank.sv",
+      "rtl/slice_response.sv",
+      "rtl/gadolinite_slice.sv",
+      "rtl/gadolinite.sv",
+      "tb/gadolinite_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=adapt_d4",
+      "+test=error_phase",
+      "+test=config_pass",
+      "+test=reset_mid",
+      "+test=malformed",
+      "+test=odd_gaps",
+      "+test=continuous_errors",
+      "+test=partition_rotation"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/gadolinite_model.py",
+  "macros": [
+    {
+      "name": "fakeram_256x64",
+      "model": "sim/models/fakeram_256x64.sv"
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": "sim/models/fakeram_256x128.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/gadolinite_gradient/config.mk",
+    "sdc": [
+      "constraints/gadolinite_gradient_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

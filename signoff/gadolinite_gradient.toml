@@ -1,0 +1,86 @@
+include = "signoff/gadolinite_gradient.limits.toml"
+design = "designs/gadolinite_gradient.json"
+
+[files]
+synth = "build/gadolinite_gradient/synth/gadolinite_gradient.v"
+def = "build/gadolinite_gradient/results/asap7/gadolinite_gradient/base/6_final.def"
+gds = "build/gadolinite_gradient/results/asap7/gadolinite_gradient/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/gadolinite_gradient_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gadolinite_gradient_shift.sdc"]
+
+# PORT BUDGETS
+# Each hop between registers of two levels leaves 270 ps inside either block, so 700 ps of every
+# functional cycle lie outside. The reset register stands beside the pin, and scan pins reach top
+# ports directly. The first entry that matches a port binds.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+# The delay line's macros stand in the rest of the top, which the bench runs around this block.
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the four chains are stitched after the first global placement, and scan_en is low in functional mode"
+
+[power]
+workload = "test=workload"
