@@ -104,21 +104,46 @@ module pass_scheduler
   logic [1:0]                   upcoming_partition;
   logic [SLOTS-1:0]             upcoming_slot [2];
   logic                         second_on;     // the pass's partition is still below A
-  logic [BLOCK_NUMBER_BITS-1:0] distance [2];
   logic [1:0]                   partition_ahead;
 
   assign partition_ahead = (last_partition >= active_next) ? 2'd0 : last_partition + 1'b1;
 
+  // Both flags are formed for every legal D, and the next D only selects,
+  // because a register write reaches delay_next late in the cycle.
+  logic [BLOCK_NUMBER_BITS-1:0] distance_by_delay [2][3];
+  logic [2:0]                   due_by_delay [2];
+  logic [2:0]                   overdue_by_delay [2];
+  logic [1:0]                   due_next;
+  logic [1:0]                   overdue_next;
+
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      distance[half] = half_tag[half] + BLOCK_NUMBER_BITS'(delay_next) - next_block;
+      for (int option = 0; option < 3; option++) begin
+        distance_by_delay[half][option] = half_tag[half] + BLOCK_NUMBER_BITS'(option + 2) - next_block;
+        due_by_delay[half][option] = distance_by_delay[half][option] == '0;
+        overdue_by_delay[half][option] = distance_by_delay[half][option][BLOCK_NUMBER_BITS-1];
+      end
+      case (delay_next)
+        3'd2: begin
+          due_next[half] = due_by_delay[half][0];
+          overdue_next[half] = overdue_by_delay[half][0];
+        end
+        3'd3: begin
+          due_next[half] = due_by_delay[half][1];
+          overdue_next[half] = overdue_by_delay[half][1];
+        end
+        default: begin
+          due_next[half] = due_by_delay[half][2];
+          overdue_next[half] = overdue_by_delay[half][2];
+        end
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
     for (int half = 0; half < 2; half++) begin
-      due[half] <= distance[half] == '0;
-      overdue[half] <= distance[half][BLOCK_NUMBER_BITS-1];
+      due[half] <= due_next[half];
+      overdue[half] <= overdue_next[half];
       case (partition_ahead)
         2'd0: upcoming_slot[half] <= half_slot[half];
         2'd1: upcoming_slot[half] <= {half_slot[half][0], half_slot[half][SLOTS-1:1]};
