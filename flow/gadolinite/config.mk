@@ -1,0 +1,65 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+LEVEL_DIR := $(PROJECT_DIR)/flow/gadolinite
+COMMON_DIR := $(PROJECT_DIR)/flow/common
+LAYOUT_BUILD ?= $(PROJECT_DIR)/build
+SLICE_VIEWS := $(LAYOUT_BUILD)/gadolinite_slice/views/gadolinite_slice
+GRADIENT_VIEWS := $(LAYOUT_BUILD)/gadolinite_gradient/views/gadolinite_gradient
+
+# DESIGN
+export DESIGN_NAME = gadolinite
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES = $(LAYOUT_BUILD)/gadolinite/synth/gadolinite.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/gadolinite_func.sdc
+export POST_SYNTH_TCL = $(COMMON_DIR)/constraints_check.tcl
+
+# The flow times scan_en as an input, so that its buffer tree and the shift paths are repaired too.
+export SCAN_ENABLE_FREE = 1
+
+# LIBRARIES
+# The partitions come in as their placed views, one Liberty file a corner.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(SLICE_VIEWS)_slow.lib $(GRADIENT_VIEWS)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(SLICE_VIEWS)_fast.lib $(GRADIENT_VIEWS)_fast.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS).lef $(GRADIENT_VIEWS).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)_slow.lib $(GRADIENT_VIEWS)_slow.lib
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/macro_check.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(LEVEL_DIR)/grid.tcl
+export POST_PDN_TCL = $(COMMON_DIR)/grid_check.tcl
+
+# ROUTING LAYERS
+# M7 crosses the partitions north to south, M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(COMMON_DIR)/placement.tcl
+# Chains 0 to 19 run through the partitions, 20 to 23 through the top's own flops.
+export SCAN_CHAINS = 20 21 22 23
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_check.tcl
+
+# CLOCK TREE AND REPAIR
+# The tree is built of LVT BUFx12 on M5. Timing is repaired in the hook after the tree, where the port
+# budgets can follow it, and hold keeps 10 ps because a partition reads worse in flat timing than alone.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10

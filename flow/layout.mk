@@ -1,0 +1,139 @@
+LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifndef LAYOUT_EXE
+include $(LAYOUT_ROOT)/tools/layout.mk
+endif
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+PYTHON ?= python3
+LAYOUT_LEVELS := gadolinite_slice gadolinite_gradient gadolinite
+PICTURE_EXE := $(shell command -v openroad)
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+
+layout_work = $(abspath $(BUILD))/$(1)
+layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
+layout_views = $(call layout_work,$(1))/views
+
+# The netlist comes from synthesis, so the flow is told to take its copies of the netlist and the
+# constraints as they stand.
+layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(call layout_work,$(1)) \
+  LAYOUT_BUILD=$(abspath $(BUILD)) $(LAYOUT_FLOW_OPTIONS) \
+  -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc
+
+# Partitions whose views the top places.
+LAYOUT_BLOCKS_gadolinite := gadolinite_slice gadolinite_gradient
+
+# LEVEL RULES
+# Each stage writes its database under build/LEVEL and is redone when its input or one of its own scripts
+# changes, so a change restarts the flow from the stage that it affects.
+define layout_level
+$(1)_RESULTS := $(call layout_results,$(1))
+$(1)_LEVEL_SCRIPTS := $(LAYOUT_ROOT)/flow/$(1)/config.mk $(LAYOUT_ROOT)/flow/common/plan.tcl
+$(1)_BLOCK_VIEWS := $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(call layout_views,$(block))/$(block).lef \
+  $(call layout_views,$(block))/$(block)_slow.lib $(call layout_views,$(block))/$(block)_fast.lib)
+
+.PHONY: floorplan-$(1) place-$(1) views-$(1) picture-$(1) check-floorplan-$(1)
+floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
+place-$(1): $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.def
+
+# SYNTHESIS HAND-OVER
+# A copy is only renewed when its text changes, so a synthesis run that gives the same netlist redoes no
+# stage of the layout.
+$$($(1)_RESULTS)/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v
+	mkdir -p $$(@D)
+	cmp -s $$< $$@ || cp $$< $$@
+
+$$($(1)_RESULTS)/1_2_yosys.sdc: constraints/$(1)_func.sdc
+	mkdir -p $$(@D)
+	cmp -s $$< $$@ || cp $$< $$@
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc \
+    $$($(1)_BLOCK_VIEWS) flow/common/constraints_check.tcl
+	$$(call layout_flow,$(1)) do-1_synth
+
+# FLOORPLAN
+$$($(1)_RESULTS)/2_1_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_LEVEL_SCRIPTS) \
+    flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/common/pins.tcl flow/common/scan_swap.tcl
+	$$(call layout_flow,$(1)) do-2_1_floorplan
+
+$$($(1)_RESULTS)/2_2_floorplan_macro.odb: $$($(1)_RESULTS)/2_1_floorplan.odb flow/$(1)/macros.tcl \
+    flow/common/macro_check.tcl
+	$$(call layout_flow,$(1)) do-2_2_floorplan_macro
+
+$$($(1)_RESULTS)/2_3_floorplan_tapcell.odb: $$($(1)_RESULTS)/2_2_floorplan_macro.odb
+	$$(call layout_flow,$(1)) do-2_3_floorplan_tapcell
+
+$$($(1)_RESULTS)/2_4_floorplan_pdn.odb: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb $$(LAYOUT_GRID_$(1)) \
+    flow/common/grid_check.tcl
+	$$(call layout_flow,$(1)) do-2_4_floorplan_pdn
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/2_4_floorplan_pdn.odb
+	$$(call layout_flow,$(1)) do-2_floorplan do-2_floorplan.sdc
+
+# PLACEMENT
+$$($(1)_RESULTS)/3_1_place_gp_skip_io.odb: $$($(1)_RESULTS)/2_floorplan.odb
+	$$(call layout_flow,$(1)) do-3_1_place_gp_skip_io
+
+$$($(1)_RESULTS)/3_2_place_iop.odb: $$($(1)_RESULTS)/3_1_place_gp_skip_io.odb
+	$$(call layout_flow,$(1)) do-3_2_place_iop
+
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/3_2_place_iop.odb flow/common/placement.tcl \
+    flow/common/scan_stitch.tcl
+	$$(call layout_flow,$(1)) do-3_3_place_gp
+
+$$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$(call layout_flow,$(1)) do-3_4_place_resized
+
+$$($(1)_RESULTS)/3_5_place_dp.odb: $$($(1)_RESULTS)/3_4_place_resized.odb flow/common/legalize.tcl \
+    flow/common/place_check.tcl
+	$$(call layout_flow,$(1)) do-3_5_place_dp
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_5_place_dp.odb
+	$$(call layout_flow,$(1)) do-3_place do-3_place.sdc
+
+# The open viewer and the checks read DEF, because they cannot read the router's database.
+$$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb flow/common/write_def.tcl
+	$$(call layout_flow,$(1)) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=$$*_def \
+	  DEF_STAGE=$$* run
+
+# VIEWS FOR THE TOP
+# Each corner is written in a session of its own, from constraints without the driving cells. The typical
+# view serves sign-off alone.
+views-$(1): $(call layout_views,$(1))/$(1).lef
+
+$(call layout_views,$(1))/$(1).lef: $$($(1)_RESULTS)/3_place.odb constraints/$(1)_func.sdc flow/common/write_views.tcl
+	mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' constraints/$(1)_func.sdc > $$(@D)/$(1)_views.sdc
+	$$(foreach corner,slow fast typical,$$(call layout_flow,$(1)) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/common/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$$(corner) VIEW_CORNER=$$(corner) VIEW_STAGE=3_place VIEW_DIR=$$(@D) \
+	  VIEW_SDC=$$(@D)/$(1)_views.sdc run &&) true
+
+$(foreach corner,slow fast typical,$(call layout_views,$(1))/$(1)_$(corner).lib): $(call layout_views,$(1))/$(1).lef ;
+
+# PICTURE
+picture-$(1): $(BUILD)/$(1)/$(1).png
+
+$(BUILD)/$(1)/$(1).png: $$($(1)_RESULTS)/3_place.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen $$(call layout_flow,$(1)) OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_DEF=$$< PICTURE_FILE=$$(abspath $$@) run
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan-$(1): $$($(1)_RESULTS)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --config flow/$(1)/config.mk \
+	  --limits signoff/$(1).limits.toml --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $$(foreach lef,$(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(KIT_DIR)/lef/fakeram_256x64.lef \
+	    $(KIT_DIR)/lef/fakeram_256x128.lef $$(filter %.lef,$$($(1)_BLOCK_VIEWS)),--lef $$(lef))
+
+EARLY_INPUT_$(1) = $$(wildcard $$($(1)_RESULTS)/3_place.def)
+endef
+
+LAYOUT_GRID_gadolinite_slice := flow/common/partition_grid.tcl
+LAYOUT_GRID_gadolinite_gradient := flow/common/partition_grid.tcl
+LAYOUT_GRID_gadolinite := flow/gadolinite/grid.tcl
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+clean::
+	rm -rf $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(BUILD)/$(level)/,results logs reports objects views $(level).png))
