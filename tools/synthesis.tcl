@@ -30,8 +30,8 @@ foreach lef $lefs {
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Port budgets count from the mean clock arrival at the registers, so the clock tree's depth is not charged at ports.
-# Paths between registers get 5% on top of the layout's derate, which leaves the placer some room for 1% of area.
-set_layout_estimate -figures {latency 0 derate 0.05}
+# Paths between registers get 8% on top of the layout's derate, which keeps about 50 ps for the clock tree and routing at 1 GHz.
+set_layout_estimate -figures {latency 0 derate 0.08}
 
 # CELLS
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN. Scan flops come from scan insertion alone. The
