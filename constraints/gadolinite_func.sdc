@@ -25,6 +25,13 @@ set_case_analysis 0 [get_pins {u_slice0/spec_out_update[3] u_slice1/spec_out_upd
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
     # Functional mode holds scan_en low. The layout flow sets SCAN_ENABLE_FREE so that the enable tree and the shift paths are timed and hold-repaired in the same session.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en is 0 throughout functional mode and changes only in shift mode, whose clock is
+    # 10 ns, so paths from it get the shift period for setup and keep their hold check at the
+    # launching edge. This branch stands only in the layout's session; sign-off times scan_en
+    # in the shift mode's own constraints.
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -from [get_ports scan_en]
 }
 
 # Port budgets count from the mean clock arrival at the registers.

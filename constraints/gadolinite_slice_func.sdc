@@ -21,25 +21,34 @@ set_load 5 [all_outputs]
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
     # Functional mode holds scan_en low. The layout flow sets SCAN_ENABLE_FREE so that the enable tree and the shift paths are timed and hold-repaired in the same session.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en is 0 throughout functional mode and changes only in shift mode, whose clock is
+    # 10 ns, so paths from it get the shift period for setup and keep their hold check at the
+    # launching edge. This branch stands only in the layout's session; sign-off times scan_en
+    # in the shift mode's own constraints.
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -from [get_ports scan_en]
 }
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every pin has a register beside it, and the register at the far end sits in the next
-# slice, the gradient or a top station. A hop of 1000 ps is shared as 270 ps inside the
-# launching block, up to 430 ps of top wiring, 270 ps inside the capturing block and
-# 30 ps of uncertainty, so each port sees 700 ps outside.
+# slice, the gradient or a top station. The chains leave from their west-edge registers
+# and cross the slice to the east pins, so a chain hop of 1000 ps is shared as 520 ps
+# inside the launching slice (register and feedthrough), 20 ps of channel, 110 ps inside
+# the capturing slice (pin buffer and register) and 30 ps of uncertainty, with 320 ps kept
+# as margin for the top's repeaters and skew. Other ports share 270 ps inside each end and
+# 430 ps of top wiring, so they see 700 ps outside.
 
 # WEST: SPECTRA, RESULT AND CONFIGURATION CHAINS IN
 set west_inputs [get_ports {spec_in_* result_in_* cfg_in_*}]
-set_input_delay {*}$outside -max 700 $west_inputs
+set_input_delay {*}$outside -max 860 $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
 
 # EAST: THE SAME CHAINS OUT
-# The outputs leave from the west-edge registers, so the 114 um feedthrough is part of the 270 ps inside.
 set east_outputs [get_ports {spec_out_* result_out_* cfg_out_*}]
-set_output_delay {*}$outside -max 700 $east_outputs
+set_output_delay {*}$outside -max 450 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # SOUTH: INCREMENTS

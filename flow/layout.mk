@@ -119,6 +119,12 @@ $(BUILD)/$(1)/$(1).png: $$($(1)_RESULTS)/3_place.def scripts/picture.tcl
 	  RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_DEF=$$< PICTURE_FILE=$$(abspath $$@) run
 
+# PLACED TIMING AND CONGESTION
+.PHONY: timing-$(1)
+timing-$(1): $$($(1)_RESULTS)/3_place.odb flow/common/placed_timing.tcl
+	$$(call layout_flow,$(1)) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/common/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing run \
+	  > /dev/null && grep -E "^(functional|worst|tns)|overflow" $(call layout_work,$(1))/logs/asap7/$(1)/base/placed_timing.log
+
 # FLOORPLAN AND SCAN CHECK
 check-floorplan-$(1): $$($(1)_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --config flow/$(1)/config.mk \

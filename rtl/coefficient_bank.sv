@@ -376,6 +376,7 @@ module coefficient_bank
     sram_256x128 u_sram (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .request(request),
       .write(write),
       .address(address),

@@ -159,6 +159,7 @@ module delay_line
     sram_256x64 u_sram (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(test_enable),
       .request(request[slot]),
       .write(write[slot]),
       .address(address),

@@ -4,6 +4,7 @@ module error_buffer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 write_valid,
   input  logic                 write_half,
   input  logic [BIN_BITS-1:0]  write_bin,
@@ -45,6 +46,7 @@ module error_buffer
   sram_256x128 u_half0 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .request(write_lower || read_lower),
     .write(write_lower),
     .address(write_lower ? write_bin : read_bin),
@@ -55,6 +57,7 @@ module error_buffer
   sram_256x128 u_half1 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .request(write_upper || read_upper),
     .write(write_upper),
     .address(write_upper ? write_bin : read_bin),

@@ -97,6 +97,7 @@ module gadolinite_gradient
   error_buffer u_error_buffer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .write_valid(err_valid_q),
     .write_half(err_half_q),
     .write_bin(err_bin_q),

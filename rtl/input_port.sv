@@ -33,18 +33,26 @@ module input_port
   localparam logic [COUNT_BITS-1:0] READY_COUNT = COUNT_BITS'(CLEAR_CYCLES - 3);
 
   logic                  ready_flag;
+  logic                  word_ready;     // copy of ready_flag beside the input port registers
+  logic                  error_ready;    // copy beside the error port registers
   logic [COUNT_BITS-1:0] clear_count;
 
   // READY
+  // in_ready is a port-to-port path from rst_n, so its gate drives the pin alone; the port
+  // registers take their own copies of the flag.
   assign in_ready = ready_flag && rst_n;
 
   always_ff @(posedge clk) begin
     if (!top_rst_n) begin
       clear_count <= '0;
       ready_flag <= 1'b0;
+      word_ready <= 1'b0;
+      error_ready <= 1'b0;
     end else if (!ready_flag) begin
       clear_count <= clear_count + 1'b1;
       ready_flag <= clear_count == READY_COUNT;
+      word_ready <= clear_count == READY_COUNT;
+      error_ready <= clear_count == READY_COUNT;
     end
   end
 
@@ -52,11 +60,11 @@ module input_port
   // The valid flags need no reset because in_ready is low while rst_n is low.
   always_ff @(posedge clk) begin
     reset_sample <= rst_n;
-    word_valid <= in_valid && in_ready;
+    word_valid <= in_valid && word_ready && rst_n;
     word_kind <= in_kind;
     word_first <= in_first;
     word_data <= in_data;
-    error_valid <= err_valid && in_ready;
+    error_valid <= err_valid && error_ready && rst_n;
     error_first <= err_first;
     error_data <= err_data;
   end

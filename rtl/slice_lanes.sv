@@ -57,10 +57,12 @@ module slice_lanes
   // LANE OPERANDS
   // Partitions at or above the active count get zero samples and a zero coefficient, so stale
   // read data and unused spectra never reach the sum. Each lane has its own select flops to
-  // keep the coefficient multiplexer off a high-fanout net.
+  // keep the coefficient multiplexer off a high-fanout net, and each sample is held twice so
+  // that one copy drives two of the four multipliers.
   logic                   operand_clk;
   logic [3:0]             loading;        // partitions whose words feed the lanes next
-  logic [127:0]           sample;
+  logic [127:0]           sample;         // for the real coefficient parts
+  logic [127:0]           sample_copy;    // the same, for the imaginary parts
   logic [LANES-1:0][1:0]  select;         // phase B word, phase A word
 
   assign loading = valid[8] ? {active[8] == 2'd3, active[8][1], 2'b00} : {2'b00, active[7] != 2'd0, 1'b1};
@@ -76,6 +78,8 @@ module slice_lanes
   always_ff @(posedge operand_clk) begin
     sample[63:0] <= staged[63:0] & {64{loading[0] || loading[2]}};
     sample[127:64] <= staged[127:64] & {64{loading[1] || loading[3]}};
+    sample_copy[63:0] <= staged[63:0] & {64{loading[0] || loading[2]}};
+    sample_copy[127:64] <= staged[127:64] & {64{loading[1] || loading[3]}};
     for (int lane = 0; lane < LANES; lane++) begin
       select[lane] <= {loading[lane / 4 + 2], loading[lane / 4]};
     end
@@ -105,7 +109,8 @@ module slice_lanes
     complex_multiplier u_multiplier (
       .clk(product_clk),
       .coefficient(weight),
-      .sample(sample[64*GROUP + 16*INPUT +: 16]),
+      .sample_real(sample[64*GROUP + 16*INPUT +: 16]),
+      .sample_imag(sample_copy[64*GROUP + 16*INPUT +: 16]),
       .wr_xr(product[0][lane]),
       .wi_xi(product[1][lane]),
       .wr_xi(product[2][lane]),

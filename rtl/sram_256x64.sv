@@ -2,6 +2,7 @@
 module sram_256x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        request,      // access in the next cycle
   input  logic        write,
   input  logic [7:0]  address,
@@ -27,11 +28,21 @@ module sram_256x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request) begin
-      address_q <= address;
-      write_data_q <= write_data;
-    end
+  // The address and data registers sit behind a gate, so the request, which is decided late
+  // and far from the macro, drives one gate instead of every register's load enable.
+  logic input_clk;
+
+  clock_gate u_input_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(request),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    address_q <= address;
+    write_data_q <= write_data;
   end
 
   // MACRO
@@ -53,10 +64,18 @@ module sram_256x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_data;
-    end
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(read_pending),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_data;
   end
 
 endmodule

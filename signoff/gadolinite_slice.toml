@@ -16,9 +16,52 @@ name = "shift"
 sdc = ["constraints/gadolinite_slice_shift.sdc"]
 
 # PORT BUDGETS
-# Each hop between registers of two levels leaves 270 ps inside either block, so 700 ps of every
-# functional cycle lie outside. The reset register stands beside the pin, and scan pins reach top
-# ports directly. The first entry that matches a port binds.
+# A chain hop leaves 520 ps inside the launching slice, whose east pins are fed from its west-edge
+# registers, and 110 ps inside the capturing one. Other hops leave 270 ps inside either block, so
+# 700 ps of every functional cycle lie outside. The reset register stands beside the pin, and scan
+# pins reach top ports directly. The first entry that matches a port binds.
+[[timing.port]]
+name = "spec_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.86]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "result_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.86]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.86]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "spec_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "result_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]

@@ -18,15 +18,20 @@ pins::spread [pins::ports out_valid out_kind out_first out_data*] east M4 \
   [expr { $top - $plan::margin - $slice_height + 5 }] [expr { $top - $plan::margin - 5 }]
 
 # SOUTH EDGE
-# Error spectra, scan enable and the clock enter at the east end of the top region, next to the gradient,
-# and the gradient's scan pins beside them.
+# Scan enable and the clock enter at the east end of the top region, next to the gradient, with the
+# gradient's scan pins beside them.
 set group_end [expr { $gradient_x - 5 }]
 set gradient_scan {}
 foreach bit {16 17 18 19} {
   lappend gradient_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-pins::spread [concat $gradient_scan [pins::ports scan_en err_valid err_first err_data* clk]] south M5 \
-  [expr { $group_end - 45 }] $group_end
+pins::spread [concat $gradient_scan [pins::ports scan_en clk]] south M5 [expr { $group_end - 12 }] $group_end
+
+# The error port register decides its block's half in the same cycle from the pass scheduler's state,
+# which sits with the input decode in the west of the band, so the error pins stand east of the delay
+# line rather than at the gradient; the station to the gradient carries the long haul.
+set error_end [expr { $group_end - 110 }]
+pins::spread [pins::ports err_valid err_first err_data*] south M5 [expr { $error_end - 45 }] $error_end
 
 # The scan pins of each slice stand on M7 right under the slice's own, because the chains have no
 # station at the top and must cross the band within the port budget.
