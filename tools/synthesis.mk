@@ -48,3 +48,18 @@ define check_equivalence
     -e "s|@THREADS@|$(SYNTHESIS_THREADS)|" $(EQUIVALENCE_JOB) > $$work/job.yaml && \
   cd $$work && { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; grep -m1 Verdict run.log; exit $$status; }
 endef
+
+# PLACED NETLIST EQUIVALENCE
+# The placed netlist carries scan chains and repair buffers. It is proved against the RTL with scan_en held at 0
+# and the scan outputs taken off both sides, because the RTL ties them low until the chains are stitched.
+EQUIVALENCE_PLACED_JOB := tools/equivalence/placed.yaml
+
+define check_placed_equivalence
+@work=$$(mkdir -p $(BUILD)/$(1)/equiv_placed && cd $(BUILD)/$(1)/equiv_placed && pwd -P) && rm -rf $$work/in && mkdir -p $$work/in && \
+  $(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(call libraries,$(1))) $(addprefix --blackbox ,$(BLOCKS_$(1))) \
+    --remove-port scan_out -o $$work/in/$(1).ref.v $(call design_files,$(1)) > $$work/reference.log 2>&1 && \
+  $(PYTHON) scripts/drop_ports.py $(2) $$work/in/$(1).v --top $(1) --port scan_out && \
+  sed -e "s|@TOP@|$(1)|g" -e "s|@LIBRARIES@|$(call quoted_libraries,$(1))|" -e "s|@WALL_S@|$(EQUIVALENCE_WALL_S)|" \
+    -e "s|@THREADS@|$(SYNTHESIS_THREADS)|" $(EQUIVALENCE_PLACED_JOB) > $$work/job.yaml && \
+  cd $$work && { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; grep -m1 Verdict run.log; exit $$status; }
+endef
