@@ -54,3 +54,22 @@ validate:
 
 clean::
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth)
+
+# CONTINUOUS INTEGRATION
+# Model and cases, the sign-off command's lock, design, bench and mutant checks at every level, the slice's
+# flow through global placement with its equivalence and floorplan checks, and early sign-off at every level.
+CI_LEVELS := gadolinite gadolinite_slice gadolinite_gradient
+
+.PHONY: ci ci-function ci-layout
+ci: ci-function ci-layout early
+
+ci-function:
+	$(PYTHON) -m pytest -q tests
+	$(PYTHON) model/cases.py --check
+	for level in $(CI_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/ci/$$level || exit 1; \
+	done
+
+ci-layout:
+	$(MAKE) place-gadolinite_slice
+	$(MAKE) equiv-placed-gadolinite_slice timing-gadolinite_slice check-floorplan-gadolinite_slice

@@ -119,6 +119,17 @@ $(BUILD)/$(1)/$(1).png: $$($(1)_RESULTS)/3_place.def scripts/picture.tcl
 	  RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_DEF=$$< PICTURE_FILE=$$(abspath $$@) run
 
+# PLACED NETLIST AND ITS EQUIVALENCE WITH THE RTL
+.PHONY: equiv-placed-$(1)
+$(call layout_work,$(1))/equiv_placed/$(1)_placed.v: $$($(1)_RESULTS)/3_place.odb flow/common/write_netlist.tcl
+	mkdir -p $$(@D)
+	$$(call layout_flow,$(1)) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=3_place_netlist \
+	  NETLIST_STAGE=3_place NETLIST_FILE=$$@ run > /dev/null
+
+equiv-placed-$(1): $(call layout_work,$(1))/equiv_placed/$(1)_placed.v
+	@echo "equivalence of the placed $(1) with its RTL"
+	$$(call check_placed_equivalence,$(1),$$<)
+
 # PLACED TIMING AND CONGESTION
 .PHONY: timing-$(1)
 timing-$(1): $$($(1)_RESULTS)/3_place.odb flow/common/placed_timing.tcl
