@@ -315,9 +315,9 @@ The edges have room at two tracks a pin (M4 and M5 at 0.096 um a pin, M6 at
 Each slice inserts its bin into the result chain by shifting the chain input
 down by 24 bits and putting the new bin at the top. The slices thus need no
 position straps. Configuration beats carry a hop count that each slice
-decrements. Register-read responses come from the top and enter the result
-chain at slice 0's west edge at edge 13, and the slices pass them through
-unchanged, because no slice has a bin or a response in that slot.
+decrements. Register-read responses come from the configuration unit and
+join the output path at the east station (edge 18), in the slot of their
+header, which carries no bin and no slice response.
 
 Bus plan
 --------
@@ -387,9 +387,12 @@ Sizes
 
 Each partition is sized for 56% utilization with its macros counted, at 0.11
 um2 a cell and the macro outlines (fakeram_256x128 16.72 by 84 um,
-fakeram_256x64 16.72 by 42 um). The figures below are estimates. The floorplan
-script recomputes them with the same formulas from the first synthesis's cell
-areas, and the layout run records the result.
+fakeram_256x64 16.72 by 42 um). The figures below are the estimates made
+before synthesis. The floorplan scripts compute each partition's core from its
+synthesized cell area with the same rule, and run P2 (``runs/``) gave a slice
+core of 128.7 by 118.0 um, a gradient core of 80.6 by 95.0 um and a die of
+573.4 by 229.8 um (2.495 to 1), with the slice at 57.5% and the gradient at
+57.7% after placement.
 
 .. list-table::
    :header-rows: 1
@@ -449,12 +452,15 @@ The upright macros also put their M4 supply pins across the M5 straps.
   decode, pass scheduler and configuration unit sit west of them, next to the
   input pins.
 
-``in_*`` and ``rst_n`` enter on the west edge in the band, ``out_*`` leave on
-the east edge beside the east strip, and ``err_*`` and scan enter on the south
-edge just west of the gradient. The error data waits there in its port
-register and two stations. Only the valid and first bits travel west to the
-bookkeeping, which sends back the half and the bin in time for the gradient's
-error registers.
+``in_*`` and ``rst_n`` enter on the west edge in the band, with ``in_ready``
+beside ``rst_n`` because a single gate joins them. ``out_*`` leave on the east
+edge beside the east strip. ``err_*`` enter on the south edge east of the delay
+line, about 110 um west of the gradient, because the error port registers
+decide each error word's half in the same cycle from the pass scheduler's
+state, which sits with the input decode. The station to the gradient then
+carries the long haul. ``scan_en``, ``clk`` and the gradient's scan pins enter
+on the south edge just west of the gradient, and each slice's scan pins stand
+under that slice.
 
 Clocking
 --------
@@ -522,13 +528,18 @@ Budgets
 Each partition port has its register within a few microns, and the register
 at the far end sits in the next slice, the gradient or a top station. We share
 a hop of 1,000 ps as 270 ps inside the launching partition, 430 ps of top
-wiring, 270 ps inside the capturing partition and 30 ps of uncertainty. Each
-partition port therefore sees 700 ps outside. The 270 ps covers clock to
-output or setup and the 126 um feedthrough from a slice's west-edge registers
-to its east pins. The 430 ps, less up to 40 ps of skew, is enough for the
-longest top hop (about 200 um, from the delay line to the west station or on
-either side of the increment 0 station) with repeaters. Hold at these hops is
-repaired at the top in the strips and channels.
+wiring, 270 ps inside the capturing partition and 30 ps of uncertainty, so a
+partition port sees 700 ps outside. The 430 ps, less up to 40 ps of skew, is
+enough for the longest top hop (about 200 um, from the delay line to the west
+station or on either side of the increment 0 station) with repeaters.
+
+The slice chains are the exception. Their east pins are driven from the
+west-edge chain registers across the slice, so the launching slice gets 520 ps
+(clock to output and the 129 um feedthrough) and the capturing slice 110 ps
+(pin buffer and setup), with 20 ps for the 10 um channel, 30 ps of uncertainty
+and 320 ps left over. The chain inputs therefore see 860 ps outside and the
+chain outputs 450 ps. Run P1 showed the feedthrough 54 ps over a 270 ps
+share. Hold at these hops is repaired at the top in the strips and channels.
 
 .. list-table::
    :header-rows: 1
@@ -547,11 +558,16 @@ repaired at the top in the strips and channels.
    * - top ports, ``shift``
      - 4.0 ns in and out
    * - partition ports, ``func``
-     - 0.70 ns input and output delay, not locked
+     - 0.70 ns input and output delay; slice chain inputs 0.86 ns and chain
+       outputs 0.45 ns; ``rst_n`` 0.40 ns; scan inputs 0.60 ns and outputs
+       0.65 ns; not locked
+   * - partition ports, ``shift``
+     - 7.0 ns, ``rst_n`` 4.0 ns, scan 5.0 ns
    * - cells (estimates)
      - slice 24,000, gradient 19,000, top 10,000. The locked counts are twice
        these as a ceiling, and each level's count is reported against its
-       estimate
+       estimate. Run P2 synthesized 17,174, 9,039 and 8,594 cells, so
+       ``LANES`` stays at 8
    * - utilization
      - 56% in each partition
    * - routing
