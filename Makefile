@@ -13,6 +13,7 @@ block_view = $(BUILD)/$(1)/views/$(1)_slow.lib
 
 include tools/synthesis.mk
 -include flow/layout.mk
+-include flow/checks.mk
 
 .PHONY: synth cells equiv bench early validate clean
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
@@ -56,8 +57,9 @@ clean::
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth)
 
 # CONTINUOUS INTEGRATION
-# Model and cases, the sign-off command's lock, design, bench and mutant checks at every level, the slice's
-# flow through global placement with its equivalence and floorplan checks, and early sign-off at every level.
+# Model and cases, the four-state reset check, the sign-off command's lock, design, bench and mutant checks at
+# every level, the slice's flow through global placement with its equivalence, floorplan, scan shift and Vt
+# checks, and early sign-off at every level.
 CI_LEVELS := gadolinite gadolinite_slice gadolinite_gradient
 
 .PHONY: ci ci-function ci-layout
@@ -66,6 +68,7 @@ ci: ci-function ci-layout early
 ci-function:
 	$(PYTHON) -m pytest -q tests
 	$(PYTHON) model/cases.py --check
+	$(MAKE) four-state
 	for level in $(CI_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/ci/$$level || exit 1; \
 	done
@@ -73,3 +76,4 @@ ci-function:
 ci-layout:
 	$(MAKE) place-gadolinite_slice
 	$(MAKE) equiv-placed-gadolinite_slice timing-gadolinite_slice check-floorplan-gadolinite_slice
+	$(MAKE) scan-gadolinite_slice vt-gadolinite_slice
