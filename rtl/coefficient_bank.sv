@@ -259,7 +259,24 @@ module coefficient_bank
     inc_q <= inc_data;
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) inc_valid_q == update_request[12]);
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, so that a random start state does not trip them.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) inc_valid_q == update_request[12]);
+`endif
 
   // UPDATED WORD
   logic [127:0] update_sum;
@@ -384,8 +401,10 @@ module coefficient_bank
       .read_data(coefficient[p])
     );
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       $onehot0({clear_active, filter_read[p], cfg_request[p], update_write[p]}));
+`endif
   end
 
 endmodule

@@ -30,12 +30,29 @@ module error_buffer
   assign read_upper = read_valid && read_half;
   assign write_word = {{PAD_BITS{1'b0}}, write_data};
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, so that a random start state does not trip them.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // The top keeps the half being filled apart from the half being read, so a
   // macro never gets a read and a write in one cycle.
+`ifndef SYNTHESIS
   one_access_per_half: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(write_valid && read_valid && (write_half == read_half))
   ) else $error("error buffer half written and read in the same cycle");
+`endif
 
   // MACROS
   /* verilator lint_off UNUSEDSIGNAL */

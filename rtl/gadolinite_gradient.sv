@@ -85,11 +85,28 @@ module gadolinite_gradient
     bin_step[5] <= bin_step[4];
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, so that a random start state does not trip them.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // Error, spectrum and step of a bin are held for two cycles, so pass bins must come at least two cycles apart.
+`ifndef SYNTHESIS
   bin_spacing: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(feed_valid_q && bin_valid[4])
   ) else $error("pass bins in consecutive cycles");
+`endif
 
   // ERROR BUFFER
   logic [OUT_WIDTH-1:0] error;

@@ -258,8 +258,25 @@ module gadolinite_slice
   assign result_out_first = result_first_q;
   assign result_out_data = result_data_q;
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, so that a random start state does not trip them.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // A bin and a configuration beat never share an input cycle.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(channel_valid && response_valid));
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(channel_valid && response_valid));
+`endif
 
   // SCAN
   // Chains are stitched in the layout.
