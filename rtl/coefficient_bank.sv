@@ -272,9 +272,7 @@ module coefficient_bank
       reset_seen <= 1'b1;
     end
   end
-`endif
 
-`ifndef SYNTHESIS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) inc_valid_q == update_request[12]);
 `endif
 

@@ -43,11 +43,9 @@ module error_buffer
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   // The top keeps the half being filled apart from the half being read, so a
   // macro never gets a read and a write in one cycle.
-`ifndef SYNTHESIS
   one_access_per_half: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(write_valid && read_valid && (write_half == read_half))

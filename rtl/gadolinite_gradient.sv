@@ -98,10 +98,8 @@ module gadolinite_gradient
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   // Error, spectrum and step of a bin are held for two cycles, so pass bins must come at least two cycles apart.
-`ifndef SYNTHESIS
   bin_spacing: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(feed_valid_q && bin_valid[4])

@@ -271,10 +271,8 @@ module gadolinite_slice
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   // A bin and a configuration beat never share an input cycle.
-`ifndef SYNTHESIS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(channel_valid && response_valid));
 `endif
 
