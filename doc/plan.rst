@@ -279,12 +279,13 @@ specification. The sides and widths are:
      - 140
      - south, M5
    * - ``gadolinite_gradient``
-     - ``inc0_*``, ``inc1_*`` (258), ``feed_*`` (79)
-     - 337
+     - ``inc0_*``, ``inc1_*`` (258), ``feed_data`` (64)
+     - 322
      - west, M6
    * -
-     - ``err_*``
-     - 106
+     - ``err_*`` (106), feed control (``feed_valid``, ``feed_bin``,
+       ``feed_half``, ``feed_pair``, ``feed_step``, 15)
+     - 121
      - west, M4
    * -
      - ``inc2_*``, ``inc3_*``
@@ -307,8 +308,9 @@ The edges have room at two tracks a pin (M4 and M5 at 0.096 um a pin, M6 at
 * Slice west edge, 117 um. M6 gives 914 slots for 249 pins (27%). The
   configuration chain runs on M4 in the 31 um below the macros, 323 slots for
   79 pins (24%), and its feedthrough passes under them.
-* Gradient west edge, 92 um. M6 gives 718 slots for 337 pins (47%), and M4 958
-  slots for 106 (11%).
+* Gradient west edge, 92 um. M6 gives 718 slots for 322 pins (45%), and M4 958
+  slots for 121 (13%). The feed control shares M4 with the error pins because
+  both are registered at edge 3 from stations of the top.
 * Gradient north edge, about 42 um under each of slices 2 and 3. M5 gives
   about 437 slots for each 129-bit bus (30%).
 
@@ -343,7 +345,7 @@ About 1,030 bits cross between levels, on these buses:
      - 99
      - through each slice, east strip, output port
      - M6
-     - one in each slice, east strip station
+     - one in each slice, east strip station and output port register
    * - configuration chain
      - 79
      - configuration unit, west strip, then through each slice
@@ -356,7 +358,8 @@ About 1,030 bits cross between levels, on these buses:
      - feed control station, feed register and feed station
    * - error
      - 106
-     - south pins beside the gradient, to its west edge
+     - south pins east of the delay line, about 110 um west of the gradient,
+       to its west edge
      - M4
      - port register and two stations
    * - increments 0 and 1

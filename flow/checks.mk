@@ -75,3 +75,28 @@ four-state: $(FOUR_STATE_RTL) $(MACRO_MODELS) tests/four_state_tb.sv
 
 clean::
 	rm -rf $(dir $(CELL_MODELS)) $(FOUR_STATE_WORK) $(foreach level,$(CHECK_LEVELS),$(call scan_work,$(level)))
+
+# FLAT TIMING AND CLOCK TREE
+# Every level is read from its newest layout, which is the sign-off netlist and parasitics where they are not
+# older than the flow's final database, else the flow's DEF, extracted when routed and estimated from placement
+# when not. The levels' parasitics are joined into one SPEF before timing. FLAT_BUILD names another build.
+FLAT_BUILD ?= $(BUILD)
+FLAT_WORK := $(abspath $(BUILD))/flat
+FLAT_SCRIPTS := scripts/flat_views.py scripts/flat_extract.tcl scripts/flat_load.tcl
+
+.PHONY: flat-timing clock-report bus-plan
+flat-timing: scripts/flat_timing.py scripts/flat_timing.tcl $(FLAT_SCRIPTS)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/flat_timing.py --build $(FLAT_BUILD) --work $(FLAT_WORK)/timing
+
+clock-report: scripts/clock_report.py scripts/clock_report.tcl $(FLAT_SCRIPTS)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/clock_report.py --build $(FLAT_BUILD) --work $(FLAT_WORK)/clock
+
+# BUS PLAN
+# BUS_PLAN_DEF names another layout of the top. BUS_PLAN_OPTIONS=--placed accepts a top without routing and
+# leaves the wire layers out.
+bus-plan: scripts/bus_plan.py
+	$(PYTHON) scripts/bus_plan.py --build $(FLAT_BUILD) --kit $(CHECK_KIT) $(if $(BUS_PLAN_DEF),--def $(BUS_PLAN_DEF)) \
+	  $(BUS_PLAN_OPTIONS)
+
+clean::
+	rm -rf $(FLAT_WORK)
