@@ -35,20 +35,22 @@ set outside [at_mean_arrival clk]
 
 # Every pin has a register beside it, and the register at the far end sits in the next
 # slice, the gradient or a top station. The chains leave from their west-edge registers
-# and cross the slice to the east pins, so a chain hop of 1000 ps is shared as 520 ps
-# inside the launching slice (register and feedthrough), 20 ps of channel, 110 ps inside
-# the capturing slice (pin buffer and register) and 30 ps of uncertainty, with 320 ps kept
-# as margin for the top's repeaters and skew. Other ports share 270 ps inside each end and
-# 430 ps of top wiring, so they see 700 ps outside.
+# and cross the slice to the east pins, so a chain hop of 1000 ps is shared as 420 ps
+# inside the launching slice (register and feedthrough), 20 ps of channel, 210 ps inside
+# the capturing slice (pin buffer, hold buffers and register) and 30 ps of uncertainty,
+# with 320 ps kept as margin for the top's repeaters and skew. The capturing side needs
+# that much because its hold check starts at 0 ps, and both ends of a port path carry the
+# tree's derated latency. Other ports share 270 ps inside each end and 430 ps of top
+# wiring, so they see 700 ps outside.
 
 # WEST: SPECTRA, RESULT AND CONFIGURATION CHAINS IN
 set west_inputs [get_ports {spec_in_* result_in_* cfg_in_*}]
-set_input_delay {*}$outside -max 860 $west_inputs
+set_input_delay {*}$outside -max 760 $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
 
 # EAST: THE SAME CHAINS OUT
 set east_outputs [get_ports {spec_out_* result_out_* cfg_out_*}]
-set_output_delay {*}$outside -max 450 $east_outputs
+set_output_delay {*}$outside -max 550 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # SOUTH: INCREMENTS

@@ -537,12 +537,16 @@ enough for the longest top hop (about 200 um, from the delay line to the west
 station or on either side of the increment 0 station) with repeaters.
 
 The slice chains are the exception. Their east pins are driven from the
-west-edge chain registers across the slice, so the launching slice gets 520 ps
-(clock to output and the 129 um feedthrough) and the capturing slice 110 ps
-(pin buffer and setup), with 20 ps for the 10 um channel, 30 ps of uncertainty
-and 320 ps left over. The chain inputs therefore see 860 ps outside and the
-chain outputs 450 ps. Run P1 showed the feedthrough 54 ps over a 270 ps
-share. Hold at these hops is repaired at the top in the strips and channels.
+west-edge chain registers across the slice, so the launching slice gets 420 ps
+(clock to output and the 129 um feedthrough) and the capturing slice 210 ps
+(pin buffer, hold buffers and setup), with 20 ps for the 10 um channel, 30 ps
+of uncertainty and 320 ps left over. The chain inputs therefore see 760 ps
+outside and the chain outputs 550 ps. Run P1 showed the feedthrough 54 ps over
+a 270 ps share, and the routed slice of run P3 used about 380 ps of it. The
+capturing side needs its 210 ps because its hold check starts at 0 ps and both
+ends of the port path carry the tree's derated latency (about 23 ps of the
+window at SS). Run P3 left 110 ps too narrow to pad hold at FF without
+breaking setup at SS.
 
 .. list-table::
    :header-rows: 1
@@ -561,8 +565,8 @@ share. Hold at these hops is repaired at the top in the strips and channels.
    * - top ports, ``shift``
      - 4.0 ns in and out
    * - partition ports, ``func``
-     - 0.70 ns input and output delay; slice chain inputs 0.86 ns and chain
-       outputs 0.45 ns; ``rst_n`` 0.40 ns; scan inputs 0.60 ns and outputs
+     - 0.70 ns input and output delay; slice chain inputs 0.76 ns and chain
+       outputs 0.55 ns; ``rst_n`` 0.40 ns; scan inputs 0.60 ns and outputs
        0.65 ns; not locked
    * - partition ports, ``shift``
      - 7.0 ns, ``rst_n`` 4.0 ns, scan 5.0 ns

@@ -18,7 +18,7 @@ layout_views = $(call layout_work,$(1))/views
 # constraints as they stand.
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(call layout_work,$(1)) \
-  LAYOUT_BUILD=$(abspath $(BUILD)) $(LAYOUT_FLOW_OPTIONS) \
+  LAYOUT_BUILD=$(abspath $(BUILD)) $(LAYOUT_FLOW_OPTIONS) NUM_CORES=$(call layout_threads,$(1)) \
   -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc
 
 # Partitions whose views the top places.
@@ -33,9 +33,14 @@ $(1)_LEVEL_SCRIPTS := $(LAYOUT_ROOT)/flow/$(1)/config.mk $(LAYOUT_ROOT)/flow/com
 $(1)_BLOCK_VIEWS := $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(call layout_views,$(block))/$(block).lef \
   $(call layout_views,$(block))/$(block)_slow.lib $(call layout_views,$(block))/$(block)_fast.lib)
 
-.PHONY: floorplan-$(1) place-$(1) views-$(1) picture-$(1) check-floorplan-$(1)
+$(1)_BLOCK_GDS := $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(call layout_results,$(block))/6_final.gds)
+
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) views-$(1) picture-$(1) check-floorplan-$(1)
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 place-$(1): $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.def
+cts-$(1): $$($(1)_RESULTS)/4_cts.odb
+route-$(1): $$($(1)_RESULTS)/5_route.odb
+final-$(1): $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.gds
 
 # SYNTHESIS HAND-OVER
 # A copy is only renewed when its text changes, so a synthesis run that gives the same netlist redoes no
@@ -82,7 +87,7 @@ $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/3_2_place_iop.odb flow/commo
     flow/common/scan_stitch.tcl
 	$$(call layout_flow,$(1)) do-3_3_place_gp
 
-$$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
+$$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb flow/common/pin_registers.tcl
 	$$(call layout_flow,$(1)) do-3_4_place_resized
 
 $$($(1)_RESULTS)/3_5_place_dp.odb: $$($(1)_RESULTS)/3_4_place_resized.odb flow/common/legalize.tcl \
@@ -92,6 +97,44 @@ $$($(1)_RESULTS)/3_5_place_dp.odb: $$($(1)_RESULTS)/3_4_place_resized.odb flow/c
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_5_place_dp.odb
 	$$(call layout_flow,$(1)) do-3_place do-3_place.sdc
 
+# CLOCK TREE
+# The tree step also repairs timing in its closing hook, once the port budgets follow the tree.
+$$($(1)_RESULTS)/4_1_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/common/clock_tree.tcl flow/common/clock_repair.tcl \
+    $(LAYOUT_TOOL_CTS_HOOK)
+	$$(call layout_flow,$(1)) do-4_1_cts
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/4_1_cts.odb
+	$$(call layout_flow,$(1)) do-4_cts
+
+# ROUTING
+# Global routing stops the flow on overflow, and its closing hook stops it where setup is far from met, so
+# detailed routing starts only on a route that can close.
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb flow/common/route_layers.tcl \
+    flow/common/route_gate.tcl
+	$$(call layout_flow,$(1)) do-5_1_grt
+
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $(LAYOUT_TOOL_ROUTE_HOOK)
+	$$(call layout_flow,$(1)) do-5_2_route
+
+$$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_2_route.odb
+	$$(call layout_flow,$(1)) do-5_3_fillcell
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb
+	$$(call layout_flow,$(1)) do-5_route do-5_route.sdc
+
+# FINAL
+# The final report writes the database, DEF, netlist and parasitics, and the GDS is streamed from that DEF.
+$$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_RESULTS)/5_route.odb
+	$$(call layout_flow,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/6_1_fill.odb flow/common/final_rc.tcl
+	$$(call layout_flow,$(1)) do-6_report
+
+$$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.spef: $$($(1)_RESULTS)/6_final.odb ;
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def $$($(1)_BLOCK_GDS)
+	$$(call layout_flow,$(1)) do-gds
+
 # The open viewer and the checks read DEF, because they cannot read the router's database.
 $$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb flow/common/write_def.tcl
 	$$(call layout_flow,$(1)) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=$$*_def \
@@ -99,14 +142,18 @@ $$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb flow/common/write_def.tcl
 
 # VIEWS FOR THE TOP
 # Each corner is written in a session of its own, from constraints without the driving cells. The typical
-# view serves sign-off alone.
+# view serves sign-off alone. Once the partition is routed, its views come from the final database with its
+# extracted parasitics and propagated clock, so that the top's tree sees the partition's own insertion delay.
+$(1)_VIEW_STAGE = $$(if $$(wildcard $$($(1)_RESULTS)/6_final.odb),6_final,3_place)
+
 views-$(1): $(call layout_views,$(1))/$(1).lef
 
-$(call layout_views,$(1))/$(1).lef: $$($(1)_RESULTS)/3_place.odb constraints/$(1)_func.sdc flow/common/write_views.tcl
+$(call layout_views,$(1))/$(1).lef: $$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb constraints/$(1)_func.sdc \
+    flow/common/write_views.tcl
 	mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' constraints/$(1)_func.sdc > $$(@D)/$(1)_views.sdc
 	$$(foreach corner,slow fast typical,$$(call layout_flow,$(1)) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/common/write_views.tcl \
-	  RUN_LOG_NAME_STEM=views_$$(corner) VIEW_CORNER=$$(corner) VIEW_STAGE=3_place VIEW_DIR=$$(@D) \
+	  RUN_LOG_NAME_STEM=views_$$(corner) VIEW_CORNER=$$(corner) VIEW_STAGE=$$($(1)_VIEW_STAGE) VIEW_DIR=$$(@D) \
 	  VIEW_SDC=$$(@D)/$(1)_views.sdc run &&) true
 
 $(foreach corner,slow fast typical,$(call layout_views,$(1))/$(1)_$(corner).lib): $(call layout_views,$(1))/$(1).lef ;
@@ -114,7 +161,8 @@ $(foreach corner,slow fast typical,$(call layout_views,$(1))/$(1)_$(corner).lib)
 # PICTURE
 picture-$(1): $(BUILD)/$(1)/$(1).png
 
-$(BUILD)/$(1)/$(1).png: $$($(1)_RESULTS)/3_place.def scripts/picture.tcl
+# The picture shows the latest layout, routed where there is one.
+$(BUILD)/$(1)/$(1).png: $$(or $$(wildcard $$($(1)_RESULTS)/6_final.def),$$($(1)_RESULTS)/3_place.def) scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen $$(call layout_flow,$(1)) OPENROAD_EXE=$(PICTURE_EXE) \
 	  RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_DEF=$$< PICTURE_FILE=$$(abspath $$@) run

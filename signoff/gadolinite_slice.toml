@@ -16,49 +16,50 @@ name = "shift"
 sdc = ["constraints/gadolinite_slice_shift.sdc"]
 
 # PORT BUDGETS
-# A chain hop leaves 520 ps inside the launching slice, whose east pins are fed from its west-edge
-# registers, and 110 ps inside the capturing one. Other hops leave 270 ps inside either block, so
-# 700 ps of every functional cycle lie outside. The reset register stands beside the pin, and scan
-# pins reach top ports directly. The first entry that matches a port binds.
+# A chain hop leaves 420 ps inside the launching slice, whose east pins are fed from its west-edge
+# registers, and 210 ps inside the capturing one, which pads its inputs for hold. Other hops leave
+# 270 ps inside either block, so 700 ps of every functional cycle lie outside. The reset register
+# stands beside the pin, and scan pins reach top ports directly. The first entry that matches a
+# port binds.
 [[timing.port]]
 name = "spec_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.86]
+input_ns = [0.0, 0.76]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "result_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.86]
+input_ns = [0.0, 0.76]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "cfg_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.86]
+input_ns = [0.0, 0.76]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "spec_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "result_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "cfg_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -127,3 +128,14 @@ reason = "the four chains are stitched after the first global placement, and sca
 
 [power]
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["spec_out_update[3]"]
+reason = "each slice shifts the update bits right by one as it passes the control word on, so the top bit leaves as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["inc_valid"]
+reason = "the increment's timing follows the control word's update bit; inc_valid is read only by an assertion of the coefficient bank"

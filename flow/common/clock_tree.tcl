@@ -9,7 +9,12 @@ set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match fakeram_* [[$inst getMaster] getName]] } {
     set pin [$inst findITerm clk]
-    lappend ::sram_clock_pins $pin
+    lappend ::sram_clock_pins [list $pin [$pin getNet]]
     $pin disconnect
   }
+}
+
+# TOOL SETTINGS
+if { [info exists ::env(LAYOUT_TOOL_CTS_HOOK)] } {
+  source $::env(LAYOUT_TOOL_CTS_HOOK)
 }

@@ -27,6 +27,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
   $(SLICE_VIEWS)_fast.lib $(GRADIENT_VIEWS)_fast.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS).lef $(GRADIENT_VIEWS).lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)_slow.lib $(GRADIENT_VIEWS)_slow.lib
+export ADDITIONAL_GDS = $(LAYOUT_BUILD)/gadolinite_slice/results/asap7/gadolinite_slice/base/6_final.gds \
+  $(LAYOUT_BUILD)/gadolinite_gradient/results/asap7/gadolinite_gradient/base/6_final.gds
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
@@ -51,6 +53,11 @@ export PRE_GLOBAL_PLACE_TCL = $(COMMON_DIR)/placement.tcl
 # Chains 0 to 19 run through the partitions, 20 to 23 through the top's own flops.
 export SCAN_CHAINS = 20 21 22 23
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# in_ready is a register ANDed with rst_n on its way out, and the placer drew the register to the middle
+# of the top region.
+export PIN_REGISTER_PORTS = in_ready
+export PRE_RESIZE_TCL = $(COMMON_DIR)/pin_registers.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_check.tcl
 
@@ -63,3 +70,14 @@ export POST_CTS_TCL = $(COMMON_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# The routing stage drops the flow's own margin, so the repair on extracted wires reads this copy.
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# GLOBAL ROUTING
+# Detailed routing starts only from a global route within 30 ps of setup.
+export FASTROUTE_TCL = $(COMMON_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_gate.tcl
+export ROUTE_SETUP_FLOOR = 30
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/final_rc.tcl

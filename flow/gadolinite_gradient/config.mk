@@ -58,3 +58,14 @@ export POST_CTS_TCL = $(COMMON_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# The routing stage drops the flow's own margin, so the repair on extracted wires reads this copy.
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# GLOBAL ROUTING
+# Detailed routing starts only from a global route within 30 ps of setup.
+export FASTROUTE_TCL = $(COMMON_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_gate.tcl
+export ROUTE_SETUP_FLOOR = 30
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/final_rc.tcl
