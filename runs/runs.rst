@@ -1,13 +1,15 @@
 Runs
 ====
 
-Every layout run that decided something, newest last. Slack is the functional
-setup and hold slack at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
-30 ps setup uncertainty, on ideal clocks after detailed placement, from paths
-that do not start at ``scan_en`` (sign-off holds it at 0 in ``func`` and times
-it at 10 ns in ``shift``). Overflow is the number of gcell edges over capacity
-in a trial global route of the placed database with congestion allowed. No run
-has reached detailed routing, so there is no DRC count yet.
+Every layout run that decided something, newest last. For the placed runs (P1
+and P2), slack is the functional setup and hold slack at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, on ideal clocks after
+detailed placement, from paths that do not start at ``scan_en`` (sign-off holds
+it at 0 in ``func`` and times it at 10 ns in ``shift``), and overflow is the
+number of gcell edges over capacity in a trial global route with congestion
+allowed. For the routed runs (P3 on), slack is sign-off's on extracted wires,
+setup at SS and hold at FF, overflow is counted against the real capacity after
+global routing, and DRC is the number of markers that the deck judges.
 
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 Run  Level                    Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Cells   Area (um)      Record
@@ -18,13 +20,23 @@ P1   ``gadolinite``           placement  -43.4     not read  -11.7      not read
 P2   ``gadolinite_slice``     placement  -3.7      -3.7      -11.8      17        none yet  17,174  128.7 x 118.0  p2_placed_timing.rst
 P2   ``gadolinite_gradient``  placement  +56.7     0         -11.9      3         none yet  9,039   80.6 x 95.0    p2_placed_timing.rst
 P2   ``gadolinite``           placement  +46.2     0         -12.3      4         none yet  8,594   573.4 x 229.8  p2_placed_timing.rst
+P3   ``gadolinite_slice``     GDS        +0.6      0         -20.4      0         0         17,174  128.7 x 118.0  p3_first_route.rst
+P3   ``gadolinite_gradient``  GDS        +30.6     0         +13.4      0         0         9,039   80.6 x 95.0    p3_first_route.rst
+P3   ``gadolinite``           GDS        +63.7     0         +13.7      0         not run   8,594   573.4 x 229.8  p3_first_route.rst
+P4   ``gadolinite_slice``     sign-off   +1.1      0         +13.0      0         0         16,708  128.5 x 117.5  p4_routed_signoff.rst
+P4   ``gadolinite_gradient``  sign-off   +25.2     0         +13.9      0         0         9,039   80.6 x 95.0    p4_routed_signoff.rst
+P4   ``gadolinite``           sign-off   +63.8     0         +5.8       0         0         8,530   572.5 x 229.2  p4_routed_signoff.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
-the partition's core, or the top's die. Hold is read before the clock tree and
-hold repair, so its sign is not yet a result. P1's top setup is its worst
+the partition's core, or the top's die. In P1 and P2, hold is read before the
+clock tree and hold repair, so its sign is not a result. P1's top setup is its worst
 functional path; the worst path overall (-241 ps) started at ``scan_en``, and
 its TNS was read with those paths in.
 
-Layout pictures of P2: ``gadolinite.png``, ``gadolinite_slice.png``,
+The routed slice had 16 to 24 gcell edges over the adjusted capacity in P3 and
+20 in P4, all with free tracks, and every level's detailed route closed with no
+violation.
+
+Layout pictures of P4: ``gadolinite.png``, ``gadolinite_slice.png``,
 ``gadolinite_gradient.png`` in this folder.

@@ -1,0 +1,47 @@
+name,figure,value
+gadolinite,bench_block_cycles,512
+gadolinite,bench_latency_cycles,20
+gadolinite,bench_latency_min_cycles,20
+gadolinite,cell_area_um2,2750.71
+gadolinite,core_area_um2,129509
+gadolinite,die_area_um2,131236
+gadolinite,excepted_endpoints,0
+gadolinite,exceptions,3
+gadolinite,hold_slack_ns,0.005849
+gadolinite,latency_spread_cycles,0
+gadolinite,period_ns,1
+gadolinite,power_mw,228.675
+gadolinite,setup_slack_ns,0.063772
+gadolinite,synth_cells,8530
+gadolinite,timed_endpoints,23867
+gadolinite,wire_length_um,365621
+gadolinite_gradient,bench_block_cycles,512
+gadolinite_gradient,bench_latency_cycles,20
+gadolinite_gradient,bench_latency_min_cycles,20
+gadolinite_gradient,cell_area_um2,1737.63
+gadolinite_gradient,core_area_um2,7657.18
+gadolinite_gradient,die_area_um2,8041.16
+gadolinite_gradient,excepted_endpoints,0
+gadolinite_gradient,exceptions,1
+gadolinite_gradient,hold_slack_ns,0.013936
+gadolinite_gradient,period_ns,1
+gadolinite_gradient,power_mw,18.9909
+gadolinite_gradient,setup_slack_ns,0.025164
+gadolinite_gradient,synth_cells,9039
+gadolinite_gradient,timed_endpoints,11953
+gadolinite_gradient,wire_length_um,74605.9
+gadolinite_slice,bench_block_cycles,512
+gadolinite_slice,bench_latency_cycles,20
+gadolinite_slice,bench_latency_min_cycles,20
+gadolinite_slice,cell_area_um2,3439.86
+gadolinite_slice,core_area_um2,15088.3
+gadolinite_slice,die_area_um2,15624.2
+gadolinite_slice,excepted_endpoints,0
+gadolinite_slice,exceptions,1
+gadolinite_slice,hold_slack_ns,0.01302
+gadolinite_slice,period_ns,1
+gadolinite_slice,power_mw,39.4039
+gadolinite_slice,setup_slack_ns,0.001135
+gadolinite_slice,synth_cells,16708
+gadolinite_slice,timed_endpoints,22190
+gadolinite_slice,wire_length_um,248253
