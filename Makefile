@@ -77,3 +77,29 @@ ci-layout:
 	$(MAKE) place-gadolinite_slice
 	$(MAKE) equiv-placed-gadolinite_slice timing-gadolinite_slice check-floorplan-gadolinite_slice
 	$(MAKE) scan-gadolinite_slice vt-gadolinite_slice
+
+# FULL BUILD AND SIGN-OFF
+# The partitions are finished first, their views are then written from the routed layouts, and the top is built
+# on them. Each step is a make call of its own, because the views' stage is chosen when make reads the rules.
+.PHONY: layout signoff
+layout:
+	$(MAKE) synth-gadolinite_slice synth-gadolinite_gradient
+	$(MAKE) final-gadolinite_slice final-gadolinite_gradient
+	$(MAKE) views-gadolinite_slice views-gadolinite_gradient
+	$(MAKE) synth-gadolinite
+	$(MAKE) final-gadolinite
+	$(MAKE) picture-gadolinite_slice picture-gadolinite_gradient picture-gadolinite
+
+# Every level's sign-off and every own check runs, and the target fails at the end if any of them failed.
+SIGNOFF_CHECKS := four-state $(foreach level,$(LEVELS),scan-$(level) vt-$(level) check-floorplan-$(level)) \
+  flat-timing clock-report bus-plan
+
+signoff: layout
+	failed=""; \
+	for level in gadolinite_slice gadolinite_gradient gadolinite; do \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
