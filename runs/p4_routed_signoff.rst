@@ -105,8 +105,8 @@ Open and unchecked
   194 ps (gradient) and 229 ps (slice) behind their clock pins, and the clock
   needs about 265 ps to reach the farthest partition pin from its south-middle
   entry. Skew between talking registers stays within budget, so timing is met.
-* The slice's worst setup slack is 1.1 ps, on chain inputs, so no margin is
-  left there for flat timing across the levels, which was not run here.
+* The slice's worst setup slack is 1.1 ps, on chain inputs. Flat timing
+  across the levels (below) still passes there.
 * The top's IR drop (1.89% against 2%) was computed with every M9 strap as a
   feed point, the sign-off default. The modeled bump array of the plan was not
   given to sign-off as feed points.
@@ -114,3 +114,36 @@ Open and unchecked
   with free tracks.
 * The routed netlists were proved by sign-off's own equivalence and RTL
   checks; the project's equivalence target was run only on the placed slice.
+
+Project checks on P4
+--------------------
+
+The project's own checks then ran on the signed-off layouts, reading the
+sign-off command's final netlists and extracted parasitics of every level.
+
+* ``make flat-timing`` passed. Flat across the top and all five partition
+  copies, with one SPEF a corner joined from the levels::
+
+      mode   corner   setup (ps)       TNS  hold (ps)       TNS
+      func   slow           30.8       0.0       22.7       0.0
+      func   fast           88.2       0.0        5.7       0.0
+      shift  slow         1913.8       0.0       22.7       0.0
+      shift  fast         1938.2       0.0        5.7       0.0
+
+* ``make clock-report`` failed on insertion only, as the first item above
+  says::
+
+      func   slow      22098     484.0-522.3      -28.3  284524         27.1
+      FAIL: func/slow: insertion 522.3 ps at g_increment[3].u_data_station.data_out[0]$_DFF_P_, over 350 ps
+
+  Skew between registers that talk is within 40 ps at every corner, and no
+  clock pin is over its slew limit (42.9 ps at typical against 60).
+* ``make bus-plan`` found every bus with its planned stations, pin sides and
+  pin layers, and failed on wire layers: no bus keeps to its planned layers,
+  because the router has no per-bus layer rules. Both misses stand in
+  ``signoff/pending``.
+
+``make layout`` rebuilt every level from an empty build folder in about four
+minutes, and the final DEF of each level was byte for byte the one that passed
+sign-off. The top runs at 6 threads and the partitions at 8, as pinned in the
+tools' make include.

@@ -40,3 +40,12 @@ violation.
 
 Layout pictures of P4: ``gadolinite.png``, ``gadolinite_slice.png``,
 ``gadolinite_gradient.png`` in this folder.
+
+RTL freeze
+----------
+
+The RTL is frozen at run P4, where every level passed the sign-off command.
+Later RTL changes need a reason from a report, a review or a failing test. The
+die outline that 56% utilization in each partition gives is 572.5 x 229.2 um
+(2.498 to 1), with slice cores of 128.5 x 117.5 um and a gradient core of
+80.6 x 95.0 um.

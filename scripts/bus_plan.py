@@ -80,8 +80,8 @@ PIN_PLAN = {
         (r"^inc_", "south", "M5"),
     ],
     "gadolinite_gradient": [
-        (r"^(inc0_|inc1_|feed_)", "west", "M6"),
-        (r"^err_", "west", "M4"),
+        (r"^(inc0_|inc1_|feed_data)", "west", "M6"),
+        (r"^(err_|feed_" + FEED_CONTROL + ")", "west", "M4"),
         (r"^(inc2_|inc3_)", "north", "M5"),
     ],
 }
