@@ -147,3 +147,17 @@ sign-off command's final netlists and extracted parasitics of every level.
 minutes, and the final DEF of each level was byte for byte the one that passed
 sign-off. The top runs at 6 threads and the partitions at 8, as pinned in the
 tools' make include.
+
+``make signoff`` then ran end to end on this build in 37 minutes: the layout
+step found every level up to date, the sign-off command gave SIGNOFF PASS at
+all three levels again (28, 28 and 30 checks passed, the record check
+included), and every check of the project's own passed except the two listed
+misses::
+
+    SIGNOFF PASS gadolinite_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS gadolinite_gradient: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS gadolinite: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    failed: clock-report bus-plan
+
+The scan shift and SLVT checks in that run read the placed netlists, not the
+routed ones.
