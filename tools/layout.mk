@@ -21,3 +21,7 @@ LAYOUT_FLOW_OPTIONS += 'CTS_ARGS=-buf_list $$(CTS_BUF_LIST) -repair_clock_nets -
 LAYOUT_TOOL_CTS_HOOK := $(LAYOUT_ROOT)/tools/cts_settings.tcl
 LAYOUT_TOOL_ROUTE_HOOK := $(LAYOUT_ROOT)/tools/routed_repair.tcl
 LAYOUT_FLOW_OPTIONS += LAYOUT_TOOL_CTS_HOOK=$(LAYOUT_TOOL_CTS_HOOK) POST_DETAIL_ROUTE_TCL=$(LAYOUT_TOOL_ROUTE_HOOK)
+
+# The plan's buses are held to their layers by the router's own per-net setting, from the floorplan on.
+LAYOUT_TOOL_BUS_HOOK := $(LAYOUT_ROOT)/tools/bus_layers.tcl
+LAYOUT_FLOW_OPTIONS += LAYOUT_TOOL_BUS_HOOK=$(LAYOUT_TOOL_BUS_HOOK)
