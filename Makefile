@@ -14,6 +14,7 @@ block_view = $(BUILD)/$(1)/views/$(1)_slow.lib
 include tools/synthesis.mk
 -include flow/layout.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 .PHONY: synth cells equiv bench early validate clean
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
@@ -57,7 +58,7 @@ clean::
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth)
 
 # CONTINUOUS INTEGRATION
-# Model and cases, the four-state reset check, the sign-off command's lock, design, bench and mutant checks at
+# Model and cases, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at
 # every level, the slice's flow through global placement with its equivalence, floorplan, scan shift and Vt
 # checks, and early sign-off at every level.
 CI_LEVELS := gadolinite gadolinite_slice gadolinite_gradient
@@ -70,13 +71,13 @@ ci-function:
 	$(PYTHON) model/cases.py --check
 	$(MAKE) four-state
 	for level in $(CI_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/ci/$$level || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$$level || exit 1; \
 	done
 
 ci-layout:
 	$(MAKE) place-gadolinite_slice
 	$(MAKE) equiv-placed-gadolinite_slice timing-gadolinite_slice check-floorplan-gadolinite_slice
-	$(MAKE) scan-gadolinite_slice vt-gadolinite_slice
+	$(MAKE) scan-gadolinite_slice vt-gadolinite_slice CHECK_STAGE=placed
 
 # FULL BUILD AND SIGN-OFF
 # The partitions are finished first, their views are then written from the routed layouts, and the top is built
@@ -91,7 +92,7 @@ layout:
 	$(MAKE) picture-gadolinite_slice picture-gadolinite_gradient picture-gadolinite
 
 # Every level's sign-off and every own check runs, and the target fails at the end if any of them failed.
-SIGNOFF_CHECKS := four-state $(foreach level,$(LEVELS),scan-$(level) vt-$(level) check-floorplan-$(level)) \
+SIGNOFF_CHECKS := four-state four-state-final flat-cells $(foreach level,$(LEVELS),scan-$(level) vt-$(level) check-floorplan-$(level)) \
   flat-timing clock-report bus-plan
 
 signoff: layout

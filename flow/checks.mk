@@ -10,11 +10,30 @@ CHECK_LEVELS := gadolinite_slice gadolinite_gradient gadolinite
 CHECK_BLOCKS_gadolinite := gadolinite_slice gadolinite_gradient
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 
-# A check runs on the netlist that the layout writes for its equivalence proof. PLACED_NETLIST_LEVEL names
-# another one.
-placed_netlist = $(or $(PLACED_NETLIST_$(1)),$(abspath $(BUILD))/$(1)/equiv_placed/$(1)_placed.v)
-placed_def = $(abspath $(BUILD))/$(1)/results/asap7/$(1)/base/3_place.def
-scan_work = $(abspath $(BUILD))/$(1)/scan
+# LAYOUT UNDER CHECK
+# The scan and Vt checks read the routed layout, or the placed one with CHECK_STAGE=placed, which is all that
+# CI builds. A placed layout is made on demand, but a check never starts the routing flow and fails instead
+# when the routed layout is missing. CHECK_NETLIST_LEVEL and CHECK_DEF_LEVEL name another netlist or DEF.
+CHECK_STAGE ?= final
+check_results = $(abspath $(BUILD))/$(1)/results/asap7/$(1)/base
+final_netlist = $(or $(CHECK_NETLIST_$(1)),$(call check_results,$(1))/6_final.v)
+final_def = $(or $(CHECK_DEF_$(1)),$(call check_results,$(1))/6_final.def)
+
+ifeq ($(CHECK_STAGE),final)
+check_netlist = $(call final_netlist,$(1))
+check_def = $(call final_def,$(1))
+else ifeq ($(CHECK_STAGE),placed)
+check_netlist = $(or $(CHECK_NETLIST_$(1)),$(abspath $(BUILD))/$(1)/equiv_placed/$(1)_placed.v)
+check_def = $(or $(CHECK_DEF_$(1)),$(call check_results,$(1))/3_place.def)
+CHECK_BUILDS_INPUTS := yes
+else
+$(error CHECK_STAGE is final or placed, not $(CHECK_STAGE))
+endif
+
+scan_work = $(abspath $(BUILD))/$(1)/scan/$(CHECK_STAGE)
+
+# $(call require,FILES) stops a recipe on a missing or empty input.
+require = for file in $(1); do test -s $$file || { echo "error: $$file is missing or empty"; exit 1; }; done
 
 # CELL MODELS
 # The kit has Verilog models for RVT alone, so every flavour is modelled from its Liberty functions at run
@@ -28,8 +47,8 @@ CELL_MODEL_LIBS := $(foreach vt,LVT RVT SLVT, \
   $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACRO_MODELS := $(abspath sim/models/ICGx1_ASAP7_75t_L.sv sim/models/fakeram_256x64.sv sim/models/fakeram_256x128.sv)
-CHECK_LEFS := $(foreach vt,L R SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(CHECK_KIT)/lef/fakeram_256x64.lef $(CHECK_KIT)/lef/fakeram_256x128.lef
+CHECK_MACRO_LEFS := $(CHECK_KIT)/lef/fakeram_256x64.lef $(CHECK_KIT)/lef/fakeram_256x128.lef
+CHECK_LEFS := $(foreach vt,L R SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(CHECK_MACRO_LEFS)
 
 $(CELL_MODELS): $(CELL_MODEL_LIBS)
 	mkdir -p $(@D)
@@ -37,35 +56,42 @@ $(CELL_MODELS): $(CELL_MODEL_LIBS)
 	@yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
 # SCAN SHIFT AND SLVT SHARE
-# The chain table comes from the placed DEF, the layout's own stitching, and the shift runs on the placed
-# netlist, so a connection lost between the two shows as a failure. The top runs with its partitions'
-# placed netlists.
+# The chain table comes from the DEF, the layout's own stitching, and the shift runs on the netlist of the same
+# stage, so a connection lost between the two shows as a failure. The top runs with its partitions' netlists.
 define check_level
-.PHONY: scan-$(1) vt-$(1)
-scan-$(1): $(call placed_netlist,$(1)) $(call placed_def,$(1)) \
-    $(foreach block,$(CHECK_BLOCKS_$(1)),$(call placed_netlist,$(block)) $(call placed_def,$(block))) \
-    $(CELL_MODELS) scripts/scan_chains.py tests/scan_shift_tb.sv
-	mkdir -p $(call scan_work,$(1))
-	$(PYTHON) scripts/scan_chains.py --def $(call placed_def,$(1)) $(addprefix --lef ,$(CHECK_LEFS)) \
-	  $(foreach block,$(CHECK_BLOCKS_$(1)),--block $(block)=$(call placed_def,$(block))) \
-	  --header $(call scan_work,$(1))/scan_chains.svh
-	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(foreach level,$(CHECK_BLOCKS_$(1)) $(1),$(call placed_netlist,$(level))) \
-	  $(abspath tests/scan_shift_tb.sv) > $(call scan_work,$(1))/files.f
-	$(call simulate,$(call scan_work,$(1))/files.f,scan_shift_tb,$(call scan_work,$(1)),SCAN_TOP=$(1),$(call scan_work,$(1))/scan.log)
-	grep -q '^SCAN PASS' $(call scan_work,$(1))/scan.log
-	@echo "scan shift of $(1) passed, log in $(call scan_work,$(1))/scan.log"
+$(1)_CHECK_LEVELS := $(CHECK_BLOCKS_$(1)) $(1)
+$(1)_CHECK_FILES = $$(foreach level,$$($(1)_CHECK_LEVELS),$$(call check_netlist,$$(level)) $$(call check_def,$$(level)))
 
-vt-$(1): $(call placed_netlist,$(1)) scripts/vt_share.py
-	$(PYTHON) scripts/vt_share.py $(call placed_netlist,$(1)) --top $(1)
+.PHONY: scan-$(1) vt-$(1)
+scan-$(1): $$(if $(CHECK_BUILDS_INPUTS),$$($(1)_CHECK_FILES)) $(CELL_MODELS) scripts/scan_chains.py \
+    tests/scan_shift_tb.sv
+	@$$(call require,$$($(1)_CHECK_FILES))
+	mkdir -p $(call scan_work,$(1))
+	$(PYTHON) scripts/scan_chains.py --def $$(call check_def,$(1)) $(addprefix --lef ,$(CHECK_LEFS)) \
+	  $$(foreach block,$(CHECK_BLOCKS_$(1)),--block $$(block)=$$(call check_def,$$(block))) \
+	  --header $(call scan_work,$(1))/scan_chains.svh
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $$(foreach level,$$($(1)_CHECK_LEVELS),$$(call check_netlist,$$(level))) \
+	  $(abspath tests/scan_shift_tb.sv) > $(call scan_work,$(1))/files.f
+	$$(call simulate,$(call scan_work,$(1))/files.f,scan_shift_tb,$(call scan_work,$(1)),SCAN_TOP=$(1),$(call scan_work,$(1))/scan.log)
+	grep -q '^SCAN PASS' $(call scan_work,$(1))/scan.log
+	@echo "scan shift of the $(CHECK_STAGE) $(1) passed, log in $(call scan_work,$(1))/scan.log"
+
+vt-$(1): $$(if $(CHECK_BUILDS_INPUTS),$$(call check_netlist,$(1))) scripts/vt_share.py
+	@$$(call require,$$(call check_netlist,$(1)))
+	$(PYTHON) scripts/vt_share.py $$(call check_netlist,$(1)) --top $(1)
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_level,$(level))))
 
 # FOUR-STATE RESET
-# FOUR_STATE_RTL can name a changed copy of the top's RTL.
+# four-state runs the top's RTL, and FOUR_STATE_RTL can name a changed copy of it. four-state-final runs the
+# top's routed netlist with its partitions' routed netlists, whose ports must be exactly those that the bench
+# connects.
 FOUR_STATE_RTL ?= $(call design_files,gadolinite)
 FOUR_STATE_WORK := $(abspath $(BUILD))/gadolinite/four_state
+FOUR_STATE_FINAL_WORK := $(abspath $(BUILD))/gadolinite/four_state_final
+FOUR_STATE_NETLISTS = $(foreach level,$(CHECK_BLOCKS_gadolinite) gadolinite,$(call final_netlist,$(level)))
 
-.PHONY: four-state
+.PHONY: four-state four-state-final
 four-state: $(FOUR_STATE_RTL) $(MACRO_MODELS) tests/four_state_tb.sv
 	mkdir -p $(FOUR_STATE_WORK)
 	printf '%s\n' $(abspath $(FOUR_STATE_RTL) $(MACRO_MODELS) tests/four_state_tb.sv) > $(FOUR_STATE_WORK)/files.f
@@ -73,8 +99,30 @@ four-state: $(FOUR_STATE_RTL) $(MACRO_MODELS) tests/four_state_tb.sv
 	grep -E 'unknown control outputs' $(FOUR_STATE_WORK)/four_state.log
 	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_WORK)/four_state.log
 
+four-state-final: $(CELL_MODELS) $(MACRO_MODELS) tests/four_state_tb.sv
+	@$(call require,$(FOUR_STATE_NETLISTS))
+	mkdir -p $(FOUR_STATE_FINAL_WORK)
+	sed -n '/^module gadolinite *(/,/;/p' $(call final_netlist,gadolinite) | tr -d ' \n' \
+	  | sed -e 's/^modulegadolinite(//' -e 's/);$$//' | tr ',' '\n' | sort > $(FOUR_STATE_FINAL_WORK)/netlist_ports
+	sed -n 's/^ *\.\([a-z_]*\)(.*/\1/p' tests/four_state_tb.sv | sort > $(FOUR_STATE_FINAL_WORK)/bench_ports
+	test -s $(FOUR_STATE_FINAL_WORK)/netlist_ports
+	diff $(FOUR_STATE_FINAL_WORK)/netlist_ports $(FOUR_STATE_FINAL_WORK)/bench_ports \
+	  || { echo "error: ports of the netlist (<) and of the bench (>) differ"; exit 1; }
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(FOUR_STATE_NETLISTS) $(abspath tests/four_state_tb.sv) \
+	  > $(FOUR_STATE_FINAL_WORK)/files.f
+	$(call simulate,$(FOUR_STATE_FINAL_WORK)/files.f,four_state_tb,,SCAN_STITCHED,$(FOUR_STATE_FINAL_WORK)/four_state.log)
+	grep -E 'unknown control outputs' $(FOUR_STATE_FINAL_WORK)/four_state.log
+	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_FINAL_WORK)/four_state.log
+
+# FLAT CELL COUNT
+.PHONY: flat-cells
+flat-cells: scripts/flat_cells.py scripts/scan_chains.py scripts/cell_report.py
+	$(PYTHON) scripts/flat_cells.py --top gadolinite $(foreach level,$(CHECK_LEVELS),--def $(level)=$(call final_def,$(level)) \
+	  --synth $(level)=$(abspath $(BUILD))/$(level)/synth/$(level).v) $(addprefix --macro-lef ,$(CHECK_MACRO_LEFS))
+
 clean::
-	rm -rf $(dir $(CELL_MODELS)) $(FOUR_STATE_WORK) $(foreach level,$(CHECK_LEVELS),$(call scan_work,$(level)))
+	rm -rf $(dir $(CELL_MODELS)) $(FOUR_STATE_WORK) $(FOUR_STATE_FINAL_WORK) \
+	  $(foreach level,$(CHECK_LEVELS),$(abspath $(BUILD))/$(level)/scan)
 
 # FLAT TIMING AND CLOCK TREE
 # Every level is read from its newest layout, which is the sign-off netlist and parasitics where they are not

@@ -7,6 +7,10 @@ from pathlib import Path
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^INV")
 SCAN_FLOP = re.compile(r"^SDF")
+OTHER_FLOP = re.compile(r"^(DFF|DHL|DLL|ASYNC_DFF)")
+SECTIONS = ("COMPONENTS", "PINS", "SPECIALNETS", "NETS")
+NET_HEAD = re.compile(r"-\s+(\S+)((?:\s+\(\s*\S+\s+\S+\s*\))*)")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
 def read_directions(lef_paths):
@@ -30,43 +34,98 @@ def read_directions(lef_paths):
     return outputs
 
 
+class DefError(Exception):
+    pass
+
+
 def read_def(path):
-    """Masters, port directions and net connections of a placed DEF."""
+    """Masters, port directions, net connections and net uses of a DEF.
+
+    Every statement of COMPONENTS, PINS and NETS must parse, and each section must hold as many statements as
+    its header declares, so a file cut short or still being written is refused."""
     masters = {}
     ports = {}
     nets = {}
+    uses = {}
+    design = None
+    ended = False
     section = None
-    statement = ""
-    for line in Path(path).read_text().splitlines():
-        words = line.split()
-        if not words:
-            continue
-        if words[0] in ("COMPONENTS", "PINS", "NETS"):
-            section = words[0]
-            continue
-        if words[0] == "END":
-            section = None
-            continue
-        if section is None:
-            continue
-        statement += " " + line
-        if not line.rstrip().endswith(";"):
-            continue
-        words = statement.replace("\\", "").split()
-        statement = ""
-        if section == "COMPONENTS":
-            masters[words[1]] = words[2]
-        elif section == "PINS":
-            ports[words[1]] = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else "INPUT"
-        elif section == "NETS":
-            connections = " ".join(words[2:]).split(" + ")[0]
-            nets[words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
-    return masters, ports, nets
+    declared = found = 0
+    statement = []
+    seen = set()
+    try:
+        handle = open(path)
+    except OSError as problem:
+        raise DefError(f"{path}: {problem.strerror}") from None
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+
+            # OUTSIDE THE READ SECTIONS
+            if section is None:
+                if words[0] == "DESIGN" and len(words) > 1:
+                    design = words[1]
+                elif words[0] in SECTIONS:
+                    if len(words) < 2 or not words[1].isdigit():
+                        raise DefError(f"{path}:{number}: unparsed section header: {line.strip()}")
+                    section = words[0]
+                    declared = int(words[1])
+                    found = 0
+                    seen.add(section)
+                elif words[:2] == ["END", "DESIGN"]:
+                    ended = True
+                continue
+
+            if words[0] == "END" and not statement:
+                if words[1:] != [section]:
+                    raise DefError(f"{path}:{number}: {section} ends with {line.strip()}")
+                if found != declared:
+                    raise DefError(f"{path}: {section} declares {declared} statements and holds {found}")
+                section = None
+                continue
+            if not statement and words[0] != "-":
+                raise DefError(f"{path}:{number}: unparsed line in {section}: {line.strip()[:80]}")
+            statement.append(line.strip())
+            if not words[-1].endswith(";"):
+                continue
+
+            # ONE STATEMENT
+            text = " ".join(statement).replace("\\", "")
+            statement = []
+            found += 1
+            words = text.split()
+            if section == "COMPONENTS":
+                if len(words) < 3:
+                    raise DefError(f"{path}:{number}: unparsed component: {text[:80]}")
+                masters[words[1]] = words[2]
+            elif section == "PINS":
+                if len(words) < 2:
+                    raise DefError(f"{path}:{number}: unparsed pin: {text[:80]}")
+                ports[words[1]] = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else "INPUT"
+            elif section == "NETS":
+                head = text.split(" + ")[0].rstrip(" ;")
+                parsed = NET_HEAD.fullmatch(head)
+                if not parsed:
+                    raise DefError(f"{path}:{number}: unparsed net: {head[:80]}")
+                nets[parsed[1]] = CONNECTION.findall(parsed[2])
+                use = re.search(r"\+ USE (\w+)", text)
+                uses[parsed[1]] = use[1] if use else "SIGNAL"
+
+    if section is not None or statement:
+        raise DefError(f"{path}: ends inside {section or 'a statement'}")
+    if not ended or design is None:
+        raise DefError(f"{path}: no DESIGN or no END DESIGN, the file may be incomplete")
+    for needed in ("COMPONENTS", "PINS", "NETS"):
+        if needed not in seen:
+            raise DefError(f"{path}: no {needed} section")
+    return design, masters, ports, nets, uses
 
 
 class Level:
     def __init__(self, def_path, outputs):
-        self.masters, self.ports, nets = read_def(def_path)
+        self.design, self.masters, self.ports, nets, _ = read_def(def_path)
         self.outputs = outputs
         self.net_of = {}
         self.driver = {}
@@ -83,6 +142,9 @@ class Level:
 
     def flops(self):
         return {inst for inst, master in self.masters.items() if SCAN_FLOP.match(master)}
+
+    def plain_flops(self):
+        return {inst for inst, master in self.masters.items() if OTHER_FLOP.match(master)}
 
     def trace(self, chain, blocks):
         """(flops, inversions, visited flops) of one chain, walked back from its scan_out pin."""
@@ -132,34 +194,44 @@ class Level:
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Scan chain lengths and inversions of a placed layout.")
-    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF of the level")
+    parser = argparse.ArgumentParser(description="Scan chain lengths and inversions of a placed or routed layout.")
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the level")
     parser.add_argument("--block", action="append", default=[], metavar="MASTER=DEF",
-                        help="placed DEF of a partition that the level instantiates")
+                        help="DEF of a partition that the level instantiates")
     parser.add_argument("--lef", action="append", default=[], help="LEF with the pin directions of the cells")
     parser.add_argument("--header", help="SystemVerilog include with the chain table")
     arguments = parser.parse_args()
 
-    outputs = read_directions(arguments.lef)
+    try:
+        outputs = read_directions(arguments.lef)
+    except OSError as problem:
+        print(f"error: {problem.filename}: {problem.strerror}")
+        return 1
     problems = []
 
     # PARTITIONS
     blocks = {}
-    for item in arguments.block:
-        master, path = item.split("=", 1)
-        block = Level(path, outputs)
-        outputs[master] = {port for port, direction in block.ports.items() if direction == "OUTPUT"}
-        blocks[master] = {}
-        for chain in block.chains():
-            try:
-                length, inversions, _ = block.trace(chain, {})
-                blocks[master][chain] = (length, inversions % 2)
-            except ValueError as problem:
-                problems.append(f"{master}: {problem}")
-                blocks[master][chain] = (0, 0)
+    try:
+        for item in arguments.block:
+            master, path = item.split("=", 1)
+            block = Level(path, outputs)
+            if block.design != master:
+                problems.append(f"{path} holds {block.design}, not {master}")
+            outputs[master] = {port for port, direction in block.ports.items() if direction == "OUTPUT"}
+            blocks[master] = {}
+            for chain in block.chains():
+                try:
+                    length, inversions, _ = block.trace(chain, {})
+                    blocks[master][chain] = (length, inversions % 2)
+                except ValueError as problem:
+                    problems.append(f"{master}: {problem}")
+                    blocks[master][chain] = (0, 0)
+        level = Level(arguments.def_path, outputs)
+    except DefError as problem:
+        print(f"error: {problem}")
+        return 1
 
     # LEVEL
-    level = Level(arguments.def_path, outputs)
     if level.chains() != list(range(len(level.chains()))):
         problems.append(f"scan_out bits {level.chains()} are not numbered from 0 without a gap")
     rows = []
@@ -175,6 +247,11 @@ def main():
     unchained = level.flops() - chained
     if unchained:
         problems.append(f"{len(unchained)} scan flops on no chain, for example {sorted(unchained)[0]}")
+    plain = level.plain_flops()
+    if plain:
+        problems.append(f"{len(plain)} flops or latches without a scan input, for example {sorted(plain)[0]}")
+    if not rows:
+        problems.append(f"{arguments.def_path}: no scan_out port")
 
     print(f"{'chain':>5}{'flops':>8}  output")
     for chain, length, inverted in rows:
@@ -190,7 +267,7 @@ def main():
             f"localparam int LENGTH [CHAINS] = '{{{lengths}}};\n"
             f"localparam bit INVERTED [CHAINS] = '{{{inverted}}};\n"
             f"localparam int LONGEST = {max((length for _, length, _ in rows), default=0)};\n")
-    return 1 if problems or not rows else 0
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":

@@ -95,7 +95,8 @@ module four_state_tb;
 
   // RUN
   // Every register and macro word starts unknown. The outputs are judged at the falling edge, and inputs
-  // change a quarter period after the rising edge.
+  // change a quarter period after the rising edge. In a netlist with stitched chains scan_out is the last
+  // flop of each chain, which may have no reset, so scan_out is judged in the RTL alone.
   initial begin : main
     int ready_cycle;
     unknowns = 0;
@@ -119,7 +120,9 @@ module four_state_tb;
         check(cycle, "out_valid", out_valid);
         check(cycle, "out_kind", out_kind);
         check(cycle, "out_first", out_first);
+`ifndef SCAN_STITCHED
         check(cycle, "scan_out", scan_out);
+`endif
       end
       if (ready_cycle < 0 && in_ready === 1'b1) begin
         ready_cycle = cycle;
