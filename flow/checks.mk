@@ -148,3 +148,15 @@ bus-plan: scripts/bus_plan.py
 
 clean::
 	rm -rf $(FLAT_WORK)
+
+# SUPPLY FEED POINTS
+# The top's sign-off reads the modeled bumps from signoff/gadolinite.bumps.toml. bump-sources writes it from
+# the routed top, and bump-sources-check fails when the committed file no longer matches the straps.
+BUMP_DEF ?= $(abspath $(BUILD))/gadolinite/results/asap7/gadolinite/base/6_final.def
+
+.PHONY: bump-sources bump-sources-check
+bump-sources: scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py --def $(BUMP_DEF) --out signoff/gadolinite.bumps.toml
+
+bump-sources-check: scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py --def $(BUMP_DEF) --out signoff/gadolinite.bumps.toml --check

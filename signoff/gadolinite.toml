@@ -1,4 +1,4 @@
-include = "signoff/gadolinite.limits.toml"
+include = ["signoff/gadolinite.limits.toml", "signoff/gadolinite.bumps.toml"]
 design = "designs/gadolinite.json"
 
 [files]
