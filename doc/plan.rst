@@ -339,28 +339,28 @@ About 1,030 bits cross between levels, on these buses:
      - 150
      - delay line, north to the west strip, slice 0 west edge, then through
        each slice
-     - M7 north, M6 east
+     - M7 and M5 north, M6 east
      - broadcast register and west station in the top, one in each slice
    * - result chain
      - 99
      - through each slice, east strip, output port
-     - M6
+     - M6 east, M7 north-south in the east strip
      - one in each slice, east strip station and output port register
    * - configuration chain
      - 79
      - configuration unit, west strip, then through each slice
-     - M7 north, M4 east
+     - M5 north, M4 east
      - with the control word, two in the top and one in each slice
    * - feed
      - 79
      - delay line east along the band to the gradient's west edge
-     - M6
+     - M6 east, M5 rises
      - feed control station, feed register and feed station
    * - error
      - 106
      - south pins east of the delay line, about 110 um west of the gradient,
        to its west edge
-     - M4
+     - M5 north, M4 east
      - port register and two stations
    * - increments 0 and 1
      - 2 x 129
@@ -369,13 +369,44 @@ About 1,030 bits cross between levels, on these buses:
      - one each, halfway
    * - increments 2 and 3
      - 2 x 129
-     - gradient north edge, across the channel into slices 2 and 3
-     - M5
+     - gradient north edge, west along the channel, north into slices 2 and 3
+     - M5 north, M4 and M6 west
      - one each, in the channel
 
 Inside a slice the feedthroughs run east on M6 over the macros, whose
 obstructions stop at M4. M7 at the top is kept for north-south legs and the
 clock.
+
+The layers were first planned by direction of travel only. M6 and M4 run east
+to west and M5 and M7 north to south in this kit, so every bus that changes
+height or column needs a layer of the other direction, and the routed top
+(run P5) showed where the plan was short of tracks. We changed it as follows,
+with the track counts from the top's floorplan:
+
+* The west strip between the die edge and slice 0 is 9.8 um wide. It has 153
+  M7 tracks, of which the M7 supply pair blocks 20, so 133 are free for the
+  150 bits of the spectra broadcast that turn north there. The broadcast takes
+  M5 for the rest, and the configuration chain turns north on M5 as well
+  (about 187 free M5 tracks in the strip), not on M7.
+* Slices 2 and 3 span 266 um of the channel under the row, while the
+  gradient's north edge spans 81 um under slice 3. The increments to slice 2
+  run about 100 to 200 um west along the channel, whose 10 um height holds
+  208 M4 and about 140 free M6 tracks, fewer than the 258 bits on M4 alone.
+  Both buses use M4 and M6 there and M5 for the turns north.
+* The error pins are on M5 on the south edge, so the error bus rises on M5.
+  The feed's repeaters and the gradient's west pins stand at different
+  heights, and the rises take M5, which each via stack from the cells passes
+  anyway. The result chain turns in the 12 um east strip, from the slice's
+  pin heights to the output pins, on M7.
+
+Each bus is given its layer range in the layout from the floorplan on, so that
+repair buffers on it keep the range (``flow/gadolinite/bus_routes.tcl``).
+``make bus-plan`` reads the routed top and fails on any piece of a bus's wire
+longer than 7.3 um on another layer. Shorter pieces are pin access: the top's
+M5 and M6 supply straps and their via stacks block the layers below them at a
+5.4 um pitch, so the router may run up to that far on a lower layer from a pin
+to a free track of the bus's layers, and the widest cell on a bus (SDFHx4,
+1.67 um) and one pitch of offset at each via up to M7 (0.23 um) come on top.
 
 Floorplan
 ---------

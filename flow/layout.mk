@@ -59,7 +59,9 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_
 
 # FLOORPLAN
 $$($(1)_RESULTS)/2_1_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_LEVEL_SCRIPTS) \
-    flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/common/pins.tcl flow/common/scan_swap.tcl
+    flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/common/pins.tcl flow/common/scan_swap.tcl \
+    flow/common/route_layers.tcl $(wildcard flow/$(1)/route_layers.tcl flow/$(1)/bus_routes.tcl) \
+    $(if $(wildcard flow/$(1)/bus_routes.tcl),$(LAYOUT_TOOL_BUS_HOOK))
 	$$(call layout_flow,$(1)) do-2_1_floorplan
 
 $$($(1)_RESULTS)/2_2_floorplan_macro.odb: $$($(1)_RESULTS)/2_1_floorplan.odb flow/$(1)/macros.tcl \

@@ -11,8 +11,13 @@ PARTITION_MASTERS = {"gadolinite_slice", "gadolinite_gradient"}
 STAGES = ["6_final", "5_route", "4_cts", "3_place"]
 
 # A wire piece longer than this is a haul and must lie on a layer of its bus. Shorter pieces are pin
-# access and via stacks.
-HAUL_UM = 10.0
+# access and via stacks. The top's M5 and M6 supply straps and their via stacks block the layers below
+# them at a 5.4 um pitch, so the router may run up to one such pitch on a lower layer from a pin to a free
+# track of the bus's layers. To that come the cell that holds the pin (1.67 um for SDFHx4, the widest cell
+# on a bus, which is more than the 1.08 um margin that a port's wire crosses) and one pitch of offset at
+# each via of the stack up to M7 (0.23 um in all).
+HAUL_UM = 5.4 + 1.67 + 0.23
+REPEATER = re.compile(r"^(BUF|INV|HB)")
 
 # BUS PLAN
 # Edges are those of the interface. A register loaded at edge e holds its value in cycle t + e + 1, so an
@@ -35,28 +40,28 @@ def chain(kind, fields, edge):
 
 
 BUSES = [
-    {"name": "spectra broadcast", "bits": 150, "layers": {"M7", "M6"}, "segments": [
+    {"name": "spectra broadcast", "bits": 150, "layers": {"M5", "M6", "M7"}, "segments": [
         Segment("control word to u_slice0", [("register", r"^u_delay_line\.spec_" + SPEC_CONTROL)],
                 [("partition", "u_slice0", r"^spec_in_" + SPEC_CONTROL)], 3, 5, True),
         Segment("phase data to u_slice0", [("register", r"^u_delay_line\.spec_data")],
                 [("partition", "u_slice0", r"^spec_in_data")], 4, 6, True),
     ] + chain("spec", r"(valid|first|bin|update|part|leak|active|data)", 5)},
-    {"name": "result chain", "bits": 99, "layers": {"M6"}, "segments": chain("result", r"", 14) + [
+    {"name": "result chain", "bits": 99, "layers": {"M6", "M7"}, "segments": chain("result", r"", 14) + [
         Segment("u_slice3 to the output port", [("partition", "u_slice3", r"^result_out_")],
                 [("port", r"^out_")], 17, 20, True),
     ]},
-    {"name": "configuration chain", "bits": 79, "layers": {"M7", "M4"}, "segments": [
+    {"name": "configuration chain", "bits": 79, "layers": {"M5", "M4"}, "segments": [
         Segment("beat to u_slice0", [("register", r"^u_config_unit\.beat_" + CFG_CONTROL),
                                      ("register", r"^u_word_pipeline\.data_edge3")],
                 [("partition", "u_slice0", r"^cfg_in_")], 3, 5, True),
     ] + chain("cfg", r"", 5)},
-    {"name": "delayed-spectrum feed", "bits": 79, "layers": {"M6"}, "segments": [
+    {"name": "delayed-spectrum feed", "bits": 79, "layers": {"M5", "M6"}, "segments": [
         Segment("feed control", [("register", r"^u_pass_scheduler\.feed_" + FEED_CONTROL)],
                 [("partition", "u_gradient", r"^feed_" + FEED_CONTROL)], 1, 3, True),
         Segment("feed data", [("register", r"^u_delay_line\.feed_data")],
                 [("partition", "u_gradient", r"^feed_data")], 4, 6, True),
     ]},
-    {"name": "error", "bits": 106, "layers": {"M4"}, "segments": [
+    {"name": "error", "bits": 106, "layers": {"M4", "M5"}, "segments": [
         # The write flags come from the error bookkeeping, whose state adds longer paths, so only the
         # shortest path is held to the plan there.
         Segment("error flags", [("port", r"^err_(valid|first)$")],
@@ -64,7 +69,7 @@ BUSES = [
         Segment("error data", [("port", r"^err_data")], [("partition", "u_gradient", r"^err_data")], -1, 3, True),
     ]},
 ] + [
-    {"name": f"increment {c}", "bits": 129, "layers": {"M6", "M7"} if c < 2 else {"M5"}, "segments": [
+    {"name": f"increment {c}", "bits": 129, "layers": {"M6", "M7"} if c < 2 else {"M4", "M5", "M6"}, "segments": [
         Segment(f"u_gradient to u_slice{c}", [("partition", "u_gradient", rf"^inc{c}_")],
                 [("partition", f"u_slice{c}", r"^inc_")], 10 + c, 12 + c, True),
     ]} for c in range(4)
@@ -281,6 +286,20 @@ class Graph:
                 if data["direction"] == "INPUT" and (inst, pin) in self.pin_net:
                     self.cone(self.pin_net[(inst, pin)], wanted, nets)
 
+    def bus_wires(self, net, wanted, nets):
+        """Collect the nets of the bus itself: back from net through buffers and inverters only, up to one of
+        wanted. Logic that decodes or merges the bus belongs to its block, not to the bus."""
+        if net in nets or not (self.reach(net) & wanted):
+            return
+        nets.add(net)
+        if self.start(net) is None:
+            inst = self.driver[net][0]
+            if not REPEATER.match(self.master(inst)):
+                return
+            for pin, data in self.macros[self.master(inst)]["pins"].items():
+                if data["direction"] == "INPUT" and (inst, pin) in self.pin_net:
+                    self.bus_wires(self.pin_net[(inst, pin)], wanted, nets)
+
     def data_net(self, inst):
         return self.pin_net.get((inst, "D"))
 
@@ -356,6 +375,7 @@ def check_segments(graph, routed):
         bits = 0
         layers = collections.Counter()
         hauls_off_plan = collections.Counter()
+        off_nets = collections.Counter()
         for segment in bus["segments"]:
             expected = segment.sink_edge - segment.source_edge - 1
             sources = match_sources(graph, segment.sources)
@@ -379,12 +399,13 @@ def check_segments(graph, routed):
                 if routed:
                     nets = set()
                     for item in [net] + [graph.data_net(register[1]) for register in registers]:
-                        graph.cone(item, frozenset(sources | registers), nets)
+                        graph.bus_wires(item, frozenset(sources | registers), nets)
                     for item in nets:
                         for layer, length in graph.design["nets"][item]["wires"]:
                             layers[layer] += length
                             if length > HAUL_UM and layer not in bus["layers"]:
                                 hauls_off_plan[layer] += length
+                                off_nets[item] += length
             measured = ", ".join(f"{count} bits with {'no path' if value is None else value}"
                                  for value, count in sorted(found.items(), key=lambda item: (item[0] is None, item[0])))
             rows.append((bus["name"], segment.name, len(sinks), expected, measured))
@@ -402,7 +423,8 @@ def check_segments(graph, routed):
                 failures.append(f"{bus['name']}: no routed wires found")
             if hauls_off_plan:
                 off = ", ".join(f"{length:.0f} um on {layer}" for layer, length in sorted(hauls_off_plan.items()))
-                failures.append(f"{bus['name']}: hauls off {' and '.join(sorted(bus['layers']))}: {off}")
+                worst = ", ".join(f"{name} ({length:.0f} um)" for name, length in off_nets.most_common(3))
+                failures.append(f"{bus['name']}: hauls off {' and '.join(sorted(bus['layers']))}: {off}; worst nets {worst}")
     return rows, failures
 
 

@@ -75,7 +75,7 @@ export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # GLOBAL ROUTING
 # Detailed routing starts only from a global route within 30 ps of setup.
-export FASTROUTE_TCL = $(COMMON_DIR)/route_layers.tcl
+export FASTROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_gate.tcl
 export ROUTE_SETUP_FLOOR = 30
 
