@@ -52,6 +52,82 @@ summary_line insertion_min_pin [lindex $ranked 0]
 summary_line insertion_max [format %.1f [lindex $ranked end]]
 summary_line insertion_max_pin [lindex $ranked end-1]
 
+# TREE SEGMENTS
+# The latest and the earliest sink of each partition and of the top are traced back to the clock port,
+# stage by stage, and the path is cut where it enters the partition.
+proc clock_driver {pin} {
+  set net [get_nets -of_objects $pin]
+  while { $net ne "" } {
+    set port ""
+    foreach other [get_pins -of_objects $net] {
+      if { ![get_property $other is_hierarchical] } {
+        if { [get_property $other direction] == "output" } {
+          return $other
+        }
+      } elseif { [get_property $other direction] == "input" } {
+        set port $other
+      }
+    }
+    if { $port eq "" } break
+    set net [get_nets -of_objects $port]
+  }
+  return ""
+}
+
+proc clock_input {driver} {
+  foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+    if { [sta::is_clock $input] } {
+      return $input
+    }
+  }
+  return ""
+}
+
+set segments [open $out/segments.tsv w]
+puts $segments "part\tsink\tinsertion\tpin_arrival\tstages_outside\tstages_inside\tgates"
+set by_part {}
+dict for {cell arrival} $latency {
+  dict lappend by_part [partition_of $cell] [list $cell $arrival]
+}
+dict for {part entries} $by_part {
+  set ranked [lsort -real -index 1 $entries]
+  foreach entry [list [lindex $ranked 0] [lindex $ranked end]] {
+    lassign $entry cell arrival
+    set pin [dict get $sinks $cell]
+    set outside 0
+    set inside 0
+    set gates 0
+    set pin_arrival 0.0
+    set crossed 0
+    while { 1 } {
+      set driver [clock_driver $pin]
+      if { $driver eq "" && $part ne "top" && !$crossed } {
+        set crossed 1
+        set driver [clock_driver [get_pins $part/clk]]
+      }
+      if { $driver eq "" } break
+      set input [clock_input $driver]
+      if { $input eq "" } break
+      set name [get_full_name $input]
+      if { [string match ICG* [get_property [$input instance] ref_name]] } {
+        incr gates
+      }
+      if { [partition_of $name] eq $part && $part ne "top" } {
+        incr inside
+        set pin_arrival [get_property $input arrival_max_rise]
+      } else {
+        incr outside
+      }
+      set pin $input
+    }
+    if { $part eq "top" } {
+      set pin_arrival 0.0
+    }
+    puts $segments [format "%s\t%s\t%.1f\t%.1f\t%d\t%d\t%d" $part $cell $arrival $pin_arrival $outside $inside $gates]
+  }
+}
+close $segments
+
 # SKEW BETWEEN REGISTERS THAT TALK
 # Each capturing register's data pins are traced back to the registers that launch into them. Scan
 # inputs count only in shift mode, where the chains are real paths.

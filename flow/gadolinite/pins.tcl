@@ -18,14 +18,19 @@ pins::spread [pins::ports out_valid out_kind out_first out_data*] east M4 \
   [expr { $top - $plan::margin - $slice_height + 5 }] [expr { $top - $plan::margin - 5 }]
 
 # SOUTH EDGE
-# Scan enable and the clock enter at the east end of the top region, next to the gradient, with the
-# gradient's scan pins beside them.
+# Scan enable enters at the east end of the top region, next to the gradient, with the gradient's scan pins
+# beside it.
 set group_end [expr { $gradient_x - 5 }]
 set gradient_scan {}
 foreach bit {16 17 18 19} {
   lappend gradient_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-pins::spread [concat $gradient_scan [pins::ports scan_en clk]] south M5 [expr { $group_end - 12 }] $group_end
+pins::spread [concat $gradient_scan [pins::ports scan_en]] south M5 [expr { $group_end - 12 }] $group_end
+
+# The clock enters halfway between the clock pins of slices 0 and 3, in the middle of their south edges,
+# so that the trunk reaches both far slices over the same length.
+set clock_x [expr { ([plan::slice_x 0] + [plan::slice_x 3] + $slice_width) / 2 }]
+pins::spread clk south M5 $clock_x $clock_x
 
 # The error port register decides its block's half in the same cycle from the pass scheduler's state,
 # which sits with the input decode in the west of the band, so the error pins stand east of the delay
