@@ -619,3 +619,64 @@ breaking setup at SS.
        ``latency_cycles`` and ``latency_min_cycles``)
    * - throughput
      - one block every 512 cycles (figure ``block_cycles``)
+
+Boundary timing of the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Chip integration times the top on the partitions' timing models. ``make
+boundary-timing`` compares that analysis with flat timing of the whole
+hierarchy, in ``func`` and ``shift`` at the slow and fast corners. For each pin
+group of each partition instance (a bus or a single pin) it takes the worst
+setup and hold path through the group from both analyses. The model is not
+exact, and most of its error has one direction: it makes a path out of a
+partition arrive late, which lowers setup slack and raises hold slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 12 12
+
+   * - Term
+     - Cause
+     - SS (ps)
+     - FF (ps)
+   * - derate on the model's arcs
+     - The late clock-to-output arcs are written with the 5% late derate in
+       them, and the top's constraints derate them again. The early arcs lie
+       within 3% of the late ones, where the partition's own early paths are
+       about 13% faster, so after the top's early derate they are still late.
+       Both come to about 5% of the longest arc (506 ps at SS and 281 ps at
+       FF, slice ``cfg_out_data``).
+     - 25
+     - 14
+   * - lumped output load
+     - An output pin carries the partition's wire to it as pin capacitance (up
+       to 31 fF on the slice's east pins), and the model gives the slew of the
+       whole load as if it hung on the driver. At the first top gate the slew
+       was 114 ps against 60 ps at SS and 70 ps against 21 ps at FF, which at
+       about 0.27 ps of delay for each ps of slew is 15 and 13 ps.
+     - 20
+     - 15
+   * - the top's net into a pin
+     - A receiving pin, the clock pin included, is a lumped capacitance in the
+       model, where flat timing sees the wire into the partition, and the
+       model's checks see the slew at the pin. This moves slack either way, by
+       5.5 ps at the gradient's inputs.
+     - 8
+     - 8
+
+The model's setup slack may therefore lie up to 53 ps below the flat slack at
+SS (37 ps at FF) and 8 ps above it, and its hold slack 8 ps below and up to
+53 ps (37 ps) above. The check fails outside these windows, and where a group
+is timed in one analysis only. On the current final layouts it gave:
+
+============  =====  ======================  ======================
+Mode          Check  SS, model less flat     FF, model less flat
+============  =====  ======================  ======================
+func, shift   setup  -47.3 to +5.2 ps        -29.3 to +3.2 ps
+func, shift   hold   -5.5 to +36.5 ps        -3.6 to +21.9 ps
+============  =====  ======================  ======================
+
+The largest figures at SS come from the slices' single-bit ``result_out``
+pins, whose model slew is twice the real one. Note that the models can hide up
+to about 37 ps of hold at FF on a path out of a partition, so flat timing, not
+the top on its views, decides hold across the partition pins.

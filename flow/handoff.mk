@@ -1,0 +1,142 @@
+# HAND-OFF VIEWS
+# Every view is written from the final layout of its level into build/handoff. The layout folders are only
+# read, and the views follow a new layout through the stamps below.
+HANDOFF := $(abspath $(BUILD))/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_KIT_slow := WC
+HANDOFF_KIT_typical := TC
+HANDOFF_KIT_fast := BC
+HANDOFF_JOBS ?= 4
+# The GDS check needs KLayout's Python module.
+HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+handoff_work = $(HANDOFF)/work/$(1)
+handoff_stamp = $(HANDOFF)/work/$(1).layout
+handoff_lef = $(HANDOFF)/lef/$(1).lef
+handoff_netlist = $(HANDOFF)/netlist/$(1).v
+handoff_lib = $(HANDOFF)/lib/$(1)_$(2).lib
+handoff_spef = $(HANDOFF)/spef/$(1)_$(2).spef
+handoff_sdc = $(HANDOFF)/sdc/$(1)_$(2).sdc
+handoff_block_libs = $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(call handoff_lib,$(block),$(2)))
+handoff_log = $(call handoff_work,$(1))/logs/asap7/$(1)/base/$(2).log
+handoff_listing = ls -l --time-style=full-iso 6_final.odb 6_final.gds 6_final.spef
+
+# Sessions run on one thread each, because up to four of them run side by side.
+handoff_flow = $(call layout_flow,$(1)) NUM_CORES=1 WORK_HOME=$(call handoff_work,$(1)) \
+  HANDOFF_LAYOUT=$(call layout_results,$(1))
+
+HANDOFF_FILES :=
+
+define handoff_level
+# LAYOUT STAMP
+# The flow writes the database, then the parasitics and last the GDS, so a GDS or SPEF older than the
+# database means that the level is being rebuilt.
+$(call handoff_stamp,$(1)): handoff-layout-files
+	mkdir -p $$(@D)
+	@cd $(call layout_results,$(1)) && for file in 6_final.odb 6_final.spef 6_final.gds; do \
+	  test -f $$$$file || { echo "no $$$$file of $(1): run make final-$(1) first"; exit 1; }; \
+	  test ! 6_final.odb -nt $$$$file || { echo "$$$$file of $(1) is older than its 6_final.odb: wait for the layout"; \
+	    exit 1; }; \
+	done
+	cd $(call layout_results,$(1)) && $(handoff_listing) > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# ABSTRACT AND NETLIST
+$(call handoff_lef,$(1)) $(call handoff_netlist,$(1)) &: $(call handoff_stamp,$(1)) flow/handoff/abstract.tcl \
+    scripts/handoff_check.py
+	mkdir -p $(HANDOFF)/lef $(HANDOFF)/netlist
+	rm -f $(call handoff_lef,$(1)) $(call handoff_netlist,$(1))
+	$$(call handoff_flow,$(1)) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/handoff/abstract.tcl RUN_LOG_NAME_STEM=abstract \
+	  HANDOFF_LEF=$(call handoff_lef,$(1)).part HANDOFF_NETLIST=$(call handoff_netlist,$(1)).part run > /dev/null \
+	  || { echo "abstract of $(1) failed, log in $(call handoff_log,$(1),abstract)"; exit 1; }
+	$(PYTHON) scripts/handoff_check.py abstract --level $(1) --lef $(call handoff_lef,$(1)).part \
+	  --netlist $(call handoff_netlist,$(1)).part --config flow/$(1)/config.mk
+	mv $(call handoff_lef,$(1)).part $(call handoff_lef,$(1))
+	mv $(call handoff_netlist,$(1)).part $(call handoff_netlist,$(1))
+
+# TIMING MODELS AND PARASITICS
+# The models are written from the functional constraints without the driving cells, which would add the
+# clock port's buffer to every arc.
+$(call handoff_work,$(1))/$(1)_model.sdc: constraints/$(1)_func.sdc
+	mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $$< > $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),
+$(call handoff_lib,$(1),$(corner)) $(call handoff_spef,$(1),$(corner)) &: $(call handoff_stamp,$(1)) \
+    $(call handoff_work,$(1))/$(1)_model.sdc $(call handoff_block_libs,$(1),$(corner)) flow/handoff/timing_model.tcl
+	mkdir -p $(HANDOFF)/lib $(HANDOFF)/spef
+	rm -f $(call handoff_lib,$(1),$(corner)) $(call handoff_spef,$(1),$(corner))
+	$$(call handoff_flow,$(1)) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/handoff/timing_model.tcl \
+	  RUN_LOG_NAME_STEM=model_$(corner) HANDOFF_CORNER=$(corner) HANDOFF_KIT=$(HANDOFF_KIT_$(corner)) \
+	  'HANDOFF_BLOCK_LIBS=$(call handoff_block_libs,$(1),$(corner))' \
+	  HANDOFF_MODEL_SDC=$(call handoff_work,$(1))/$(1)_model.sdc \
+	  HANDOFF_SPEF=$(call handoff_spef,$(1),$(corner)).part HANDOFF_LIB=$(call handoff_lib,$(1),$(corner)).part \
+	  run > /dev/null \
+	  || { echo "$(corner) model of $(1) failed, log in $(call handoff_log,$(1),model_$(corner))"; exit 1; }
+	mv $(call handoff_spef,$(1),$(corner)).part $(call handoff_spef,$(1),$(corner))
+	mv $(call handoff_lib,$(1),$(corner)).part $(call handoff_lib,$(1),$(corner))
+)
+
+# CONSTRAINTS
+# Each mode's constraints are written with the port budgets' reference register named, so that they load
+# without the sign-off command's helper, and are then loaded alone in a plain timer session.
+$(foreach mode,$(HANDOFF_MODES),
+$(call handoff_sdc,$(1),$(mode)): constraints/$(1)_$(mode).sdc $(call handoff_netlist,$(1)) \
+    $(call handoff_spef,$(1),slow) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,$(1),$(corner))) \
+    scripts/handoff_sdc.py scripts/handoff_sdc.tcl scripts/handoff_sdc_check.tcl
+	mkdir -p $(HANDOFF)/sdc
+	rm -f $$@
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_sdc.py --level $(1) --constraints $$< \
+	  --netlist $(call handoff_netlist,$(1)) --spef $(call handoff_spef,$(1),slow) --handoff $(HANDOFF) \
+	  $(foreach block,$(LAYOUT_BLOCKS_$(1)),--block $(block)) --work $(call handoff_work,$(1))/sdc_$(mode) --out $$@
+)
+
+HANDOFF_FILES += $(call handoff_lef,$(1)) $(call handoff_netlist,$(1)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(1),$(corner)) $(call handoff_spef,$(1),$(corner))) \
+  $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode)))
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# MERGED GDS
+# The top's GDS already holds the partitions' and the kit's cells. It is handed over only once every
+# partition and macro of the netlists stands in it as often as they are instantiated.
+$(HANDOFF)/gds/gadolinite.gds: $(call handoff_stamp,gadolinite) \
+    $(foreach level,$(LAYOUT_LEVELS),$(call handoff_netlist,$(level))) scripts/handoff_check.py
+	mkdir -p $(@D)
+	rm -f $@
+	$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff_check.py gds --gds $(call layout_results,gadolinite)/6_final.gds \
+	  --top gadolinite \
+	  $(foreach level,$(LAYOUT_LEVELS),--netlist $(call handoff_netlist,$(level)))
+	cp $(call layout_results,gadolinite)/6_final.gds $@.part
+	mv $@.part $@
+
+HANDOFF_FILES += $(HANDOFF)/gds/gadolinite.gds
+
+.PHONY: handoff handoff-views handoff-layout-files
+handoff-layout-files:
+
+handoff-views: $(HANDOFF_FILES)
+
+# The corners' models are compared with each other and every file is listed once all are written. The
+# views are handed over only if no layout changed while they were written.
+handoff:
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
+	@$(foreach level,$(LAYOUT_LEVELS),(cd $(call layout_results,$(level)) && $(handoff_listing)) | \
+	  cmp -s - $(call handoff_stamp,$(level)) || { echo "the layout of $(level) changed while its views were written: \
+	  run make handoff again"; exit 1; };)
+	$(PYTHON) scripts/handoff_check.py views --handoff $(HANDOFF) $(foreach level,$(LAYOUT_LEVELS),--level $(level)) \
+	  $(foreach level,$(LAYOUT_LEVELS),--flow-spef $(level)=$(call layout_results,$(level))/6_final.spef)
+
+clean::
+	rm -rf $(HANDOFF)
+
+# BOUNDARY TIMING
+# The top timed on the partitions' models is held to flat timing on every path across a partition pin.
+# BOUNDARY_OPTIONS can put a changed model in place of one, as --model gadolinite_slice_slow=FILE.
+.PHONY: boundary-timing
+boundary-timing:
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/boundary_timing.py --handoff $(HANDOFF) --work $(HANDOFF)/work/boundary \
+	  --jobs $(HANDOFF_JOBS) $(BOUNDARY_OPTIONS)
