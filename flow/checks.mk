@@ -141,10 +141,24 @@ clock-report: scripts/clock_report.py scripts/clock_report.tcl $(FLAT_SCRIPTS)
 
 # BUS PLAN
 # BUS_PLAN_DEF names another layout of the top. BUS_PLAN_OPTIONS=--placed accepts a top without routing and
-# leaves the wire layers out.
+# leaves the wire layers out. A passing check writes each bus's stations, pin groups and wire lengths to
+# bus_plan.tsv, and a failing one removes it.
+BUS_PLAN_TABLE := $(FLAT_WORK)/bus_plan.tsv
+
 bus-plan: scripts/bus_plan.py
 	$(PYTHON) scripts/bus_plan.py --build $(FLAT_BUILD) --kit $(CHECK_KIT) $(if $(BUS_PLAN_DEF),--def $(BUS_PLAN_DEF)) \
-	  $(BUS_PLAN_OPTIONS)
+	  --tsv $(BUS_PLAN_TABLE) $(BUS_PLAN_OPTIONS)
+
+# PLAN TABLES
+# The plan's tables of port budgets and buses, from the partitions' constraints and from the reports of make
+# bus-plan and make boundary-timing, which are not rebuilt here. PLAN_RUN names the run of the layouts in build/.
+PLAN_BOUNDARY ?= $(abspath $(BUILD))/handoff/work/boundary/boundary.rpt
+
+.PHONY: plan-tables
+plan-tables: scripts/plan_tables.py
+	@test -n "$(PLAN_RUN)" || { echo "error: name the run of the layouts in build/, as in PLAN_RUN=P8"; exit 1; }
+	$(PYTHON) scripts/plan_tables.py --run $(PLAN_RUN) --bus-plan $(BUS_PLAN_TABLE) --boundary $(PLAN_BOUNDARY) \
+	  --constraints constraints
 
 clean::
 	rm -rf $(FLAT_WORK)

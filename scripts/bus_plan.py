@@ -371,9 +371,12 @@ def stations(graph, net, sources, limit):
 def check_segments(graph, routed):
     failures = []
     rows = []
+    summary = []
     for bus in BUSES:
         bits = 0
         layers = collections.Counter()
+        hops = []
+        partition_pins = set()
         hauls_off_plan = collections.Counter()
         off_nets = collections.Counter()
         for segment in bus["segments"]:
@@ -385,6 +388,8 @@ def check_segments(graph, routed):
                 continue
             if segment.width:
                 bits += len(sinks)
+            partition_pins |= {f"{source[1]}/{source[2]}" for source in sources if source[0] == "partition"}
+            partition_pins |= {name for name, _ in sinks if "/" in name}
             found = collections.Counter()
             wrong = []
             for name, net in sinks:
@@ -409,6 +414,7 @@ def check_segments(graph, routed):
             measured = ", ".join(f"{count} bits with {'no path' if value is None else value}"
                                  for value, count in sorted(found.items(), key=lambda item: (item[0] is None, item[0])))
             rows.append((bus["name"], segment.name, len(sinks), expected, measured))
+            hops.append((segment.name, expected, sorted(found, key=lambda value: (value is None, value))))
             if wrong:
                 failures.append(f"{bus['name']}, {segment.name}: {len(wrong)} bits off the plan's {expected} "
                                 f"stations, such as {'; '.join(wrong[:4])}")
@@ -425,7 +431,9 @@ def check_segments(graph, routed):
                 off = ", ".join(f"{length:.0f} um on {layer}" for layer, length in sorted(hauls_off_plan.items()))
                 worst = ", ".join(f"{name} ({length:.0f} um)" for name, length in off_nets.most_common(3))
                 failures.append(f"{bus['name']}: hauls off {' and '.join(sorted(bus['layers']))}: {off}; worst nets {worst}")
-    return rows, failures
+        summary.append({"name": bus["name"], "bits": bus["bits"], "found_bits": bits, "layers": bus["layers"],
+                        "hops": hops, "pins": partition_pins, "lengths": layers})
+    return rows, failures, summary
 
 
 def side_of(box, outline, tolerance):
@@ -514,6 +522,24 @@ def check_pins(design, macros):
     return rows, failures
 
 
+def write_table(path, layout, routed, summary):
+    layers = sorted({layer for bus in summary for layer in bus["lengths"]},
+                    key=lambda layer: (int(re.sub(r"\D", "", layer) or 0), layer))
+    lines = [f"# bus plan of {layout} ({'routed' if routed else 'not routed'}), wire lengths in um",
+             "\t".join(["bus", "bits", "bits_found", "layers", "stations", "partition_pin_groups"] + layers)]
+    for bus in summary:
+        stations = ";".join(f"{name}={expected}:{','.join('none' if value is None else str(value) for value in found)}"
+                            for name, expected, found in bus["hops"])
+        groups = sorted({re.sub(r"\[\d+\]$", "", pin) for pin in bus["pins"]})
+        lines.append("\t".join([bus["name"], str(bus["bits"]), str(bus["found_bits"]),
+                                " ".join(sorted(bus["layers"])), stations, " ".join(groups)]
+                               + [f"{bus['lengths'].get(layer, 0.0):.1f}" for layer in layers]))
+    path.parent.mkdir(parents=True, exist_ok=True)
+    part = path.with_name(path.name + ".part")
+    part.write_text("\n".join(lines) + "\n")
+    part.replace(path)
+
+
 def main():
     parser = argparse.ArgumentParser(description="The top's layout against the bus plan.")
     parser.add_argument("--build", default="build")
@@ -521,7 +547,14 @@ def main():
     parser.add_argument("--def", dest="layout", help="top DEF; by default the latest stage of the flow")
     parser.add_argument("--placed", action="store_true",
                         help="accept a top without routing, and leave the wire layers out")
+    parser.add_argument("--tsv", help="write each bus's stations, pin groups and wire length per layer here "
+                                      "when the check passes")
     args = parser.parse_args()
+
+    # A table of an earlier layout must not outlive a failed check.
+    table = pathlib.Path(args.tsv) if args.tsv else None
+    if table is not None and table.exists():
+        table.unlink()
 
     build = pathlib.Path(args.build)
     results = build / TOP / "results" / "asap7" / TOP / "base"
@@ -560,7 +593,7 @@ def main():
         print(f"FAIL: no LEF for {', '.join(missing)}")
         return 1
 
-    station_rows, failures = check_segments(graph, routed)
+    station_rows, failures, summary = check_segments(graph, routed)
     pin_rows, pin_failures = check_pins(design, macros)
     failures += pin_failures
 
@@ -578,6 +611,8 @@ def main():
         for failure in failures:
             print(f"FAIL: {failure}")
         return 1
+    if table is not None:
+        write_table(table, layout, routed, summary)
     if routed:
         print("\nbus plan passed: stations, partition pins and wire layers as planned")
     else:
