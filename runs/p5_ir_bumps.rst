@@ -1,0 +1,70 @@
+P5 and P7: IR drop fed from the bump array
+==========================================
+
+Run P4 passed sign-off's IR check with the top's grid fed from every M9
+strap. The plan feeds the mesh from a modeled bump array instead: 16 um pads,
+each rail on a 50 um grid, the VSS grid 25 um off the VDD grid in both
+directions, 44 pads a rail centered on the die. ``make bump-sources`` now writes
+that array into ``signoff/gadolinite.bumps.toml`` as feed points on the M9
+straps under each pad, five points along each strap, and the top's sign-off
+includes it.
+
+P5: the P4 mesh on the bump array
+---------------------------------
+
+We ran sign-off's ``power`` and ``ir`` checks on the unchanged P4 top with the
+new feed points::
+
+    fail drop/VDD: 3.286 % (at most 2), 23 mV at u_slice3 (497.313, 167.157)
+    fail drop/VSS: 2.7531 % (at most 2), 19.3 mV at u_slice0 (75.105, 166.773)
+    power_mw=228.67
+
+The P4 mesh had 1.6 um M8 and M9 straps at a 12.5 um pitch. At that pitch a
+16 um pad lands on one VDD strap and on two VSS straps, which is why VSS reads
+lower. Sign-off prices M8 and M9 at 0.401 ohm a square, so a 1.6 um strap has
+0.25 ohm/um, and each pad's 7 to 11 mA leaves along one or two such straps.
+The worst points are the slices, which draw 39.4 mW each on 15,600 um2, about
+twice the die's mean density.
+
+Fix:
+
+* M9 at a 10 um pitch, with VDD and VSS 5 um apart and the offset computed
+  from the die so that each pad lies across two straps of its own rail, 5 um
+  either side of its center.
+* M8 at its widest strap, 2 um (the kit's maximum width), at 6 um, the closest
+  pitch that keeps 1 um between the rails.
+* M9 first at 3 um.
+
+P7: the new mesh
+----------------
+
+After P6 and P7 had rebuilt the top with this mesh, the partitions' own
+sign-off runs were repeated, since their power is what the top counts for
+them. Sign-off's ``power`` and ``ir`` checks on P7::
+
+    PASS  power        3 of 3 items passed
+    fail drop/VDD: 2.004 % (at most 2), 14 mV at u_slice3 (497.313, 167.157)
+    VSS within 2 %
+    power_mw=229.1
+
+The 3 um straps missed the limit by 0.004%. M9 has no maximum width in the
+kit, so the straps were widened to 4 um, which keeps the 1 um spacing that
+wide M9 needs between the rails. The result of that mesh is in run P8.
+
+=======  =====================  ===========  ===========
+Run      Mesh (M8 / M9)         VDD drop     VSS drop
+=======  =====================  ===========  ===========
+P4       1.6 um at 12.5 um,     1.89%        not read
+         fed at every strap
+P5       same, bump array       3.29%        2.75%
+P7       2 um at 6 / 3 um at    2.004%       under 2%
+         10, bump array
+=======  =====================  ===========  ===========
+
+Power and drop are estimates: the macros are counted at the specification's
+4 mW and 2.5 mW on top of what their abstract Liberty views state, and the
+activity is that of the workload run without cell delays.
+
+The IR figure read on run P6 is not used, because the partitions had just been
+rebuilt byte for byte but their GDS carries a new date stamp, so sign-off
+counted them without their own runs' power (52 mW in all).
