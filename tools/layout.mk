@@ -14,7 +14,10 @@ LAYOUT_FLOW_OPTIONS := OPENROAD_EXE=$(LAYOUT_EXE)
 # The tree is bounded by the 40 ps skew budget and built without looking at the data paths. Timed, it
 # clocked the slice's chain input registers 15 ps late at FF to help setup at SS, which left no room to pad
 # their hold.
-LAYOUT_FLOW_OPTIONS += 'CTS_ARGS=-buf_list $$(CTS_BUF_LIST) -repair_clock_nets -max_skew 40 -no_timing'
+# A level may name the root cell of its tree in CTS_ROOT_BUF.
+LAYOUT_CTS_OPTIONS ?=
+LAYOUT_FLOW_OPTIONS += 'CTS_ARGS=-buf_list {$$(CTS_BUF_LIST)} $$(if $$(CTS_ROOT_BUF),-root_buf $$(CTS_ROOT_BUF)) \
+  -repair_clock_nets -max_skew 40 -no_timing $(LAYOUT_CTS_OPTIONS)'
 
 # Hooks that use the tool's own commands. The settings are kept in the database from the clock tree on, and
 # the last repair runs on extracted wires once detailed routing is clean.
