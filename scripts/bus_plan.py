@@ -17,6 +17,10 @@ STAGES = ["6_final", "5_route", "4_cts", "3_place"]
 # on a bus, which is more than the 1.08 um margin that a port's wire crosses) and one pitch of offset at
 # each via of the stack up to M7 (0.23 um in all).
 HAUL_UM = 5.4 + 1.67 + 0.23
+
+# A bus fans out to its pins along a partition's edge, where the top's straps stop 2 um short of the
+# partition, so a piece that lies within that band is pin access at any length.
+PIN_BAND_UM = 2.0
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 
 # BUS PLAN
@@ -180,7 +184,7 @@ def read_def(path):
 
 
 def wire_lengths(wiring, units):
-    """Lengths in um of the straight wire pieces, as (layer, length) pairs."""
+    """The straight wire pieces, as (layer, length, (x1, y1, x2, y2)) in um."""
     pieces = []
     for part in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER|NOSHIELD)\b", wiring)[1:]:
         words = part.split()
@@ -193,7 +197,8 @@ def wire_lengths(wiring, units):
             if previous is not None:
                 x = previous[0] if x == "*" else float(x)
                 y = previous[1] if y == "*" else float(y)
-                pieces.append((layer, (abs(x - previous[0]) + abs(y - previous[1])) / units))
+                pieces.append((layer, (abs(x - previous[0]) + abs(y - previous[1])) / units,
+                               (previous[0] / units, previous[1] / units, x / units, y / units)))
             elif x != "*" and y != "*":
                 x, y = float(x), float(y)
             else:
@@ -291,14 +296,16 @@ class Graph:
         wanted. Logic that decodes or merges the bus belongs to its block, not to the bus."""
         if net in nets or not (self.reach(net) & wanted):
             return
+        if self.start(net) is not None:
+            nets.add(net)
+            return
+        inst = self.driver[net][0]
+        if not REPEATER.match(self.master(inst)):
+            return
         nets.add(net)
-        if self.start(net) is None:
-            inst = self.driver[net][0]
-            if not REPEATER.match(self.master(inst)):
-                return
-            for pin, data in self.macros[self.master(inst)]["pins"].items():
-                if data["direction"] == "INPUT" and (inst, pin) in self.pin_net:
-                    self.bus_wires(self.pin_net[(inst, pin)], wanted, nets)
+        for pin, data in self.macros[self.master(inst)]["pins"].items():
+            if data["direction"] == "INPUT" and (inst, pin) in self.pin_net:
+                self.bus_wires(self.pin_net[(inst, pin)], wanted, nets)
 
     def data_net(self, inst):
         return self.pin_net.get((inst, "D"))
@@ -368,7 +375,36 @@ def stations(graph, net, sources, limit):
 
 
 # CHECKS
+def partition_outlines(design, macros):
+    outlines = []
+    for inst, data in design["components"].items():
+        if data["master"] not in PARTITION_MASTERS:
+            continue
+        width, height = macros[data["master"]]["size"]
+        if data["place"][2] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = data["place"][0] / design["units"], data["place"][1] / design["units"]
+        outlines.append((left, bottom, left + width, bottom + height))
+    return outlines
+
+
+def in_pin_band(box, outlines):
+    """True if a piece lies in the band along a partition's edge, outside the partition and at most
+    PIN_BAND_UM from it, or runs along the edge inside it, where the pins are."""
+    x1, x2 = sorted(box[0::2])
+    y1, y2 = sorted(box[1::2])
+    for left, bottom, right, top in outlines:
+        inside_outer = (x1 >= left - PIN_BAND_UM and x2 <= right + PIN_BAND_UM and
+                        y1 >= bottom - PIN_BAND_UM and y2 <= top + PIN_BAND_UM)
+        inside_inner = (x2 > left + PIN_BAND_UM and x1 < right - PIN_BAND_UM and
+                        y2 > bottom + PIN_BAND_UM and y1 < top - PIN_BAND_UM)
+        if inside_outer and not inside_inner:
+            return True
+    return False
+
+
 def check_segments(graph, routed):
+    bands = partition_outlines(graph.design, graph.macros)
     failures = []
     rows = []
     summary = []
@@ -406,9 +442,9 @@ def check_segments(graph, routed):
                     for item in [net] + [graph.data_net(register[1]) for register in registers]:
                         graph.bus_wires(item, frozenset(sources | registers), nets)
                     for item in nets:
-                        for layer, length in graph.design["nets"][item]["wires"]:
+                        for layer, length, box in graph.design["nets"][item]["wires"]:
                             layers[layer] += length
-                            if length > HAUL_UM and layer not in bus["layers"]:
+                            if length > HAUL_UM and layer not in bus["layers"] and not in_pin_band(box, bands):
                                 hauls_off_plan[layer] += length
                                 off_nets[item] += length
             measured = ", ".join(f"{count} bits with {'no path' if value is None else value}"

@@ -62,9 +62,12 @@ export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_check.tcl
 
 # CLOCK TREE AND REPAIR
-# The tree is built of LVT BUFx12 on M5. Timing is repaired in the hook after the tree, where the port
-# budgets can follow it, and hold keeps 10 ps because a partition reads worse in flat timing than alone.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree is built of LVT buffers on M5, with a BUFx24 at its root, so that the trunk across the die
+# reaches all four slices' clock pins within a few ps of each other (run P10). Timing is repaired in the
+# hook after the tree, where the port budgets can follow it, and hold keeps 10 ps because a partition reads
+# worse in flat timing than alone.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -18,8 +18,11 @@ set dbu [$block getDbUnitsPerMicron]
 set die_width [expr { [[$block getDieArea] dx] / double($dbu) }]
 set core_left [expr { [[$block getCoreArea] xMin] / double($dbu) }]
 set array_left [expr { ($die_width - ($bump_columns - 1) * $bump_pitch - $bump_pitch / 2) / 2 }]
-set vdd_strap_left [expr { $array_left - $mesh_pitch / 2 - $m9_width / 2 - $core_left }]
-set m9_offset [expr { $vdd_strap_left - $mesh_pitch * floor($vdd_strap_left / $mesh_pitch) }]
+
+# The grid tool puts a VDD strap's center half a pitch before the offset that it is given (runs P7 and
+# P10), so the offset is the first pad column's distance from the core's edge.
+set pad_column [expr { $array_left - $core_left }]
+set m9_offset [expr { $pad_column - $mesh_pitch * floor($pad_column / $mesh_pitch) }]
 
 # TOP GRID
 # Rails and M5/M6 straps serve the top's own cells. They stop at the partitions, whose abstracts block M1
