@@ -93,7 +93,7 @@ layout:
 
 # Every level's sign-off and every own check runs, and the target fails at the end if any of them failed.
 SIGNOFF_CHECKS := four-state four-state-final flat-cells $(foreach level,$(LEVELS),scan-$(level) vt-$(level) check-floorplan-$(level)) \
-  flat-timing clock-report bus-plan bump-sources-check boundary-timing
+  flat-timing clock-report bus-plan bump-sources-check handoff boundary-timing
 
 signoff: layout
 	failed=""; \

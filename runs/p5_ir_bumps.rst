@@ -1,4 +1,4 @@
-P5 and P7: IR drop fed from the bump array
+P5 to P12: IR drop fed from the bump array
 ==========================================
 
 Run P4 passed sign-off's IR check with the top's grid fed from every M9
@@ -49,7 +49,23 @@ them. Sign-off's ``power`` and ``ir`` checks on P7::
 
 The 3 um straps missed the limit by 0.004%. M9 has no maximum width in the
 kit, so the straps were widened to 4 um, which keeps the 1 um spacing that
-wide M9 needs between the rails. The result of that mesh is in run P8.
+wide M9 needs between the rails.
+
+P10 and P11: 4 um M9
+--------------------
+
+P10 read 1.948% on VDD. Its straps stood 2 um west and 8 um east of each
+pad's center rather than 5 um either side, because the grid tool puts a VDD
+strap's center half a pitch before the offset that it is given. P11 corrected
+the offset and read 1.941% (13.6 mV), with the worst point again at slice 3.
+
+The current file of P11 shows where that drop arises. Sign-off draws each
+partition's 56 mA from its M6 supply pins at the partition's middle, and from
+there along 0.288 um M6 pins (0.38 ohm a square, 1.3 ohm/um) to the nearest
+M7 strap, 3.2 um away for slice 3: 1.6 mA a pin over about 4 ohm, some 7 mV,
+half of the total. The M8 and M9 mesh takes only a few mV. The M7 straps were
+therefore set at 5.4 um instead of 10.8 um, so that no point of a pin is more
+than 2.7 um from a strap (run P12).
 
 =======  =====================  ===========  ===========
 Run      Mesh (M8 / M9)         VDD drop     VSS drop
@@ -59,6 +75,9 @@ P4       1.6 um at 12.5 um,     1.89%        not read
 P5       same, bump array       3.29%        2.75%
 P7       2 um at 6 / 3 um at    2.004%       under 2%
          10, bump array
+P10      2 um at 6 / 4 um at    1.948%       under 2%
+         10, off center
+P11      same, centered         1.941%       under 2%
 =======  =====================  ===========  ===========
 
 Power and drop are estimates: the macros are counted at the specification's

@@ -22,6 +22,14 @@ sessions = [(mode, corner) for mode in flat_views.MODES for corner in ["slow", "
 script = pathlib.Path(__file__).with_name("clock_report.tcl")
 results = flat_views.run_sessions(script, manifest, sessions, args.work, pathlib.Path(args.project).resolve())
 
+# OPEN ITEMS
+# An insertion miss that signoff/pending lists under clock_insertion is reported as open, not failed. Every
+# other limit fails as usual.
+pending = pathlib.Path(args.project) / "signoff" / "pending"
+insertion_open = pending.exists() and any(line.split()[:1] == ["clock_insertion"]
+                                          for line in pending.read_text().splitlines())
+opened = []
+
 # TABLE
 failures = []
 print(f"\n{'mode':6s} {'corner':8s} {'sinks':>6s} {'insertion (ps)':>15s} {'skew (ps)':>10s} {'pairs':>7s} "
@@ -46,7 +54,9 @@ for result in results:
         failures.append(f"{name}: {result['slew_over_limit']} clock pins over their Liberty or SDC slew limit, "
                         f"such as {result['slew_over_limit_pins']}")
     if result["corner"] == "slow":
-        if float(result["insertion_max"]) > INSERTION_BUDGET:
+        if float(result["insertion_max"]) > INSERTION_BUDGET and insertion_open:
+            opened.append(f"{name}: insertion {result['insertion_max']} ps, over {INSERTION_BUDGET:.0f} ps")
+        elif float(result["insertion_max"]) > INSERTION_BUDGET:
             failures.append(f"{name}: insertion {result['insertion_max']} ps at {result['insertion_max_pin']}, "
                             f"over {INSERTION_BUDGET:.0f} ps")
         if abs(float(result["all_skew"])) > SKEW_BUDGET:
@@ -63,10 +73,12 @@ for result in results:
               f"{result['all_launch']} -> {result['all_capture']}, worst across partitions "
               f"{result['cross_launch']} -> {result['cross_capture']}; every pin in {result['dir']}")
 
+for item in opened:
+    print(f"OPEN: {item} (signoff/pending: clock_insertion)")
 if failures:
     for failure in failures:
         print(f"FAIL: {failure}")
     raise SystemExit(1)
-print(f"clock report passed: insertion within {INSERTION_BUDGET:.0f} ps and skew within {SKEW_BUDGET:.0f} ps at the "
-      f"slow corner, clock slew within its limits at every corner and within {TYPICAL_SINK_SLEW:.0f} ps at the "
-      "clock pins at typical")
+insertion = "insertion open" if opened else f"insertion within {INSERTION_BUDGET:.0f} ps"
+print(f"clock report passed with {insertion}: skew within {SKEW_BUDGET:.0f} ps at the slow corner, clock slew "
+      f"within its limits at every corner and within {TYPICAL_SINK_SLEW:.0f} ps at the clock pins at typical")

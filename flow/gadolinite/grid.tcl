@@ -36,7 +36,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+
+# Sign-off draws each partition's current from its M6 pins at the partition's middle, so the drop along a
+# pin to the nearest M7 strap counted for half of the top's 1.94% at a 10.8 um M7 pitch (run P11). At
+# 5.4 um no point of a pin is more than 2.7 um from a strap.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr { $mesh_pitch / 2 - $m9_width }] \
   -pitch $mesh_pitch -offset $m9_offset
