@@ -95,10 +95,13 @@ layout:
 SIGNOFF_CHECKS := four-state four-state-final flat-cells $(foreach level,$(LEVELS),scan-$(level) vt-$(level) check-floorplan-$(level)) \
   flat-timing clock-report bus-plan bump-sources-check handoff boundary-timing
 
+# SIGNOFF_FLAGS passes options to every sign-off run, such as --release or --record.
+SIGNOFF_FLAGS ?=
+
 signoff: layout
 	failed=""; \
 	for level in gadolinite_slice gadolinite_gradient gadolinite; do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \

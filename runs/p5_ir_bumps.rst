@@ -78,7 +78,13 @@ P7       2 um at 6 / 3 um at    2.004%       under 2%
 P10      2 um at 6 / 4 um at    1.948%       under 2%
          10, off center
 P11      same, centered         1.941%       under 2%
+P12      same, M7 at 5.4 um     1.462%       under 2%
 =======  =====================  ===========  ===========
+
+P12 kept its sign-off timing (setup +63.7 ps at SS, hold +2.4 ps at FF, on a
+scan input's path into a station), its bus layers and its clock tree. The
+partitions read 0.50% (slice) and 0.28% (gradient) of their 1.0%, so the drops
+add up to at most 1.96% a rail against the specification's 3%.
 
 Power and drop are estimates: the macros are counted at the specification's
 4 mW and 2.5 mW on top of what their abstract Liberty views state, and the

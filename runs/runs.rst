@@ -26,6 +26,14 @@ P3   ``gadolinite``           GDS        +63.7     0         +13.7      0       
 P4   ``gadolinite_slice``     sign-off   +1.1      0         +13.0      0         0         16,708  128.5 x 117.5  p4_routed_signoff.rst
 P4   ``gadolinite_gradient``  sign-off   +25.2     0         +13.9      0         0         9,039   80.6 x 95.0    p4_routed_signoff.rst
 P4   ``gadolinite``           sign-off   +63.8     0         +5.8       0         0         8,530   572.5 x 229.2  p4_routed_signoff.rst
+P5   ``gadolinite``           IR only    not run   not run   not run    0         not run   8,530   572.5 x 229.2  p5_ir_bumps.rst
+P6   ``gadolinite``           GDS        not run   not run   not run    2         not run   8,530   572.5 x 229.2  p6_bus_layers.rst
+P7   ``gadolinite``           GDS        +63.6     0         +4.0       4         not run   8,530   572.5 x 229.2  p6_bus_layers.rst
+P8   every level              GDS        not run   not run   not run    not read  not run   34,277  572.5 x 229.2  p8_clock_trees.rst
+P9   every level              GDS        not run   not run   not run    not read  not run   34,277  572.5 x 229.2  p8_clock_trees.rst
+P10  ``gadolinite``           GDS        +62.7     0         +9.9       not read  not run   8,530   572.5 x 229.2  p8_clock_trees.rst
+P11  ``gadolinite``           GDS        +63.7     0         +9.9       not read  not run   8,530   572.5 x 229.2  p5_ir_bumps.rst
+P12  ``gadolinite``           GDS        +63.7     0         +2.4       5         not run   8,530   572.5 x 229.2  p5_ir_bumps.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -37,6 +45,11 @@ its TNS was read with those paths in.
 The routed slice had 16 to 24 gcell edges over the adjusted capacity in P3 and
 20 in P4, all with free tracks, and every level's detailed route closed with no
 violation.
+
+From P5 on only the top changed, except in P8 and P9, which rebuilt every
+level in a separate build folder to try other partition clock trees and were
+not kept. Their slack was read by sign-off's slack check alone, and their DRC
+was not run. P5 re-read the P4 layout with the bump array as feed points.
 
 Layout pictures of P4: ``gadolinite.png``, ``gadolinite_slice.png``,
 ``gadolinite_gradient.png`` in this folder.
