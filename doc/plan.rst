@@ -409,7 +409,10 @@ to a free track of the bus's layers, and the widest cell on a bus (SDFHx4,
 1.67 um) and one pitch of offset at each via up to M7 (0.23 um) come on top.
 Along a partition's edge a bus fans out to its pins, which stand at their own
 pitch, in the 2 um band where the top's straps stop short of the partition, so
-a piece in that band counts as pin access at any length. The check counts a
+a piece in that band counts as pin access at any length. The same holds for
+the band of 3.08 um along the die's edge, the 1.08 um margin outside the rows
+and 2 um more, where the router fans the result chain out to the output pins
+(run P13). The check counts a
 bus's own wires, from its registers, pins and ports through buffers and
 inverters. A haul behind a gate, such as the reset gating in front of a
 station, is not counted.

@@ -102,6 +102,7 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_5_place_dp.odb
 # CLOCK TREE
 # The tree step also repairs timing in its closing hook, once the port budgets follow the tree.
 $$($(1)_RESULTS)/4_1_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/common/clock_tree.tcl flow/common/clock_repair.tcl \
+    $(wildcard flow/$(1)/clock_repair.tcl) \
     $(LAYOUT_TOOL_CTS_HOOK)
 	$$(call layout_flow,$(1)) do-4_1_cts
 

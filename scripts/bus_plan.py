@@ -19,8 +19,10 @@ STAGES = ["6_final", "5_route", "4_cts", "3_place"]
 HAUL_UM = 5.4 + 1.67 + 0.23
 
 # A bus fans out to its pins along a partition's edge, where the top's straps stop 2 um short of the
-# partition, so a piece that lies within that band is pin access at any length.
+# partition, so a piece that lies within that band is pin access at any length. The same holds for the
+# top's ports along the die's edge, where the band takes in the 1.08 um margin outside the rows.
 PIN_BAND_UM = 2.0
+PORT_BAND_UM = 1.08 + PIN_BAND_UM
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 
 # BUS PLAN
@@ -388,11 +390,16 @@ def partition_outlines(design, macros):
     return outlines
 
 
-def in_pin_band(box, outlines):
+def in_pin_band(box, outlines, die):
     """True if a piece lies in the band along a partition's edge, outside the partition and at most
-    PIN_BAND_UM from it, or runs along the edge inside it, where the pins are."""
+    PIN_BAND_UM from it, or runs along the edge inside it, where the pins are, or in the band along the
+    die's edge where the ports are."""
     x1, x2 = sorted(box[0::2])
     y1, y2 = sorted(box[1::2])
+    left, bottom, right, top = die
+    if (x2 <= left + PORT_BAND_UM or x1 >= right - PORT_BAND_UM or
+            y2 <= bottom + PORT_BAND_UM or y1 >= top - PORT_BAND_UM):
+        return True
     for left, bottom, right, top in outlines:
         inside_outer = (x1 >= left - PIN_BAND_UM and x2 <= right + PIN_BAND_UM and
                         y1 >= bottom - PIN_BAND_UM and y2 <= top + PIN_BAND_UM)
@@ -405,6 +412,7 @@ def in_pin_band(box, outlines):
 
 def check_segments(graph, routed):
     bands = partition_outlines(graph.design, graph.macros)
+    die = [value / graph.design["units"] for value in graph.design["die"]]
     failures = []
     rows = []
     summary = []
@@ -444,7 +452,7 @@ def check_segments(graph, routed):
                     for item in nets:
                         for layer, length, box in graph.design["nets"][item]["wires"]:
                             layers[layer] += length
-                            if length > HAUL_UM and layer not in bus["layers"] and not in_pin_band(box, bands):
+                            if length > HAUL_UM and layer not in bus["layers"] and not in_pin_band(box, bands, die):
                                 hauls_off_plan[layer] += length
                                 off_nets[item] += length
             measured = ", ".join(f"{count} bits with {'no path' if value is None else value}"

@@ -64,15 +64,16 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_check.tcl
 # CLOCK TREE AND REPAIR
 # The tree is built of LVT buffers on M5, with a BUFx24 at its root, so that the trunk across the die
 # reaches all four slices' clock pins within a few ps of each other (run P10). Timing is repaired in the
-# hook after the tree, where the port budgets can follow it, and hold keeps 10 ps because a partition reads
-# worse in flat timing than alone.
+# hook after the tree, where the port budgets can follow it. Hold keeps 20 ps: flat timing counts the port
+# budgets from the mean clock arrival of every register, partitions included, and read the scan inputs'
+# hold 12.8 ps worse than sign-off at the top, which left +2.4 ps at a 10 ps margin (run P12).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
-export POST_CTS_TCL = $(COMMON_DIR)/clock_repair.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 # The routing stage drops the flow's own margin, so the repair on extracted wires reads this copy.
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
