@@ -15,6 +15,7 @@ include tools/synthesis.mk
 -include flow/layout.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/formal.mk
 
 .PHONY: synth cells equiv bench early validate clean
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
