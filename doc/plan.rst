@@ -613,8 +613,8 @@ under that slice.
 Clocking
 --------
 
-``clk`` enters on the south edge near the middle of the die (x about 277 um),
-so that the trunk reaches slices 0 and 3 over equal lengths. The trunk runs
+``clk`` enters on the south edge halfway between the clock pins of slices 0
+and 3 (x = 285.1 um), so that the trunk reaches both over equal lengths. The trunk runs
 north through the band to the channel under the slice row and then east and
 west in it, with drops north into each slice's ``clk`` pin in the middle of its
 south edge and south into the gradient and the top region. The top's tree is
@@ -622,7 +622,11 @@ balanced against the insertion delay that each partition's timing view reports
 at its ``clk`` pin.
 
 We budget 350 ps of insertion and 40 ps of skew at the slow corner between any
-two registers that talk, measured flat. Clock gates sit in the ``clock_gate``
+two registers that talk, measured flat. The routed top misses the insertion
+budget: 410 to 455 ps at SS after three attempts (runs P7 to P10), with 200
+to 230 ps inside the partitions' trees and 210 to 270 ps in the trunk across
+the die. Skew (28.3 ps) and clock slew are within their limits. The budget
+stands, and the item is open in ``signoff/pending``. Clock gates sit in the ``clock_gate``
 wrapper, which holds the gate open while reset is asserted so that a
 synchronous reset reaches the flops behind it. ``scan_en`` drives the test
 enable of each gate.
@@ -641,17 +645,26 @@ Power grid
 
 * Partitions use M1 and M2 rails and M5 and M6 straps, have their supply pins
   on M6 and stay at or below M6.
-* The top uses the same rails and straps in its region and strips, M7 stubs,
-  and an M8 and M9 mesh over the whole die.
-* The mesh is fed on M9 from a modeled bump array of 16 um pads with each rail
-  at a 50 um pitch, about 44 bumps a rail at the estimated die.
+* The top uses the same rails and straps in its region and strips, M7 straps
+  (0.544 um at 5.4 um) that cross everything and join the partitions' M6
+  pins, and an M8 and M9 mesh over the whole die: M8 2 um at 6 um, M9 4 um at
+  10 um.
+* The mesh is fed on M9 from a modeled bump array of 16 um pads, 44 a rail,
+  each rail on a 50 um grid, the VSS grid 25 um off the VDD grid in both
+  directions, and the array centered on the die. The M9 straps are aligned so
+  that each pad lies across two straps of its own rail. Sign-off reads the
+  pads as feed points on those straps (``make bump-sources``).
 
 Static drop must stay within 3% per rail. The drops of the two levels add, so
 we give 2.0% to the top and 1.0% to each partition. The macros are taken at
 4 mW for each of the 18 fakeram_256x128 and 2.5 mW for each of the eight
 fakeram_256x64 (92 mW in all), and the logic at the activity of the
-testbench's workload run. The strap pitch is set where the first placed slice
-meets its 1.0%.
+testbench's workload run. The partitions' strap pitch is set where the first
+placed slice meets its 1.0%. The top's mesh was sized from the drop map of
+runs P5 to P12 (``runs/``): the 1.6 um M8 and M9 straps of P4 read 3.3%, and
+the last step, M7 at 5.4 um instead of 10.8 um, took the top from 1.94% to
+1.46%, because sign-off draws each partition's current from its M6 pins at
+the partition's middle.
 
 Scan and Vt
 -----------
