@@ -25,7 +25,7 @@ Run    Change                          Sign-off hold   Flat hold
 =====  ==============================  ==============  ===============
 P12    hold margin 10 ps               +2.4            -10.4
 P13    hold margin 20 ps               +10.0           -1.8
-P14    and a second buffer behind      +10.0           +0.6
+P14    and a second buffer behind      +10.6           +0.6
        each of the top's four scan
        inputs
 =====  ==============================  ==============  ===============

@@ -69,11 +69,14 @@ P9 (2)        370 to 415 ps   28.7 ps    3 over     clock-gate slew over 60 ps
 P10 (3)       410 to 455 ps   28.3 ps    in limit   best within every limit
 ============  ==============  =========  =========  =========================
 
-The P10 tree is kept. It is 105 ps over the plan's 350 ps, because about 200
+The P10 tree is kept. After later changes to the mesh and the hold margin it
+let the skew to the gradient grow to 46 ps, and P16 added a clock buffer at the
+gradient's pin (``p14_clock_skew.rst``), which leaves 417.6 to 466.3 ps and
+32.3 ps of skew. It is 105 ps over the plan's 350 ps, because about 200
 to 230 ps of insertion lie inside the partitions and the trunk across the
 572 um die adds 210 to 270 ps. Meeting the budget needs both shallower
 partition trees with their clock gates held to the slew limit, for example by
 a buffer of their own at each gate, as the SRAM clock pins already have, and a
 trunk of placed drivers; neither was tried within the three attempts. The item
-stays in ``signoff/pending`` with the P10 figure, and the plan keeps the
+stays in ``signoff/pending`` with the P16 figure, and the plan keeps the
 budget.

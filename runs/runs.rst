@@ -35,7 +35,9 @@ P10  ``gadolinite``           GDS        +62.7     0         +9.9       not read
 P11  ``gadolinite``           GDS        +63.7     0         +9.9       not read  not run   8,530   572.5 x 229.2  p5_ir_bumps.rst
 P12  ``gadolinite``           GDS        +63.7     0         +2.4       5         not run   8,530   572.5 x 229.2  p5_ir_bumps.rst
 P13  ``gadolinite``           GDS        +63.7     0         +10.0      not read  not run   8,530   572.5 x 229.2  p12_port_hold.rst
-P14  ``gadolinite``           GDS        +63.7     0         +10.0      not read  not run   8,530   572.5 x 229.2  p12_port_hold.rst
+P14  ``gadolinite``           GDS        +63.7     0         +10.6      not read  not run   8,530   572.5 x 229.2  p12_port_hold.rst
+P15  ``gadolinite``           GDS        not run   not run   not run    not read  not run   8,530   572.5 x 229.2  p14_clock_skew.rst
+P16  ``gadolinite``           GDS        +63.7     0         +10.8      not read  not run   8,530   572.5 x 229.2  p14_clock_skew.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
