@@ -664,7 +664,9 @@ placed slice meets its 1.0%. The top's mesh was sized from the drop map of
 runs P5 to P12 (``runs/``): the 1.6 um M8 and M9 straps of P4 read 3.3%, and
 the last step, M7 at 5.4 um instead of 10.8 um, took the top from 1.94% to
 1.46%, because sign-off draws each partition's current from its M6 pins at
-the partition's middle.
+the partition's middle. Every drop and power figure is an estimate: the SRAMs
+have abstract power views, to which sign-off adds the assumed 4 mW and 2.5 mW
+a macro, and one typical timing view.
 
 Scan and Vt
 -----------
