@@ -734,7 +734,13 @@ breaking setup at SS.
      - slice 24,000, gradient 19,000, top 10,000. The locked counts are twice
        these as a ceiling, and each level's count is reported against its
        estimate. Run P2 synthesized 17,174, 9,039 and 8,594 cells, so
-       ``LANES`` stays at 8
+       ``LANES`` stays at 8, the top of the accepted range. The corrected size
+       is 16,708, 9,039 and 8,530 synthesized cells (84,401 for the top with
+       its five partition copies), and 128,951 placed logic and clock-tree
+       cells over the whole design (run R1, ``make flat-cells``), 3% over the
+       specification's 125,000, most of the growth being hold and repair
+       buffers. Taps (24,633), fill and decaps, and the 26 macros are counted
+       apart
    * - utilization
      - 56% in each partition
    * - routing
