@@ -159,6 +159,7 @@ def join_parasitics(choices, work):
         key = tuple(hashlib.md5(pathlib.Path(path).read_bytes()).hexdigest() for path in files)
         if key not in written:
             out = work / "views" / f"flat_{corner}.spef"
+            out.parent.mkdir(parents=True, exist_ok=True)
             bare = flat_spef.merge(top["spef"][corner], parts, out)
             if bare:
                 raise CheckError(f"{bare} nets of the top have parasitics but no pins in {top['spef'][corner]}, "
