@@ -1,0 +1,549 @@
+Gadolinite-FDE integration notes
+================================
+
+One Gadolinite-FDE instance is a hard block of 572.508 by 229.230 um
+(131,236 um2, 2.498 to 1). The outline has been fixed since the RTL freeze at
+run P4. The receiver DSP places 16 of them, each on a different interleave of
+256 bins, in about 2.1 mm2. The block has two levels. The top (``gadolinite``)
+holds four copies of the slice partition (``u_slice0`` to ``u_slice3``,
+``gadolinite_slice``, 130.626 by 119.610 um, four 256x128 coefficient macros
+each) in a row along the north edge, the gradient partition (``u_gradient``,
+``gadolinite_gradient``, 82.728 by 97.200 um, two 256x128 error-buffer macros)
+at the east end of the south band, and its own logic with the eight 256x64
+delay-line macros (``u_delay_line``) in the rest of the band. The chip sees
+only the top: its pins, its supply straps and its views. The ports are defined
+in *Gadolinite-FDE interface* and the floorplan in *Gadolinite-FDE plan*,
+section Floorplan.
+
+Every figure below names the run that made it. The release run R1 signed off
+every level and ran every check of the project's own. Its top differs from run
+P14 only by one clock buffer in front of the gradient's clock pin, so figures
+that the buffer does not touch (pins, port paths, power, wires) are given
+from P14 and were not read again on R1; the clock figures and the flat
+timing are R1's. The partitions have not changed since run P4 and gave the
+same figures in R1. Figures that rest on the fakeram models, which have
+abstract power and one typical timing view, are marked as estimates.
+
+Pins
+----
+
+All 316 signal pins sit on the outline, each on a layer whose preferred
+direction runs into the block: M4 (horizontal) on the west and east edges, M5
+and M7 (vertical) on the south edge. The north edge has no pins. M4 and M5
+pins are 0.024 um wide and 0.084 um deep, and M7 pins 0.032 by 0.070 um.
+Positions are taken along the edge from the south-west corner, in R0, from the
+routed DEF of run P14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 8 6 20 18
+
+   * - Ports, in order along the edge
+     - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Pitch (um)
+   * - ``rst_n``, ``in_ready``, ``in_valid``, ``in_kind``, ``in_first``,
+       ``in_data[0]`` to ``in_data[63]``
+     - west
+     - M4
+     - 69
+     - y 6.060 to 93.276
+     - 1.28
+   * - ``out_valid``, ``out_kind``, ``out_first``, ``out_data[0]`` to
+       ``out_data[95]``
+     - east
+     - M4
+     - 99
+     - y 113.532 to 223.164
+     - 1.12
+   * - ``scan_in[15:0]`` and ``scan_out[15:0]`` (slice chains), eight under
+       each slice, in and out alternating
+     - south
+     - M7
+     - 32
+     - x 18.000 to 554.448
+     - 16.3 under a slice, 141.1 slice to slice
+   * - ``scan_in[23:20]`` and ``scan_out[23:20]`` (the top's chains), in and
+       out alternating
+     - south
+     - M5
+     - 8
+     - x 26.556 to 398.220
+     - 53.1
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - x 286.188
+     -
+   * - ``err_valid``, ``err_first``, ``err_data[0]`` to ``err_data[95]``
+     - south
+     - M5
+     - 98
+     - x 319.788 to 364.764
+     - 0.46
+   * - ``scan_in[19:16]`` and ``scan_out[19:16]`` (gradient chains), in and
+       out alternating
+     - south
+     - M5
+     - 8
+     - x 462.780 to 473.292
+     - 1.50
+   * - ``scan_en``
+     - south
+     - M5
+     - 1
+     - x 474.780
+     -
+
+The input stream and reset enter in the south band beside the input port
+registers, and the output leaves at the height of the slices' result chain.
+``clk`` enters halfway between the clock pins of slices 0 and 3 (x = 75.084
+and 497.292 um), so that the trunk reaches both far slices over the same
+length. The error pins stand east of the delay line, about 110 um west of the
+gradient, because the error port registers take each word's buffer half from
+the pass scheduler in the same cycle. ``scan_en`` and the gradient's scan pins
+stand just west of the gradient. The pins of the slice chains stand right
+under the matching scan pins of each slice, because those chains have no
+register at the top.
+
+Clock
+-----
+
+``clk`` enters on the south edge, on M5 at x = 286.188 um (run P14). The block
+has one clock domain and no generated clock. ``clk`` runs at 1.0 GHz in
+``func`` and at 100 MHz in ``shift``. Its tree reaches 22,098 sinks in both
+levels, 22,072 flops and the clock pins of the 26 macros. The top's part of
+the tree is built from BUFx12, BUFx16f and BUFx24 buffers with a BUFx24 at its
+root, and is routed on M4 to M7. A BUFx12 stands in front of the gradient's
+clock pin, placed after the tree is built, to keep the gradient's registers
+level with the top's stations that feed them.
+
+The chip's tree must treat each instance's ``clk`` pin as a sink with the
+block's insertion delay behind it. The port budgets count from the mean clock
+arrival at the top as sign-off takes it, so the chip should deliver ``clk`` to
+the pin earlier than to the neighbours' registers by the first row of the
+table, at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14 18
+
+   * - Figure (ps)
+     - Slow (SS, 0.63 V, 100 C)
+     - Typical (TT, 0.70 V, 25 C)
+     - Fast (FF, 0.77 V, 0 C)
+     - Source, run R1
+   * - Mean clock arrival at the top, the reference of the port budgets
+     - 444.6
+     - 342.1
+     - 283.9
+     - sign-off
+   * - Mean clock arrival over every register of both levels
+     - 441.0
+     - 335.0
+     - 274.6
+     - ``make clock-report``
+   * - Insertion over all sinks, earliest to latest
+     - 417.6 to 466.3
+     - 315.5 to 360.8
+     - 256.4 to 302.6
+     - ``make clock-report``
+   * - Worst skew between two registers that talk
+     - 32.3
+     - 26.3
+     - 27.8
+     - ``make clock-report``
+   * - Largest offset of one of the 272 port registers from the mean
+     - 14.1
+     - 15.5
+     - 17.0
+     - sign-off
+
+The clock report times the tree on extracted wires without the OCV derates.
+Sign-off takes each register's arrival midway between early and late, so its
+derates cancel in the mean. Both start at the ``clk`` pin with the constraints'
+BUFx4 driving it, so a chip driver of another strength moves the insertion by
+the difference in its delay and slew. The worst clock pin slew is 42.9 ps at
+typical against a limit of 60 ps (``make clock-report``, run R1).
+
+At SS the trunk reaches the clock pins of the slices at 215.2 to 228.2 ps and
+the gradient's, behind its own buffer, at 278.9 ps (run R1):
+
+==========  ================  ================  ==================
+Part        Clock pin (ps)    Inside (ps)       Insertion (ps)
+==========  ================  ================  ==================
+top         0                 none              436.3 to 466.3
+gradient    278.9             152.5 to 171.2    431.4 to 450.1
+slices      215.2 to 228.2    199.3 to 231.6    417.6 to 457.9
+==========  ================  ================  ==================
+
+The insertion falls by 36% from the slow to the fast corner. A chip tree of
+other cells or wires will not track it exactly, and because each port's
+minimum delay is 0 ps, a mismatch at the fast corner comes straight out of the
+ports' hold margin (see Port budgets). The mean over every register lies 7 to
+12 ps ahead of the sign-off reference. A chip tree balanced to that mean
+takes as much from the input hold margin, as flat timing shows (see Port
+budgets).
+
+The insertion misses the plan's budget of 350 ps at SS by 116 ps, and the miss
+stands open in ``signoff/pending`` as ``clock_insertion``. About 155 to 230 ps
+of it lie inside the partitions' own trees, and the trunk across the 572 um die
+adds 215 to 279 ps to the partitions' pins. The top's registers are balanced
+against the partitions' registers behind those pins, so they sit at 436 to
+466 ps. Three attempts (runs P7 to P10) moved the clock pin, tried shallower
+partition trees and built a stronger trunk. They took the insertion from 484 to
+522 ps down to 410 to 455 ps, and the final tree, with the gradient's clock
+buffer (run P16), reads 417.6 to 466.3 ps. Meeting the budget needs both shallower partition
+trees with their clock gates held to the slew limit and a trunk of placed
+drivers, and neither has been tried (run record *P8 to P10: clock insertion,
+attempts 2 and 3*).
+
+The skew between talking registers is 32.3 ps at SS, within the 40 ps budget.
+Run P14 had read 46.1 ps, from the top's feed control station to the
+gradient's feed input register, which the buffer at the gradient's clock pin
+cured (run record *P14 to P16: skew between the top and the gradient*). Sign-off
+at the top passes, and in flat timing the worst setup path at SS keeps
++30.8 ps. The insertion changes only the delay that the chip's tree must
+match.
+
+Reset
+-----
+
+``rst_n`` is a synchronous, active-low input, timed like the other west inputs
+and not synchronized inside. The chip must therefore deliver both its assertion
+and its release synchronous to ``clk``, within that budget. The minimum length
+and the cycle in which ``in_ready`` rises after release are given in
+*Gadolinite-FDE interface*, section Reset. Inside, ``rst_n`` is registered at
+its pin and then once more for the top's logic and once for each partition,
+each register beside its destination.
+
+``in_ready`` is the AND of an internal flag and ``rst_n`` itself, so it falls
+in the same cycle as ``rst_n`` (interface, section Ports). This gate makes the
+block's only port-to-port path, and the path shares one cycle between the
+chip's driver of ``rst_n`` and the receiver of ``in_ready``. With 400 ps
+outside at the input, 450 ps outside at the output and 30 ps of setup
+uncertainty, 120 ps are left inside. The two pins stand side by side and the
+gate sits beside them. The path from ``rst_n`` to ``in_ready`` is the top's
+worst setup path in sign-off (run P14):
+
+=======  ======  ==========
+Check    Corner  Slack (ps)
+=======  ======  ==========
+setup    slow    +63.7
+hold     fast    +19.5
+=======  ======  ==========
+
+Port budgets
+------------
+
+Every top port except ``in_ready`` has its register within a few microns of
+its pin, so almost the whole cycle is left outside the block. The constraints
+give these delays, in ps, counted from the mean clock arrival at the top
+(section Clock). Their reference is the register that stays nearest that mean
+over all corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Ports
+     - ``func`` input max / min
+     - ``func`` output max / min
+     - ``shift`` input max / min
+     - ``shift`` output max / min
+   * - ``rst_n``, ``in_valid``, ``in_kind``, ``in_first``, ``in_data``
+     - 400 / 0
+     -
+     - 4,000 / 0
+     -
+   * - ``in_ready``
+     -
+     - 450 / 0
+     -
+     - 4,000 / 0
+   * - ``out_valid``, ``out_kind``, ``out_first``, ``out_data``
+     -
+     - 450 / 0
+     -
+     - 4,000 / 0
+   * - ``err_valid``, ``err_first``, ``err_data``
+     - 550 / 0
+     -
+     - 4,000 / 0
+     -
+   * - ``scan_en``
+     - held at 0
+     -
+     - 4,000 / 0
+     -
+   * - ``scan_in``
+     - 400 / 0
+     -
+     - 4,000 / 0
+     -
+   * - ``scan_out``
+     -
+     - 450 / 0
+     -
+     - 4,000 / 0
+
+In both modes all inputs, ``clk`` included, are driven by
+``BUFx4_ASAP7_75t_R``, and all outputs drive 5 fF. The clock period is
+1,000 ps in ``func`` and 10,000 ps in ``shift``, with 30 ps of setup and 8 ps
+of hold uncertainty in both. The error spectra get 150 ps more than the input
+stream because they come from a distant neighbour.
+
+The worst port paths in sign-off, on extracted wires with 5% OCV (run P14),
+apart from the reset path above:
+
+=================  ======  ==========  ==========================================
+Check              Corner  Slack (ps)  Path
+=================  ======  ==========  ==========================================
+input setup        slow    +108.3      ``err_data[12]`` to its port register
+input hold         fast    +14.9       ``in_first`` to its port register
+output setup       slow    +213.0      ``out_data[80]`` from its port register
+output hold        fast    +63.3       ``out_data[93]`` from its port register
+=================  ======  ==========  ==========================================
+
+Flat timing counts the same budgets from the mean over every register of both
+levels, which lies about 12 ps earlier at FF. There the input hold of
+``in_first`` reads +4.7 ps (``make flat-timing``, run R1). The layout repairs
+hold at the top to a margin of 20 ps, and each of the top's four scan inputs
+has a second buffer behind its port buffer, because flat timing read these
+inputs 12 to 13 ps worse than the top's own timing (run record *P12 to P14:
+hold at the top's scan inputs in flat timing*).
+
+With minimum delays of 0 ps the block counts on nothing from the neighbours
+for hold. The chip's hold margin at these ports is therefore the neighbour's
+own clock-to-output and wire delay plus the slack above, less any lag of the
+block's clock behind the neighbour's at the fast corner.
+
+Scan
+----
+
+There are 24 scan chains, stitched by location after the first global
+placement. Which chains belong to which partition is given in *Gadolinite-FDE
+interface*, section Hierarchy. The RTL and the synthesized netlists have no
+chains and drive ``scan_out`` to 0. Only the layout's netlists, and the
+hand-off netlists made from them, hold the chains, so test patterns must be
+generated on those.
+
+ASAP7 scan flops have only a QN output, so each flop inverts the bit that it
+passes on. The output polarity of every chain matches the parity of its
+length. The lengths below were traced back from each ``scan_out`` through the
+routed DEFs of run P14 (top) and P4 (partitions), and ``make scan-LEVEL``
+shifted through every chain of the routed netlists of every level in run R1.
+
+===============  =====================  ============  =========
+Chains           Flops of               Flops each    Output
+===============  =====================  ============  =========
+0 to 15          slices, four each      1,018         true
+16, 18           gradient               522           true
+17, 19           gradient               523           inverted
+20, 22           top                    923           inverted
+21, 23           top                    924           true
+===============  =====================  ============  =========
+
+The longest chain sets one load or unload at 1,018 shift cycles, 10.2 us at
+100 MHz.
+
+``scan_en`` drives the scan enable of every flop and the test enable of every
+clock gate, through a buffer tree of its own. Sign-off holds it at 0 in
+``func``, so it must stay low throughout functional operation. In ``shift`` it
+is free and timed like any other input. The layout's session also timed it
+against the 1 ns clock, with a multicycle path of ten cycles for setup and nine
+for hold, so that the enable tree and the shift paths were repaired in one
+pass. That exception is not part of the sign-off constraints. The chip's test
+controller must therefore change ``scan_en`` only while ``clk`` runs at the
+shift period. In ``shift`` at the slow corner the worst setup path is still the
+reset path, with +1.91 ns, and ``scan_en`` into the slices keeps +3.15 ns
+(run P14).
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` (0.70 V nominal) and ``VSS``. Both are
+pins on M9 only, 57 straps each, 4 um wide and running north to south from
+y = 1.071 to 228.159 um. ``VDD`` straps stand at x = 8.754 + 10k um for k = 0
+to 56, and each ``VSS`` strap 5 um west of its ``VDD`` strap. The chip connects
+to them from its bumps above M9.
+
+The top's grid (run P14):
+
+=========  ==============  ==========  ===================  =========================================
+Layer      Direction       Width (um)  Pitch a rail (um)    Extent
+=========  ==============  ==========  ===================  =========================================
+M1, M2     east-west       0.018       0.54                 the top's rows (cell rails)
+M5         north-south     0.120       5.4                  top region and strips, stopping 2 um
+                                                            short of each partition
+M6         east-west       0.288       5.4                  as M5
+M7         north-south     0.544       5.4                  whole outline, joined to the partitions'
+                                                            M6 supply pins
+M8         east-west       2.0         6.0                  whole outline
+M9         north-south     4.0         10.0                 whole outline, the supply pins
+=========  ==============  ==========  ===================  =========================================
+
+Each partition has M1 and M2 rails and M5 and M6 straps at 5.4 um, with its
+supply pins on M6. The macros' M4 supply pins are joined from M5 at both
+levels. The M8 and M9 straps and the M7 pitch were sized from the drop map of
+runs P5 to P12 (run record *P5 to P12: IR drop fed from the bump array*).
+
+The M9 straps are aligned to the plan's model of the chip's bumps
+(*Gadolinite-FDE plan*, section Power grid): 16 um pads, 44 a rail, each rail
+on a 50 um grid, the ``VSS`` grid 25 um off the ``VDD`` grid in both
+directions, and the array centered on the die. ``VDD`` pads are centered at
+x = 23.754 + 50i um (i = 0 to 10) and y = 27.115 + 50j um (j = 0 to 3), and
+``VSS`` pads 25 um east and 25 um north of them. Each pad then lies across two
+straps of its own rail, 5 um either side of its center. Sign-off feeds the
+grid at five points along each of those straps, 440 points a rail, which
+``make bump-sources`` writes from the routed DEF into
+``signoff/gadolinite.bumps.toml``. The drops below hold for a chip bump array
+at these positions and pitch, with ideal supplies at the pads. The chip's
+bumps, package and grid above M9 come on top, and an instance placed at
+another offset from the chip's bumps needs its drop read again.
+
+The static drop is shared between the levels because their drops add: 2.0% to
+the top and 1.0% to each partition, 3% per rail in all. Sign-off measured
+these drops at the typical corner with the activity of the testbench's
+workload run (estimates, top run P14, partitions run P4):
+
+===========  ======  ==========================  ==========================
+Level        Share   ``VDD``                     ``VSS``
+===========  ======  ==========================  ==========================
+top          2.0%    1.46% (10.2 mV, over        1.33% (9.28 mV, over
+                     ``u_slice3``)               ``u_slice0``)
+slice        1.0%    0.48%                       0.50%
+gradient     1.0%    0.28%                       0.26%
+===========  ======  ==========================  ==========================
+
+The worst sum, through the top into a slice, is 1.95% on ``VDD`` and 1.83% on
+``VSS``, against the 3% limit.
+
+The fakeram models carry no real power, so the plan assumes 4 mW for each of
+the 18 256x128 macros and 2.5 mW for each of the eight 256x64 macros, 92 mW
+in all. Sign-off adds these figures to what each macro's Liberty gives at the
+workload's activity (about 2.85 mW). It therefore counts about 6.85 mW for a
+256x128 and 5.3 mW for a 256x64 macro, and its power and drop lean high.
+
+========================================  ==========  =====================
+Part (estimates)                          Power (mW)  Of which macros (mW)
+========================================  ==========  =====================
+each slice (run P4)                       39.4        27.4
+gradient (run P4)                         19.0        13.7
+top's own logic and delay line (run P14)  52.8        42.7
+instance (run P14)                        229.4       166.0
+========================================  ==========  =====================
+
+Sixteen instances draw about 3.7 W at these assumptions.
+
+Routing layers and blockages
+----------------------------
+
+The top routes signals on M2 to M7 and keeps M8 and M9 for the mesh. The
+partitions route on M2 to M6. M1 carries no signal wire at either level. The
+top's signal wire in run P14, in mm by layer:
+
+======  ======  ======  ======  ======  ======  ======  ======
+M2      M3      M4      M5      M6      M7      M8      M9
+======  ======  ======  ======  ======  ======  ======  ======
+21.1    24.7    71.9    44.3    176.6   39.4    0       0
+======  ======  ======  ======  ======  ======  ======  ======
+
+Each bus of the plan is held to its own range of layers inside the top
+(*Gadolinite-FDE plan*, section Bus plan), and ``make bus-plan`` passed on the
+routed top of run P14. The long east-west hauls therefore run mostly on M6.
+
+Each partition's abstract blocks M1 to M6 over its whole outline, apart from
+its pins and its M6 supply straps. The top therefore crosses the partitions
+only on M7, between its M7 supply straps, and keeps that layer for north-south
+legs of the buses, the slices' scan pins and the clock.
+
+The top has wires or straps on every layer from M1 to M9 across its whole
+outline, so the chip must route nothing over an instance, and the hand-off
+abstract of the top blocks M1 to M9 over the outline apart from the pins. Chip
+nets reach the block only at the edge pins and at the M9 straps. The block has
+no routing margin outside its rows, which start 1.08 um inside the outline,
+and its pins lie on the outline itself. The chip sets the space between
+instances that the routes into the pins need.
+
+Latency and throughput
+----------------------
+
+The neighbours see the block as a fixed pipeline with no back-pressure on the
+output. The timing of each port is defined in *Gadolinite-FDE interface*,
+sections Blocks and bins, Filter and Error blocks. The testbench measured it
+in all nine runs of the sign-off bench check (run P4, on the frozen RTL):
+
+===============================  ==============================  =============
+Figure                           Specified in the interface      Measured
+===============================  ==============================  =============
+input bin to output bin          Filter                          20 cycles for
+                                                                 every bin,
+                                                                 spread 0
+block of 256 bins at full rate   Blocks and bins                 512 cycles
+===============================  ==============================  =============
+
+At full rate an instance takes one bin every two cycles, so 16 instances
+together cover the 4,096 bins of one transform every 512 cycles.
+
+The error loop has a window that the chip must meet. An error block takes its
+number from the latest input block whose bin 0 came before its first word (one
+less than that block's), and its last word must be on the port before bin 0 of
+the block that starts its pass (interface, section Error blocks). At full rate,
+with bin 0 of block m at cycle 512m, error block E_n must start after cycle
+512(n + 1) and end by cycle 512(n + D) - 1. If the error bins come back paced
+like the output, one every two cycles, each must return this many cycles after
+its output bin:
+
+=====  ==========================
+D      Error bin after output bin
+=====  ==========================
+2      exactly 493
+3      493 to 1,005
+4      493 to 1,517
+=====  ==========================
+
+An error block sent as a burst of 256 consecutive words may start up to 255
+cycles later than a paced one. A loop faster than 493 cycles numbers the block
+one too low, so its pass either uses it with the wrong spectra or drops it.
+
+Views and rebuilding them
+-------------------------
+
+The views are rebuilt from a clean checkout with the tools listed in the
+README, section Tools.
+
+* ``make layout`` builds each level from its RTL through synthesis,
+  placement, clock tree, routing and fill to GDS, partitions first, into
+  ``build/LEVEL/``. Each partition's timing views and abstract go to
+  ``build/LEVEL/views/``.
+* ``make handoff`` builds the hand-off set in ``build/handoff/`` from the
+  final layout of each level: the top's GDS, which already holds both
+  partitions and all macros and is handed over only once each of them stands
+  in it as often as the netlists instantiate it, LEF abstracts of both
+  partitions and of the top, Liberty models of each at the slow, typical and
+  fast corners, the final netlists (the top's with the partitions as
+  instances), the SPEF of each level at each corner, and the SDC of each level
+  in ``func`` and ``shift``, written with the port budgets' reference register
+  named so that they load in a plain STA session. It refuses the set if a
+  layout changed while the views were written, and lists every file in
+  ``build/handoff/CONTENTS.txt``.
+* ``make boundary-timing`` times the top on the partitions' Liberty models and
+  compares every path across a partition pin with flat timing of the whole
+  hierarchy, in ``func`` and ``shift`` at the slow and fast corners
+  (*Gadolinite-FDE plan*, section Boundary timing of the views).
+* ``make signoff`` runs the sign-off command at every level and the project's
+  own checks. ``make clock-report`` alone renews the clock figures above,
+  ``make flat-timing`` the flat slack, and ``make bump-sources`` the feed
+  points of the modeled bumps after a change to the top's mesh.
+
+The Liberty models are written one corner a session, on extracted wires with
+propagated clocks, so the ``clk`` pin carries the block's insertion delay.
+The figures in these notes come from the layouts and sign-off reports, not
+from the hand-off views. ``make handoff`` and ``make boundary-timing`` passed
+on run R1: the worst difference between the top timed on the partitions'
+models and flat timing was -52.0 ps of setup at SS, inside its window of -53
+to +8 ps.
