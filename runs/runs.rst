@@ -38,6 +38,9 @@ P13  ``gadolinite``           GDS        +63.7     0         +10.0      not read
 P14  ``gadolinite``           GDS        +63.7     0         +10.6      not read  not run   8,530   572.5 x 229.2  p12_port_hold.rst
 P15  ``gadolinite``           GDS        not run   not run   not run    not read  not run   8,530   572.5 x 229.2  p14_clock_skew.rst
 P16  ``gadolinite``           GDS        +63.7     0         +10.8      not read  not run   8,530   572.5 x 229.2  p14_clock_skew.rst
+R1   ``gadolinite_slice``     release    +1.1      0         +13.0      not read  0         16,708  128.5 x 117.5  this table
+R1   ``gadolinite_gradient``  release    +25.2     0         +13.9      not read  0         9,039   80.6 x 95.0    this table
+R1   ``gadolinite``           release    +63.7     0         +10.8      6         0         8,530   572.5 x 229.2  this table
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -50,13 +53,20 @@ The routed slice had 16 to 24 gcell edges over the adjusted capacity in P3 and
 20 in P4, all with free tracks, and every level's detailed route closed with no
 violation.
 
+R1 is the release run, in a clean clone with an empty build folder, described
+in the README. Its top is P16's layout, and its partitions are P4's, built
+again from their RTL with the same result. The sign-off command passed at
+every level, with ``--release`` and with the record written to
+``signoff.csv``, and every own check passed.
+
 From P5 on only the top changed, except in P8 and P9, which rebuilt every
 level in a separate build folder to try other partition clock trees and were
 not kept. Their slack was read by sign-off's slack check alone, and their DRC
 was not run. P5 re-read the P4 layout with the bump array as feed points.
 
-Layout pictures of P4: ``gadolinite.png``, ``gadolinite_slice.png``,
-``gadolinite_gradient.png`` in this folder.
+Layout pictures of R1: ``gadolinite.png``, ``gadolinite_slice.png``,
+``gadolinite_gradient.png`` in this folder (the partitions' are unchanged
+since P4).
 
 RTL freeze
 ----------
