@@ -41,6 +41,7 @@ P16  ``gadolinite``           GDS        +63.7     0         +10.8      not read
 R1   ``gadolinite_slice``     release    +1.1      0         +13.0      not read  0         16,708  128.5 x 117.5  this table
 R1   ``gadolinite_gradient``  release    +25.2     0         +13.9      not read  0         9,039   80.6 x 95.0    this table
 R1   ``gadolinite``           release    +63.7     0         +10.8      6         0         8,530   572.5 x 229.2  this table
+R2   every level              release    as R1     0         as R1      6         0         34,277  572.5 x 229.2  this table
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -57,7 +58,10 @@ R1 is the release run, in a clean clone with an empty build folder, described
 in the README. Its top is P16's layout, and its partitions are P4's, built
 again from their RTL with the same result. The sign-off command passed at
 every level, with ``--release`` and with the record written to
-``signoff.csv``, and every own check passed.
+``signoff.csv``, and every own check passed. R2 repeated it in one ``make
+signoff SIGNOFF_FLAGS=--release`` and one ``make handoff`` from a clean clone
+of commit 882c0a4 with an empty build folder. Both passed, with the same
+layouts and figures.
 
 From P5 on only the top changed, except in P8 and P9, which rebuilt every
 level in a separate build folder to try other partition clock trees and were
