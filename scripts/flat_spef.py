@@ -1,4 +1,7 @@
+import argparse
+import os
 import re
+import sys
 
 CAP_SCALE = {"PF": 1000.0, "FF": 1.0}
 RES_SCALE = {"OHM": 1.0, "KOHM": 1000.0}
@@ -96,11 +99,19 @@ def merge(top_path, parts, out_path):
     """
     top = Spef(top_path)
     junctions = {}
+    next_node = {}
     for net in top.nets:
+        numbers = [0]
         for conn in net["conn"]:
             if conn[0] == "*I":
                 instance, _, pin = conn[1].rpartition(":")
                 junctions[(instance, pin.replace("\\", ""))] = (net["name"], conn[1])
+        for nodes, _ in net["cap"] + net["res"]:
+            for node in nodes:
+                base, _, index = node.rpartition(":")
+                if base == net["name"] and index.isdigit():
+                    numbers.append(int(index))
+        next_node[net["name"]] = max(numbers) + 1
 
     joined = {}
     cache = {}
@@ -114,7 +125,25 @@ def merge(top_path, parts, out_path):
                 cache[path] = Spef(path)
             spef = cache[path]
 
+            # The inner nodes of a port net become nodes of the top's net. Left under the partition's net
+            # name, they would belong to no net of the flat design, and the timer drops every coupling
+            # capacitance that touches them.
+            inner = {}
+            for net in spef.nets:
+                outside = [junctions[(instance, port.replace("\\", ""))][0] for port in net["ports"]
+                           if (instance, port.replace("\\", "")) in junctions]
+                if not outside:
+                    continue
+                for nodes, _ in net["cap"] + net["res"]:
+                    for node in nodes:
+                        base, _, index = node.rpartition(":")
+                        if base == net["name"] and node not in inner:
+                            inner[node] = f"{outside[0]}:{next_node[outside[0]]}"
+                            next_node[outside[0]] += 1
+
             def rename(node):
+                if node in inner:
+                    return inner[node]
                 if ":" in node:
                     return f"{instance}/{node}"
                 return junctions.get((instance, node.replace("\\", "")), (None, f"{instance}:{node}"))[1]
@@ -153,3 +182,22 @@ def merge(top_path, parts, out_path):
                     pieces[key] += extra[key]
             write_net(out, net["name"], total, pieces)
     return bare
+
+
+def main():
+    parser = argparse.ArgumentParser(description="One SPEF of the flat design from the top's and each partition copy's.")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--part", action="append", default=[], help="INSTANCE=FILE")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    parts = [tuple(item.split("=", 1)) for item in args.part]
+    part_file = args.out + ".part"
+    bare = merge(args.top, parts, part_file)
+    if bare:
+        print(f"FAIL: {bare} nets of the top have parasitics but no pins in {args.top}")
+        sys.exit(1)
+    os.replace(part_file, args.out)
+
+
+if __name__ == "__main__":
+    main()
