@@ -135,8 +135,11 @@ $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/6_1_fill.odb flow/common/final_rc
 
 $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.spef: $$($(1)_RESULTS)/6_final.odb ;
 
-$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def $$($(1)_BLOCK_GDS)
+# The stream writer stamps every library and cell with the time of the run. The stamps are cleared, so that
+# a rebuild from the same commit gives the same bytes and a partition's sign-off holds for its rebuilt GDS.
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def $$($(1)_BLOCK_GDS) scripts/gds_stamps.py
 	$$(call layout_flow,$(1)) do-gds
+	$(PYTHON) scripts/gds_stamps.py $$($(1)_RESULTS)/6_1_merged.gds $$@
 
 # The open viewer and the checks read DEF, because they cannot read the router's database.
 $$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb flow/common/write_def.tcl
