@@ -8,6 +8,9 @@ HANDOFF_KIT_slow := WC
 HANDOFF_KIT_typical := TC
 HANDOFF_KIT_fast := BC
 HANDOFF_JOBS ?= 4
+# The sign-off's own extractor, which the place-and-route tool's does not match.
+HANDOFF_EXTRACT_EXE ?= $(shell command -v openroad)
+HANDOFF_MACRO_LIBS := $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib
 # The GDS check needs KLayout's Python module.
 HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -19,6 +22,9 @@ handoff_lib = $(HANDOFF)/lib/$(1)_$(2).lib
 handoff_spef = $(HANDOFF)/spef/$(1)_$(2).spef
 handoff_sdc = $(HANDOFF)/sdc/$(1)_$(2).sdc
 handoff_block_libs = $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(call handoff_lib,$(block),$(2)))
+handoff_model_netlists = $(foreach level,$(LAYOUT_BLOCKS_$(1)) $(1),$(call handoff_netlist,$(level)))
+handoff_model_spef = $(if $(LAYOUT_BLOCKS_$(1)),$(HANDOFF)/work/flat.spef,$(call handoff_work,$(1))/$(1).spef)
+handoff_model_inputs = $(call handoff_model_netlists,$(1)) $(call handoff_model_spef,$(1))
 handoff_log = $(call handoff_work,$(1))/logs/asap7/$(1)/base/$(2).log
 handoff_listing = ls -l --time-style=full-iso 6_final.odb 6_final.gds 6_final.spef
 
@@ -27,6 +33,8 @@ handoff_flow = $(call layout_flow,$(1)) NUM_CORES=1 WORK_HOME=$(call handoff_wor
   HANDOFF_LAYOUT=$(call layout_results,$(1))
 
 HANDOFF_FILES :=
+HANDOFF_INSTANCES_gadolinite_slice := u_slice0 u_slice1 u_slice2 u_slice3
+HANDOFF_INSTANCES_gadolinite_gradient := u_gradient
 
 define handoff_level
 # LAYOUT STAMP
@@ -55,27 +63,51 @@ $(call handoff_lef,$(1)) $(call handoff_netlist,$(1)) &: $(call handoff_stamp,$(
 	mv $(call handoff_lef,$(1)).part $(call handoff_lef,$(1))
 	mv $(call handoff_netlist,$(1)).part $(call handoff_netlist,$(1))
 
-# TIMING MODELS AND PARASITICS
+# PARASITICS
+# The layout is extracted as the sign-off extracts it. The kit has one set of extraction rules, so every
+# corner's file holds the same wires, and the run's date is taken out so that a rebuild gives the same bytes.
+$(call handoff_work,$(1))/$(1).spef: $(call handoff_stamp,$(1)) flow/handoff/extract.tcl
+	mkdir -p $$(@D)
+	rm -f $$@
+	$$(call handoff_flow,$(1)) OPENROAD_EXE=$(HANDOFF_EXTRACT_EXE) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/handoff/extract.tcl \
+	  RUN_LOG_NAME_STEM=extract HANDOFF_SPEF=$$@.raw run > /dev/null \
+	  || { echo "extraction of $(1) failed, log in $(call handoff_log,$(1),extract)"; exit 1; }
+	sed '1,20s/^\*DATE .*/*DATE ""/' $$@.raw > $$@.part
+	rm $$@.raw
+	mv $$@.part $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),
+$(call handoff_spef,$(1),$(corner)): $(call handoff_work,$(1))/$(1).spef
+	mkdir -p $(HANDOFF)/spef
+	cp $$< $$@
+)
+
+# TIMING MODELS
 # The models are written from the functional constraints without the driving cells, which would add the
-# clock port's buffer to every arc.
+# clock port's buffer to every arc. A partition's model is timed on its own parasitics, the top's on the
+# whole hierarchy with every partition copy's parasitics, so that its clock pin carries the partitions'
+# trees too.
 $(call handoff_work,$(1))/$(1)_model.sdc: constraints/$(1)_func.sdc
 	mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$< > $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),
-$(call handoff_lib,$(1),$(corner)) $(call handoff_spef,$(1),$(corner)) &: $(call handoff_stamp,$(1)) \
-    $(call handoff_work,$(1))/$(1)_model.sdc $(call handoff_block_libs,$(1),$(corner)) flow/handoff/timing_model.tcl
-	mkdir -p $(HANDOFF)/lib $(HANDOFF)/spef
-	rm -f $(call handoff_lib,$(1),$(corner)) $(call handoff_spef,$(1),$(corner))
+$(call handoff_lib,$(1),$(corner)): $(call handoff_model_inputs,$(1)) $(call handoff_work,$(1))/$(1)_model.sdc \
+    flow/handoff/timing_model.tcl scripts/model_loads.py
+	mkdir -p $(HANDOFF)/lib
+	rm -f $$@
 	$$(call handoff_flow,$(1)) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/handoff/timing_model.tcl \
 	  RUN_LOG_NAME_STEM=model_$(corner) HANDOFF_CORNER=$(corner) HANDOFF_KIT=$(HANDOFF_KIT_$(corner)) \
-	  'HANDOFF_BLOCK_LIBS=$(call handoff_block_libs,$(1),$(corner))' \
-	  HANDOFF_MODEL_SDC=$(call handoff_work,$(1))/$(1)_model.sdc \
-	  HANDOFF_SPEF=$(call handoff_spef,$(1),$(corner)).part HANDOFF_LIB=$(call handoff_lib,$(1),$(corner)).part \
-	  run > /dev/null \
+	  'HANDOFF_NETLISTS=$(call handoff_model_netlists,$(1))' HANDOFF_MODEL_SPEF=$(call handoff_model_spef,$(1)) \
+	  HANDOFF_MODEL_SDC=$(call handoff_work,$(1))/$(1)_model.sdc 'HANDOFF_MACRO_LIBS=$(HANDOFF_MACRO_LIBS)' \
+	  HANDOFF_LIB=$$@.part HANDOFF_LOADS=$$@.loads run > /dev/null \
 	  || { echo "$(corner) model of $(1) failed, log in $(call handoff_log,$(1),model_$(corner))"; exit 1; }
-	mv $(call handoff_spef,$(1),$(corner)).part $(call handoff_spef,$(1),$(corner))
-	mv $(call handoff_lib,$(1),$(corner)).part $(call handoff_lib,$(1),$(corner))
+	grep -q '^Found 0 partially unannotated drivers' $(call handoff_log,$(1),model_$(corner)) \
+	  || { echo "$(corner) model of $(1): drivers without all their parasitics, see $(call handoff_log,$(1),model_$(corner))"; \
+	    exit 1; }
+	$(PYTHON) scripts/model_loads.py --lib $$@.part --loads $$@.loads
+	rm $$@.loads
+	mv $$@.part $$@
 )
 
 # CONSTRAINTS
@@ -98,6 +130,14 @@ HANDOFF_FILES += $(call handoff_lef,$(1)) $(call handoff_netlist,$(1)) \
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# FLAT PARASITICS
+# The top's parasitics with every partition copy's joined in, for the top's model and the boundary timing.
+$(HANDOFF)/work/flat.spef: $(foreach level,$(LAYOUT_LEVELS),$(call handoff_work,$(level))/$(level).spef) \
+    scripts/flat_spef.py
+	$(PYTHON) scripts/flat_spef.py --top $(call handoff_work,gadolinite)/gadolinite.spef \
+	  $(foreach level,$(LAYOUT_BLOCKS_gadolinite),$(foreach instance,$(HANDOFF_INSTANCES_$(level)), \
+	    --part $(instance)=$(call handoff_work,$(level))/$(level).spef)) --out $@
 
 # MERGED GDS
 # The top's GDS already holds the partitions' and the kit's cells. It is handed over only once every
@@ -126,8 +166,7 @@ handoff:
 	@$(foreach level,$(LAYOUT_LEVELS),(cd $(call layout_results,$(level)) && $(handoff_listing)) | \
 	  cmp -s - $(call handoff_stamp,$(level)) || { echo "the layout of $(level) changed while its views were written: \
 	  run make handoff again"; exit 1; };)
-	$(PYTHON) scripts/handoff_check.py views --handoff $(HANDOFF) $(foreach level,$(LAYOUT_LEVELS),--level $(level)) \
-	  $(foreach level,$(LAYOUT_LEVELS),--flow-spef $(level)=$(call layout_results,$(level))/6_final.spef)
+	$(PYTHON) scripts/handoff_check.py views --handoff $(HANDOFF) $(foreach level,$(LAYOUT_LEVELS),--level $(level))
 
 clean::
 	rm -rf $(HANDOFF)
@@ -139,4 +178,5 @@ clean::
 boundary-timing:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/boundary_timing.py --handoff $(HANDOFF) --work $(HANDOFF)/work/boundary \
-	  --jobs $(HANDOFF_JOBS) $(BOUNDARY_OPTIONS)
+	  --jobs 8 $(BOUNDARY_OPTIONS)
+

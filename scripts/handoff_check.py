@@ -235,7 +235,6 @@ def spef_summary(path):
 
 def check_views(args):
     handoff = pathlib.Path(args.handoff)
-    flow_spefs = dict(item.split("=", 1) for item in args.flow_spef)
     problems = []
     lines = []
     for level in args.level:
@@ -261,8 +260,7 @@ def check_views(args):
             lines.append(f"{level}: mean clock-to-output {' / '.join(f'{delay:.1f}' for delay in delays)} ps "
                          f"(slow / typical / fast, {summaries['slow']['arcs']} arcs)")
 
-        # The kit has one set of extraction rules, so the corners' parasitics must be alike and match the
-        # flow's own extraction, up to the rounding of a run on other threads.
+        # The kit has one set of extraction rules, so the corners' parasitics must be alike.
         spefs = {}
         for corner in CORNERS:
             path = handoff / "spef" / f"{level}_{corner}.spef"
@@ -270,9 +268,6 @@ def check_views(args):
                 problems.append(f"{path} is missing")
                 continue
             spefs[corner] = spef_summary(path)
-        reference = flow_spefs.get(level)
-        if reference and pathlib.Path(reference).is_file():
-            spefs["flow"] = spef_summary(reference)
         if spefs:
             nets, total = spefs[next(iter(spefs))]
             if any(count != nets or abs(value - total) > 1e-3 * total for count, value in spefs.values()):
@@ -280,8 +275,7 @@ def check_views(args):
                     f"{name} ({count} nets, {value:.6g})" for name, (count, value) in spefs.items())
                     + ", so they are not of one layout")
             else:
-                lines.append(f"{level}: {nets} nets, {total:.2f} pF in all, alike at every corner"
-                             + (" and in the flow's 6_final.spef" if "flow" in spefs else ""))
+                lines.append(f"{level}: {nets} nets, {total:.2f} pF in all, alike at every corner")
 
         # Every other view is there.
         for path in [handoff / "lef" / f"{level}.lef"] + [handoff / "sdc" / f"{level}_{mode}.sdc"
@@ -321,7 +315,6 @@ def main():
     views = commands.add_parser("views")
     views.add_argument("--handoff", required=True)
     views.add_argument("--level", action="append", required=True)
-    views.add_argument("--flow-spef", action="append", default=[])
     args = parser.parse_args()
     try:
         {"abstract": check_abstract, "gds": check_gds, "views": check_views}[args.command](args)

@@ -3,29 +3,19 @@ set corner $::env(HANDOFF_CORNER)
 set design $::env(DESIGN_NAME)
 
 # LIBRARIES
-# The kit's cells at this corner, the macros' single views from the level's own list and, at the top, the
-# partitions' models at this corner.
-set libs $::env($::env(HANDOFF_KIT)_NLDM_LIB_FILES)
-foreach lib $::env(ADDITIONAL_LIBS) {
-  if { [string match $::env(PLATFORM_DIR)/* $lib] } {
-    lappend libs $lib
-  }
-}
-if { [info exists ::env(HANDOFF_BLOCK_LIBS)] } {
-  lappend libs {*}$::env(HANDOFF_BLOCK_LIBS)
-}
-foreach lib $libs {
+# The kit's cells at this corner and the single views of every macro in the hierarchy.
+foreach lib [concat $::env($::env(HANDOFF_KIT)_NLDM_LIB_FILES) $::env(HANDOFF_MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $::env(HANDOFF_LAYOUT)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-# PARASITICS
-# The kit has one set of extraction rules, so every corner gets the same wires and only the cells differ.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(HANDOFF_SPEF)
-read_spef $::env(HANDOFF_SPEF)
+# DESIGN
+# The top is read with its partitions' netlists, so that its arcs and its clock pin see inside them.
+foreach netlist $::env(HANDOFF_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $design
+read_spef $::env(HANDOFF_MODEL_SPEF)
+report_parasitic_annotation
 
 # MODEL
 read_sdc $::env(HANDOFF_MODEL_SDC)
@@ -34,3 +24,22 @@ set_propagated_clock [all_clocks]
 # The model adds source latency to every arc, and the top gives its own.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_LIB)
+
+# INPUT LOADS
+# Each input's receiving pins and its wire inside the level, for the model's early capacitance. The clock
+# pin keeps its whole wire, the load that the top's tree was built against.
+set loads [open $::env(HANDOFF_LOADS) w]
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if { $name eq "clk" } {
+    continue
+  }
+  sta::redirect_string_begin
+  report_net -digits 4 $name
+  set text [sta::redirect_string_end]
+  if { ![regexp {Pin capacitance: ([\d.]+)} $text -> pins] || ![regexp {Wire capacitance: ([\d.]+)} $text -> wire] } {
+    error "no load figures for input $name"
+  }
+  puts $loads "$name\t$pins\t$wire"
+}
+close $loads
