@@ -7,26 +7,16 @@ import re
 import subprocess
 import sys
 
-import flat_spef
 import flat_views
 
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
 SESSION_SECONDS = 1200
 
-# Allowed difference in ps between the model's slack and the flat slack of a pin group. The model errs late
-# at a partition output, which lowers setup slack and raises hold slack: its late arcs are derated again by
-# the top and its early arcs lie close to the late ones (about 5% of the longest clock-to-output arc), and
-# its lumped output load slows the first gate in the top. The top's net into any pin, the clock pin among
-# them, moves either slack by a few picoseconds. The plan's Budgets section derives the figures.
-ARC_DERATE = {"slow": 25.0, "fast": 14.0}
-LUMPED_LOAD = {"slow": 20.0, "fast": 15.0}
-PIN_NET = 8.0
-WINDOW = {}
-for corner in CORNERS:
-    late = ARC_DERATE[corner] + LUMPED_LOAD[corner] + PIN_NET
-    WINDOW[(corner, "setup")] = (-late, PIN_NET)
-    WINDOW[(corner, "hold")] = (-PIN_NET, late)
+# Allowed difference in ps between the model's slack and the flat slack of a partition pin's worst path, the
+# same for setup and hold: a model may read slack up to 5 ps better than flat timing and 20 ps worse.
+OPTIMISTIC = 5.0
+PESSIMISTIC = 20.0
 
 
 class CheckError(Exception):
@@ -38,33 +28,21 @@ def fail(message):
     sys.exit(1)
 
 
-def flat_parasitics(handoff, work, corner):
-    """One SPEF of the whole hierarchy from the levels' SPEF files, renewed when one of them changes."""
-    top = handoff / "spef" / f"{flat_views.TOP}_{corner}.spef"
-    parts = [(instance, handoff / "spef" / f"{level}_{corner}.spef")
-             for level, instances in flat_views.PARTITIONS.items() for instance in instances]
-    out = work / f"flat_{corner}.spef"
-    sources = [top] + [path for _, path in parts]
-    for path in sources:
-        if not path.is_file():
-            raise CheckError(f"missing {path}: run make handoff first")
-    if out.is_file() and all(out.stat().st_mtime > path.stat().st_mtime for path in sources):
-        return out
-    part = out.with_name(out.name + ".part")
-    bare = flat_spef.merge(str(top), [(instance, str(path)) for instance, path in parts], str(part))
-    if bare:
-        raise CheckError(f"{bare} nets of the top have parasitics but no pins in {top}")
-    part.replace(out)
-    return out
+def flat_parasitics(handoff):
+    """The whole hierarchy's parasitics, which the hand-off joins for the top's model."""
+    path = handoff / "work" / "flat.spef"
+    if not path.is_file():
+        raise CheckError(f"missing {path}: run make handoff first")
+    return path
 
 
 def run_session(session, env, work):
     out = work / f"{session['view']}_{session['mode']}_{session['corner']}"
     out.mkdir(parents=True, exist_ok=True)
-    table = out / "groups.tsv"
+    table = out / "pins.tsv"
     if table.exists():
         table.unlink()
-    env = dict(env, BOUNDARY_LIBS=" ".join(session["libs"]), BOUNDARY_NETLISTS=" ".join(session["netlists"]),
+    env = dict(env, BOUNDARY_VIEW=session["view"], BOUNDARY_LIBS=" ".join(session["libs"]), BOUNDARY_NETLISTS=" ".join(session["netlists"]),
                BOUNDARY_SPEF=str(session["spef"]), BOUNDARY_SDC=str(session["sdc"]), BOUNDARY_OUT=str(table),
                BOUNDARY_TOP=flat_views.TOP,
                BOUNDARY_INSTANCES=" ".join(instance for instances in flat_views.PARTITIONS.values()
@@ -88,20 +66,19 @@ def run_session(session, env, work):
     if partial and int(partial.group(1)):
         return session, None, (f"{partial.group(1)} drivers reach loads outside their parasitics, "
                                f"see {out}/annotation.rpt")
-    groups = {}
+    pins = {}
     for line in table.read_text().splitlines():
         fields = line.split("\t")
-        if len(fields) != 10:
+        if len(fields) != 9:
             return session, None, f"unreadable line in {table}: {line}"
-        instance, group, direction, pins = fields[:4]
-        groups[(instance, group, direction)] = {
-            "pins": int(pins),
-            "setup": (float(fields[4]), fields[5], fields[6]),
-            "hold": (float(fields[7]), fields[8], fields[9]),
+        instance, pin, direction = fields[:3]
+        pins[(instance, pin, direction)] = {
+            "setup": (float(fields[3]), fields[4], fields[5]),
+            "hold": (float(fields[6]), fields[7], fields[8]),
         }
-    if not groups:
+    if not pins:
         return session, None, f"no partition pins in {table}"
-    return session, groups, ""
+    return session, pins, ""
 
 
 def main():
@@ -128,7 +105,7 @@ def main():
     sessions = []
     try:
         for corner in CORNERS:
-            flat_spef_file = flat_parasitics(handoff, work, corner)
+            flat_spef_file = flat_parasitics(handoff)
             models = []
             for level in flat_views.PARTITIONS:
                 name = f"{level}_{corner}"
@@ -158,10 +135,10 @@ def main():
         for error in errors:
             print(f"FAIL: {error}")
         sys.exit(1)
-    tables = {(session["view"], session["mode"], session["corner"]): groups for session, groups, _ in results}
+    tables = {(session["view"], session["mode"], session["corner"]): pins for session, pins, _ in results}
 
     # COMPARISON
-    # A group that neither analysis times, such as a tied or constant pin, is left out.
+    # A pin that neither analysis times, such as a tied or constant pin, is left out.
     failures = []
     lines = []
     summary = []
@@ -170,50 +147,51 @@ def main():
             model = tables[("model", mode, corner)]
             flat = tables[("flat", mode, corner)]
             if set(model) != set(flat):
-                failures.append(f"{mode}/{corner}: the two analyses see different pin groups")
+                failures.append(f"{mode}/{corner}: the two analyses see different partition pins")
                 continue
             spread = {"setup": [], "hold": []}
-            for (instance, group, direction), data in sorted(model.items()):
+            for (instance, pin, direction), data in sorted(model.items()):
                 for check in ("setup", "hold"):
-                    model_slack = data[check][0]
-                    flat_slack, flat_start, flat_end = flat[(instance, group, direction)][check]
+                    model_slack, model_start, model_end = data[check]
+                    flat_slack, flat_start, flat_end = flat[(instance, pin, direction)][check]
                     if math.isinf(model_slack) and math.isinf(flat_slack):
                         continue
-                    name = f"{mode}/{corner} {instance}/{group} ({direction}, {data['pins']} pins) {check}"
+                    name = f"{mode}/{corner} {instance}/{pin} ({direction}) {check}"
                     if math.isinf(model_slack) != math.isinf(flat_slack):
                         failures.append(f"{name}: timed in one analysis only (model {model_slack}, flat {flat_slack})")
                         continue
                     difference = model_slack - flat_slack
-                    spread[check].append(difference)
-                    low, high = WINDOW[(corner, check)]
-                    lines.append(f"{mode:5s} {corner:4s} {check:5s} {instance + '/' + group:30s} {direction:6s} "
+                    spread[check].append((difference, f"{instance}/{pin}"))
+                    lines.append(f"{mode:5s} {corner:4s} {check:5s} {instance + '/' + pin:32s} {direction:6s} "
                                  f"{model_slack:9.1f} {flat_slack:9.1f} {difference:+7.1f}  {flat_start} -> {flat_end}")
-                    if not low <= difference <= high:
+                    if not -PESSIMISTIC <= difference <= OPTIMISTIC:
                         failures.append(f"{name}: model {model_slack:.1f} ps, flat {flat_slack:.1f} ps, "
-                                        f"difference {difference:+.1f} ps outside {low:+.0f} to {high:+.0f} ps "
-                                        f"({flat_start} -> {flat_end})")
+                                        f"difference {difference:+.1f} ps outside {-PESSIMISTIC:+.0f} to "
+                                        f"{OPTIMISTIC:+.0f} ps ({flat_start} -> {flat_end})")
             for check in ("setup", "hold"):
                 if not spread[check]:
                     failures.append(f"{mode}/{corner}: no {check} path crosses a partition pin")
             summary.append((mode, corner, spread))
 
     report = work / "boundary.rpt"
-    header = "mode  corner check group                          dir        model      flat    diff  flat path"
+    header = "mode  corner check pin                              dir        model      flat    diff  flat path"
     report.write_text("\n".join([header] + lines) + "\n")
-    print(f"{'mode':6s} {'corner':7s} {'check':6s} {'groups':>6s} {'lowest':>8s} {'highest':>8s} {'allowed':>14s}")
+    print(f"{'mode':6s} {'corner':7s} {'check':6s} {'pins':>5s} {'lowest':>8s} {'highest':>8s}  "
+          f"{'allowed':14s} {'pin at the highest'}")
     for mode, corner, spread in summary:
         for check in ("setup", "hold"):
-            values = spread[check] or [0.0]
-            low, high = WINDOW[(corner, check)]
-            print(f"{mode:6s} {corner:7s} {check:6s} {len(spread[check]):6d} {min(values):+8.1f} {max(values):+8.1f} "
-                  f"{low:+6.0f} to {high:+3.0f}")
-    print(f"every group's slacks in {report}")
+            values = sorted(spread[check]) or [(0.0, "-")]
+            print(f"{mode:6s} {corner:7s} {check:6s} {len(spread[check]):5d} {values[0][0]:+8.1f} {values[-1][0]:+8.1f}  "
+                  f"{-PESSIMISTIC:+4.0f} to {OPTIMISTIC:+3.0f} ps  {values[-1][1]}")
+    print(f"every pin's slacks in {report}")
     if failures:
-        for failure in failures:
+        for failure in failures[:40]:
             print(f"FAIL: {failure}")
+        if len(failures) > 40:
+            print(f"FAIL: {len(failures) - 40} more, in {report}")
         sys.exit(1)
-    print("boundary timing passed: every pin group's slack on the partitions' models is within its window "
-          "of flat timing")
+    print("boundary timing passed: every partition pin's worst setup and hold slack on the models is within "
+          f"{OPTIMISTIC:.0f} ps above and {PESSIMISTIC:.0f} ps below flat timing")
 
 
 if __name__ == "__main__":

@@ -16,33 +16,86 @@ report_checks -path_delay min_max -format end -digits 1
 set out_dir [file dirname $::env(BOUNDARY_OUT)]
 report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
 
-# PIN GROUPS
-# Pins are grouped by instance and bus. Each group's worst setup and hold path through any of its pins
-# is taken from the paths themselves, because once the common clock path is credited a pin's own slack
-# can differ from that of its worst path.
-proc worst {pins delay} {
-  set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
-  if { [llength $paths] == 0 } {
-    return [list inf - -]
+# CROSSING POINTS
+# A path shows only leaf pins. With the partition as a model, the partition pin is one of them. In the
+# flat design a path crosses a partition input at a load of the pin's net inside the partition, and an
+# output at that net's driver.
+set flat [expr {$::env(BOUNDARY_VIEW) eq "flat"}]
+set crossing [dict create]
+set groups [dict create]
+foreach instance $::env(BOUNDARY_INSTANCES) {
+  foreach pin [get_pins $instance/*] {
+    set name [get_full_name $pin]
+    if { $name eq "$instance/clk" } {
+      continue
+    }
+    set direction [get_property $pin direction]
+    regsub {\[\d+\]$} $name {} group
+    dict lappend groups $group $pin
+    if { !$flat } {
+      dict set crossing $name $name
+      continue
+    }
+    set side [expr {$direction eq "input" ? "input" : "output"}]
+    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      if { [get_property $leaf direction] eq $side } {
+        dict set crossing [get_full_name $leaf] $name
+      }
+    }
   }
-  set path [lindex $paths 0]
-  return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-    [get_full_name [get_property $path endpoint]]]
+}
+
+# WORST PATH OF EACH PIN
+# Each bus is searched once for the worst paths to every endpoint, and every path is credited to each
+# partition pin that it crosses. A pin that no such path crossed is searched alone.
+set worst [dict create]
+proc credit {paths delay} {
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    foreach point [get_property $path points] {
+      set leaf [get_full_name [get_property $point pin]]
+      if { ![dict exists $::crossing $leaf] } {
+        continue
+      }
+      set pin [dict get $::crossing $leaf]
+      if { ![dict exists $::worst $pin $delay] || $slack < [lindex [dict get $::worst $pin $delay] 0] } {
+        dict set ::worst $pin $delay [list $slack $start $end]
+      }
+    }
+  }
+}
+
+foreach delay {max min} {
+  dict for {group pins} $groups {
+    set count [expr {4 * [llength $pins]}]
+    credit [find_timing_paths -through $pins -path_delay $delay -group_path_count $count -endpoint_path_count 2 \
+      -unique_paths_to_endpoint] $delay
+  }
+  dict for {group pins} $groups {
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if { ![dict exists $worst $name $delay] } {
+        credit [find_timing_paths -through $pin -path_delay $delay -group_path_count 1] $delay
+      }
+    }
+  }
 }
 
 set out [open $::env(BOUNDARY_OUT).part w]
-foreach instance $::env(BOUNDARY_INSTANCES) {
-  set groups [dict create]
-  foreach pin [get_pins $instance/*] {
-    set port [string range [get_full_name $pin] [string length $instance/] end]
-    regsub {\[\d+\]$} $port {} group
-    if { $port ne "clk" } {
-      dict lappend groups [list $group [get_property $pin direction]] $pin
+dict for {group pins} $groups {
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set fields [list [file dirname $name] [file tail $name] [get_property $pin direction]]
+    foreach delay {max min} {
+      if { [dict exists $worst $name $delay] } {
+        lappend fields {*}[dict get $worst $name $delay]
+      } else {
+        lappend fields inf - -
+      }
     }
-  }
-  dict for {key pins} $groups {
-    lassign $key group direction
-    puts $out [join [list $instance $group $direction [llength $pins] {*}[worst $pins max] {*}[worst $pins min]] "\t"]
+    puts $out [join $fields "\t"]
   }
 }
 close $out
