@@ -94,7 +94,7 @@ layout:
 
 # Every level's sign-off and every own check runs, and the target fails at the end if any of them failed.
 SIGNOFF_CHECKS := four-state four-state-final flat-cells $(foreach level,$(LEVELS),scan-$(level) vt-$(level) check-floorplan-$(level)) \
-  flat-timing clock-report bus-plan bump-sources-check handoff boundary-timing
+  flat-timing clock-report bus-plan bump-sources-check handoff boundary-timing top-model
 
 # SIGNOFF_FLAGS passes options to every sign-off run, such as --release or --record.
 SIGNOFF_FLAGS ?=

@@ -180,3 +180,12 @@ boundary-timing:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/boundary_timing.py --handoff $(HANDOFF) --work $(HANDOFF)/work/boundary \
 	  --jobs 8 $(BOUNDARY_OPTIONS)
 
+# THE TOP'S MODEL
+# The top's model in a context of its port budgets against the routed top with every partition copy, and its
+# clock tree paths against the clock report. TOP_MODEL_OPTIONS can put a changed model in place of one, as
+# --model slow=FILE.
+.PHONY: top-model
+top-model:
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/top_model.py --handoff $(HANDOFF) --work $(HANDOFF)/work/top_model \
+	  --clock-work $(FLAT_WORK)/clock --jobs 6 $(TOP_MODEL_OPTIONS)
