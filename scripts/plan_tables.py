@@ -11,8 +11,8 @@ import flat_views
 
 LEVEL_NAMES = {"gadolinite_slice": "slice", "gadolinite_gradient": "gradient"}
 MODES = ["func", "shift"]
-REPORT_HEADER = "mode corner check group dir model flat diff flat path".split()
-REPORT_LINE = re.compile(r"^(func|shift)\s+(slow|fast)\s+(setup|hold)\s+(\w+)/(\w+)\s+(input|output)\s+(\S+)\s+(\S+)\s+"
+REPORT_HEADER = "mode corner check pin dir model flat diff flat path".split()
+REPORT_LINE = re.compile(r"^(func|shift)\s+(slow|fast)\s+(setup|hold)\s+(\w+)/(\w+)(\[\d+\])?\s+(input|output)\s+(\S+)\s+(\S+)\s+"
                          r"(\S+)\s+(\S+) -> (\S+)$")
 TABLE_COLUMNS = ["bus", "bits", "bits_found", "layers", "stations", "partition_pin_groups"]
 
@@ -46,24 +46,29 @@ def number(text, where):
 
 # BOUNDARY REPORT
 def read_boundary(path):
-    """Flat slack and direction by (mode, corner, check, instance, group)."""
+    """Worst flat slack over a group's pins and its direction by (mode, corner, check, instance, group)."""
     instances = {instance: level for level, names in flat_views.PARTITIONS.items() for instance in names}
     lines = read_lines(path)
     if not lines or lines[0].split() != REPORT_HEADER:
         raise InputError(f"{path}: the first line is not the boundary report's header")
     slacks = {}
+    seen = set()
     for count, line in enumerate(lines[1:], 2):
         match = REPORT_LINE.match(line.strip())
         if not match:
             raise InputError(f"{path}:{count}: cannot parse: {line}")
-        mode, corner, check, instance, group, direction, model, flat = match.groups()[:8]
+        mode, corner, check, instance, group, bit, direction, model, flat = match.groups()[:9]
         if instance not in instances:
             raise InputError(f"{path}:{count}: {instance} is no partition instance")
         number(model, f"{path}:{count}")
+        pin = (mode, corner, check, instance, group + (bit or ""))
+        if pin in seen:
+            raise InputError(f"{path}:{count}: {instance}/{group}{bit or ''} {mode} {corner} {check} is listed twice")
+        seen.add(pin)
         key = (mode, corner, check, instance, group)
-        if key in slacks:
-            raise InputError(f"{path}:{count}: {instance}/{group} {mode} {corner} {check} is listed twice")
-        slacks[key] = (number(flat, f"{path}:{count}"), direction)
+        value = number(flat, f"{path}:{count}")
+        if key not in slacks or value < slacks[key][0]:
+            slacks[key] = (value, direction)
     for mode in MODES:
         for corner, check in [("slow", "setup"), ("fast", "hold")]:
             if not any(key[:3] == (mode, corner, check) for key in slacks):
