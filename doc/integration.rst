@@ -147,15 +147,15 @@ table, at every corner.
      - 274.6
      - ``make clock-report``
    * - Insertion over all sinks, earliest to latest
-     - 417.6 to 466.3
-     - 315.5 to 360.8
-     - 256.4 to 302.6
-     - ``make clock-report``
+     - 420.0 to 466.3
+     - 317.5 to 360.8
+     - 258.1 to 302.6
+     - ``make clock-report``, run H1
    * - Worst skew between two registers that talk
-     - 32.3
+     - 30.1
      - 26.3
      - 27.8
-     - ``make clock-report``
+     - ``make clock-report``, run H1
    * - Largest offset of one of the 272 port registers from the mean
      - 14.1
      - 15.5
@@ -169,15 +169,16 @@ BUFx4 driving it, so a chip driver of another strength moves the insertion by
 the difference in its delay and slew. The worst clock pin slew is 42.9 ps at
 typical against a limit of 60 ps (``make clock-report``, run R1).
 
-At SS the trunk reaches the clock pins of the slices at 215.2 to 228.2 ps and
-the gradient's, behind its own buffer, at 278.9 ps (run R1):
+At SS the trunk reaches the clock pins of the slices at 216.7 to 229.5 ps and
+the gradient's, behind its own buffer, at 282.1 ps (run H1, the layouts of R1
+with the partitions' whole boundary wires in the flat parasitics):
 
 ==========  ================  ================  ==================
 Part        Clock pin (ps)    Inside (ps)       Insertion (ps)
 ==========  ================  ================  ==================
 top         0                 none              436.3 to 466.3
-gradient    278.9             152.5 to 171.2    431.4 to 450.1
-slices      215.2 to 228.2    199.3 to 231.6    417.6 to 457.9
+gradient    282.1             155.0 to 173.7    437.1 to 455.8
+slices      216.7 to 229.5    200.1 to 233.0    420.0 to 460.2
 ==========  ================  ================  ==================
 
 The insertion falls by 36% from the slow to the fast corner. A chip tree of
@@ -189,19 +190,21 @@ takes as much from the input hold margin, as flat timing shows (see Port
 budgets).
 
 The insertion misses the plan's budget of 350 ps at SS by 116 ps, and the miss
-stands open in ``signoff/pending`` as ``clock_insertion``. About 155 to 230 ps
+stands open in ``signoff/pending`` as ``clock_insertion``. About 155 to 233 ps
 of it lie inside the partitions' own trees, and the trunk across the 572 um die
-adds 215 to 279 ps to the partitions' pins. The top's registers are balanced
+adds 217 to 282 ps to the partitions' pins. The top's registers are balanced
 against the partitions' registers behind those pins, so they sit at 436 to
 466 ps. Three attempts (runs P7 to P10) moved the clock pin, tried shallower
 partition trees and built a stronger trunk. They took the insertion from 484 to
 522 ps down to 410 to 455 ps, and the final tree, with the gradient's clock
-buffer (run P16), reads 417.6 to 466.3 ps. Meeting the budget needs both shallower partition
-trees with their clock gates held to the slew limit and a trunk of placed
+buffer (run P16), reads 420.0 to 466.3 ps (run H1). Meeting the budget needs
+both shallower partition trees with their clock gates held to the slew limit
+and a trunk of placed
 drivers, and neither has been tried (run record *P8 to P10: clock insertion,
 attempts 2 and 3*).
 
-The skew between talking registers is 32.3 ps at SS, within the 40 ps budget.
+The skew between talking registers is 30.1 ps at SS, within the 40 ps budget
+(run H1; R1 read 32.3 ps before the flat parasitics were mended).
 Run P14 had read 46.1 ps, from the top's feed control station to the
 gradient's feed input register, which the buffer at the gradient's clock pin
 cured (run record *P14 to P16: skew between the top and the gradient*). Sign-off
@@ -310,7 +313,7 @@ output hold        fast    +63.3       ``out_data[93]`` from its port register
 
 Flat timing counts the same budgets from the mean over every register of both
 levels, which lies about 12 ps earlier at FF. There the input hold of
-``in_first`` reads +4.7 ps (``make flat-timing``, run R1). The layout repairs
+``in_first`` reads +5.5 ps (``make flat-timing``, run R3). The layout repairs
 hold at the top to a margin of 20 ps, and each of the top's four scan inputs
 has a second buffer behind its port buffer, because flat timing read these
 inputs 12 to 13 ps worse than the top's own timing (run record *P12 to P14:
@@ -510,6 +513,88 @@ An error block sent as a burst of 256 consecutive words may start up to 255
 cycles later than a paced one. A loop faster than 493 cycles numbers the block
 one too low, so its pass either uses it with the wrong spectra or drops it.
 
+Timing models
+-------------
+
+Each level has one Liberty model a corner, ``LEVEL_slow.lib``,
+``LEVEL_typical.lib`` and ``LEVEL_fast.lib`` in ``build/handoff/lib/``, with
+one cell of the level's name. The receiver DSP needs only the top's model; the
+partitions' models serve timing the top on its partitions, as ``make
+boundary-timing`` does. Each model holds:
+
+* a setup and a hold arc from ``clk`` to every input that reaches a register,
+  tables of the clock's and the input's transition;
+* a late and an early clock-to-output arc at every output, tables of the
+  clock's transition and the load. The early arc stands in a second timing
+  group with an ``sdf_cond``, which the timer takes as a parallel arc, so
+  early analysis takes its smaller values;
+* the top's combinational arc from ``rst_n`` to ``in_ready``;
+* at ``clk``, the earliest and the latest clock tree path to a register or
+  macro, the minimum pulse width and the minimum period;
+* each input's capacitance, late with the whole wire behind the pin and early
+  with half of it.
+
+Load one corner's model with that corner's cell libraries, in a session of
+its own or as that corner of a session with several (``read_liberty -corner``
+in OpenSTA). The models are written from the extracted parasitics that
+sign-off uses, with propagated clocks, so an arc from ``clk`` includes the
+block's own tree. They contain no derate, no uncertainty and no driving cell.
+The user applies:
+
+* the chip's OCV derate to the models' delay arcs, as to any cell. The project
+  signs off with 5% early and late on cells and nets;
+* no derate to the setup and hold arcs, which already hold the block's own
+  derated paths;
+* the chip's clock uncertainty (the project uses 30 ps for setup and 8 ps for
+  hold).
+
+The port budgets count from the clock arrival at the top's reference register
+(section Port budgets). With the model in place of the block, that register is
+not visible, so a budget becomes a delay from the edge at the block's ``clk``
+pin with the reference register's arrival added: late to the maximum delays
+and early to the minimum ones, as the timer takes a reference pin. On the
+final layouts, with ``BUFx4_ASAP7_75t_R`` driving ``clk`` and 5% OCV (run H5):
+
+=======================================  ==========  ==========  ==========
+Reference register arrival (ps)          Slow        Typical     Fast
+=======================================  ==========  ==========  ==========
+early                                    411.3       317.9       264.9
+late                                     477.1       367.4       305.5
+=======================================  ==========  ==========  ==========
+
+The insertion that the model carries at ``clk``, with the arrival at the pin
+added, against the routed top and the clock report (without derates, run H5):
+
+=========  =====================  =====================  =====================
+Corner     Model (ps)             Routed top (ps)        Clock report (ps)
+=========  =====================  =====================  =====================
+slow       407.2 to 466.8         406.8 to 466.3         420.0 to 466.3
+typical    308.5 to 361.2         308.3 to 360.8         317.5 to 360.8
+fast       251.3 to 303.0         251.0 to 302.6         258.1 to 302.6
+=========  =====================  =====================  =====================
+
+The model's earliest path is the early analysis of the earliest register. The
+clock report gives the late analysis of every sink, which puts the same
+register 12 ps later at SS.
+
+Two checks hold the models to the layouts, each within 5 ps above and 20 ps
+below the layout's slack (*Gadolinite-FDE plan*, section Boundary timing of
+the views). ``make top-model`` times the top's model in a wrapper under the
+top's constraints at every corner and mode and compares every port's worst
+setup and hold slack with the routed top and its partitions. It also holds the
+clock tree paths within 5 ps of the routed top and of the clock report's
+latest figure. ``make boundary-timing`` does the same for every partition pin
+at the slow and fast corners, against flat timing of the whole hierarchy. On
+the final layouts the top's ports read -11.6 to +1.1 ps and the partitions'
+pins -15.5 to +4.5 ps against the layouts (run R3).
+
+The models leave out the block's inner paths between its own registers, which
+sign-off and flat timing cover, and carry no power or noise data. The
+fakeram's single typical timing view lies under every model, so arcs through
+the macros are estimates. The early capacitance share of an input's wire is
+calibrated on the top's own drivers of the partitions (BUFx2 to BUFx8); a much
+weaker or stronger driver of a top input sees an early load a few fF off.
+
 Views and rebuilding them
 -------------------------
 
@@ -526,24 +611,22 @@ README, section Tools.
   in it as often as the netlists instantiate it, LEF abstracts of both
   partitions and of the top, Liberty models of each at the slow, typical and
   fast corners, the final netlists (the top's with the partitions as
-  instances), the SPEF of each level at each corner, and the SDC of each level
+  instances), the SPEF of each level as sign-off extracts it (the same wires
+  at every corner), and the SDC of each level
   in ``func`` and ``shift``, written with the port budgets' reference register
   named so that they load in a plain STA session. It refuses the set if a
   layout changed while the views were written, and lists every file in
   ``build/handoff/CONTENTS.txt``.
-* ``make boundary-timing`` times the top on the partitions' Liberty models and
-  compares every path across a partition pin with flat timing of the whole
-  hierarchy, in ``func`` and ``shift`` at the slow and fast corners
-  (*Gadolinite-FDE plan*, section Boundary timing of the views).
+* ``make boundary-timing`` and ``make top-model`` hold the models to the
+  layouts (section Timing models).
 * ``make signoff`` runs the sign-off command at every level and the project's
   own checks. ``make clock-report`` alone renews the clock figures above,
   ``make flat-timing`` the flat slack, and ``make bump-sources`` the feed
   points of the modeled bumps after a change to the top's mesh.
 
-The Liberty models are written one corner a session, on extracted wires with
-propagated clocks, so the ``clk`` pin carries the block's insertion delay.
-The figures in these notes come from the layouts and sign-off reports, not
-from the hand-off views. ``make handoff`` and ``make boundary-timing`` passed
-on run R1: the worst difference between the top timed on the partitions'
-models and flat timing was -52.0 ps of setup at SS, inside its window of -53
-to +8 ps.
+The Liberty models are written one corner a session, on the sign-off's
+extracted wires with propagated clocks, so the ``clk`` pin carries the block's
+insertion delay. The figures in these notes come from the layouts and sign-off
+reports, not from the hand-off views. A rebuild from the same commit gives the
+same bytes in every view, GDS included, so a rebuilt partition keeps its
+sign-off (runs R3 and R4).

@@ -42,6 +42,13 @@ R1   ``gadolinite_slice``     release    +1.1      0         +13.0      not read
 R1   ``gadolinite_gradient``  release    +25.2     0         +13.9      not read  0         9,039   80.6 x 95.0    this table
 R1   ``gadolinite``           release    +63.7     0         +10.8      6         0         8,530   572.5 x 229.2  this table
 R2   every level              release    as R1     0         as R1      6         0         34,277  572.5 x 229.2  this table
+H1   every level              hand-off   as R1     0         as R1      as R1     not run   34,277  572.5 x 229.2  h1_timing_models.rst
+H2   every level              hand-off   as R1     0         as R1      as R1     not run   34,277  572.5 x 229.2  h1_timing_models.rst
+H3   every level              hand-off   as R1     0         as R1      as R1     not run   34,277  572.5 x 229.2  h1_timing_models.rst
+H4   every level              hand-off   as R1     0         as R1      as R1     not run   34,277  572.5 x 229.2  h1_timing_models.rst
+H5   ``gadolinite``           hand-off   as R1     0         as R1      as R1     not run   8,530   572.5 x 229.2  h1_timing_models.rst
+R3   every level              release    as R1     0         as R1      6         0         34,277  572.5 x 229.2  this table
+R4   every level              GDS        not run   not run   not run    6         not run   34,277  572.5 x 229.2  this table
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -62,6 +69,18 @@ every level, with ``--release`` and with the record written to
 signoff SIGNOFF_FLAGS=--release`` and one ``make handoff`` from a clean clone
 of commit 882c0a4 with an empty build folder. Both passed, with the same
 layouts and figures.
+
+H1 to H5 re-read the layouts of R1 and R2 to rebuild the hand-off timing
+models and their checks (run record ``h1_timing_models.rst``): H1 with the
+flat parasitics mended, H2 with the hand-off parasitics extracted as sign-off
+extracts them, H3 and H4 with two early capacitances of the partitions'
+inputs, and H5 with the top's model in its context. R3 is the release run of
+Release 1.1: ``make signoff SIGNOFF_FLAGS=--release``, ``make handoff``,
+``make boundary-timing`` and ``make top-model`` in a clean clone with an empty
+build folder. R4 built every level and the hand-off views from a second clean
+clone of the same commit at the same time, and every GDS, LEF, Liberty,
+netlist, SPEF and SDC came out byte-identical to R3's (digests in the README).
+Neither changed a layout: their slack, overflow and DRC are R1's.
 
 From P5 on only the top changed, except in P8 and P9, which rebuilt every
 level in a separate build folder to try other partition clock trees and were

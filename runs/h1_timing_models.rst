@@ -1,0 +1,222 @@
+H1 to H5: timing models that chip integration can close on
+===========================================================
+
+Release 1.0 handed over Liberty models of both partitions and the top, but
+``make boundary-timing`` allowed the partitions' models to read up to 53 ps
+less setup slack than flat timing at SS and up to 53 ps more hold slack. In
+run R1 the extremes were -47.3 ps of setup at ``u_slice3/result_out_kind`` and
++36.5 ps of hold on the same pin group. The plan blamed three terms of the
+model writer: derated arcs derated again by the user, early arcs too close to
+the late ones, and lumped loads at the pins. The top's own model was compared
+with nothing. Runs H1 to H5 re-read the layouts of R1 and R2; no layout
+changed.
+
+Cause: the flat reference, not the models
+------------------------------------------
+
+We traced the two extreme paths in both analyses. At the slice's
+``result_out_kind`` output the model put the driver ``output641`` under a
+19.69 fF load, while flat timing put it under 10.46 fF. The joined SPEF held
+all 19.94 fF of the net, but ``scripts/flat_spef.py`` left the partition's
+inner nodes under the partition's net name (``u_slice0/result_out_kind:7``),
+which names no net of the flat design, and the timer dropped every coupling
+capacitance that touched them::
+
+    Net u_slice0/result_out_kind
+     Pin capacitance: 0.59-0.80
+     Wire capacitance: 9.87          (9.87 fF ground, 10.07 fF coupling in the file)
+
+The merge now renames a port net's inner nodes to new nodes of the top's net.
+Flat timing then read the full 19.94 fF, and the models that R1 had judged
+off by 35 to 47 ps agreed per pin group within -5.4 to +2.5 ps (H1). The same
+fault touched every check that joins the levels' parasitics: flat timing, the
+clock report and the boundary comparison. The clock report on R2's sign-off
+parasitics moved from 417.6-466.3 ps of insertion and 32.3 ps of skew at SS to
+420.0-466.3 ps and 30.1 ps (H1).
+
+The three terms, one by one
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 12 12 12
+
+   * - Term
+     - What the model holds (slice, SS)
+     - R1
+     - H1
+     - H4
+   * - derate in the arcs
+     - The late clock-to-output arc equals the partition's underated arrival
+       (390.9 ps at ``result_out_kind``). Models written with and without the
+       derates are the same byte for byte, so the user's derate applies once.
+     - -47.3 setup at ``u_slice3/result_out_kind``
+     - -3.2
+     - -3.0
+   * - early arcs
+     - The early arc equals the partition's own early arrival (365.5 against
+       365.7 ps), in a second timing group that the timer takes as the early
+       one.
+     - +34.9 hold at ``u_slice1/result_in_kind``
+     - +1.8
+     - +1.5
+   * - lumped loads
+     - Output: the table starts at the inner wire and gives the partition's
+       arrival within 0.1 ps. Input: the inner wire, lumped at the pin, slows
+       the top's driver in early analysis.
+     - not read per pin
+     - +8.2 hold at ``u_slice1/spec_in_data[36]``
+     - -13.0
+
+The first two terms were not in the models. The plan had derived them from
+the faulty flat figures, and no change was made for them. The third remained
+at inputs with a long wire inside the partition: twelve slice inputs have more
+than 3 fF of inner wire, ``spec_in_data[36]`` 17.2 fF behind a 0.3 fF pin. In
+flat timing the top's driver sees the far part of that wire through its
+resistance. In the model the whole wire hangs on the driver, so the early
+arrival at the pin comes late and hold reads optimistic, by up to +8.8 ps.
+
+The extraction under the models
+-------------------------------
+
+The hand-off SPEF and the models were built on the router's own extraction.
+Compared net by net with the sign-off's parasitics of the same routed slice,
+it gave 11% more wire capacitance (median ratio 0.891). The hand-off now
+extracts each level from its DEF with OpenROAD, the rules of the kit and the
+cut resistances that sign-off sets, and the files equal R2's sign-off
+parasitics net for net at every level. On these (H2) the pins read -14.8 to
++8.8 ps.
+
+Attempts on the receiving pin
+-----------------------------
+
+A Liberty pin has one capacitance for each of the early and the late
+analysis, so we kept the whole wire for the late one and tried shares of it
+for the early one (``scripts/model_loads.py``):
+
+=====  =====================================  =================  =================  ============
+Run    Early capacitance of an input          SS hold, all pins  FF hold, all pins  Result
+=====  =====================================  =================  =================  ============
+H2     receiving pins and the whole wire      -14.8 to +8.8      -8.7 to +6.4       fails, +8.8
+H3     receiving pins alone                   -39.8 to +4.5      -17.5 to +3.2      fails, -39.8
+H4     receiving pins and half the wire       -15.5 to +4.5      -9.1 to +3.2       passes
+=====  =====================================  =================  =================  ============
+
+Setup is read with the whole wire in all three and stays within -11.9 to
++2.2 ps. H4 is kept. The share is calibrated on this layout's inputs and the
+top's drivers of them (BUFx2 to BUFx8); a chip that drives such a pin from a
+much weaker or stronger cell will see the early capacitance differ by a few
+femtofarads.
+
+Both failing runs are ``make boundary-timing`` on models that are off by more
+than its bounds, one optimistic and one pessimistic, so the check was seen to
+fail both ways.
+
+The top's model
+---------------
+
+``make top-model`` times the top's model in a wrapper with the top's own
+constraints, the reference register's early and late arrival added to the
+port budgets, and compares each port's worst setup and hold slack with the
+routed top and its partitions (H5, all corners and modes):
+
+=======  ======  ===============  ===============
+Corner   Check   Model less top   Port at the edge
+=======  ======  ===============  ===============
+slow     setup   -4.1 to +0.5     ``in_data[49]``
+slow     hold    -11.6 to +0.4    ``out_data[57]``
+typical  setup   -4.1 to +0.4     ``in_data[55]``
+typical  hold    -5.3 to +0.4     ``out_data[65]``
+fast     setup   -3.9 to +0.4     ``in_data[55]``
+fast     hold    -3.2 to +0.3     ``out_data[40]``
+=======  ======  ===============  ===============
+
+The model's clock tree paths, at the clock pin's slew in the wrapper and with
+the pin's own arrival added, give 407.2 to 466.8 ps at SS, against 406.8 to
+466.3 ps of earliest early and latest late arrival on the routed top and
+420.0 to 466.3 ps in the clock report. The clock report's lowest figure is a
+late arrival, 12 ps above the same register's early one. With the slow model
+given as the fast one, the check failed on 1,236 items (fast setup down to
+-1204.8 ps, fast hold up to +291.8 ps).
+
+Reproducible views
+------------------
+
+The stream writer stamped every library and cell of a GDS with the time of
+the run, so no two builds gave the same GDS, and a rebuilt partition needed
+its sign-off again. ``scripts/gds_stamps.py`` now clears the dates after each
+level's GDS is written (it was seen to fail on a file that is no GDS), and the
+hand-off SPEF is written without its date. R1's and R2's GDS, with their dates
+cleared, were already identical at every level. R3 and R4 then built commit
+a9ba2e4 from two clean checkouts with empty build folders, side by side, and
+gave the same bytes in all 34 files:
+
+=================================================  ================
+File in the build folder                           SHA-256, first 16
+=================================================  ================
+``gadolinite/6_final.gds``                         390534667d33bec3
+``gadolinite_gradient/6_final.gds``                e5c78214f03c0998
+``gadolinite_slice/6_final.gds``                   7ebbac0235c1a802
+``handoff/gds/gadolinite.gds``                     390534667d33bec3
+``handoff/lef/gadolinite.lef``                     3da2232838eee2d0
+``handoff/lef/gadolinite_gradient.lef``            d3409ea1cb2e0c25
+``handoff/lef/gadolinite_slice.lef``               d79c1ca1175dafad
+``handoff/lib/gadolinite_fast.lib``                61c3feed818fb558
+``handoff/lib/gadolinite_gradient_fast.lib``       1f9ace386c02a392
+``handoff/lib/gadolinite_gradient_slow.lib``       09ce27ab486056bf
+``handoff/lib/gadolinite_gradient_typical.lib``    57cb84ea20fc305c
+``handoff/lib/gadolinite_slice_fast.lib``          28db65ede1edce76
+``handoff/lib/gadolinite_slice_slow.lib``          7770fff08430bfad
+``handoff/lib/gadolinite_slice_typical.lib``       d51b558cdf3fffd7
+``handoff/lib/gadolinite_slow.lib``                3a68b7bd42da1b63
+``handoff/lib/gadolinite_typical.lib``             f597d55b913390c9
+``handoff/netlist/gadolinite.v``                   7c9ee0b388f0d4d2
+``handoff/netlist/gadolinite_gradient.v``          05042e391966fa2f
+``handoff/netlist/gadolinite_slice.v``             ce000e129a97c58c
+``handoff/sdc/gadolinite_func.sdc``                18e9be729f5ae8ec
+``handoff/sdc/gadolinite_gradient_func.sdc``       dac6350a17770a8e
+``handoff/sdc/gadolinite_gradient_shift.sdc``      58f2a231ce5f84e2
+``handoff/sdc/gadolinite_shift.sdc``               2575079038d0dda7
+``handoff/sdc/gadolinite_slice_func.sdc``          9eb93f364605d50d
+``handoff/sdc/gadolinite_slice_shift.sdc``         a6d8af9b24e51985
+``handoff/spef/gadolinite_fast.spef``              a0d190829cd4ab07
+``handoff/spef/gadolinite_gradient_fast.spef``     c8b2b2e85b731995
+``handoff/spef/gadolinite_gradient_slow.spef``     c8b2b2e85b731995
+``handoff/spef/gadolinite_gradient_typical.spef``  c8b2b2e85b731995
+``handoff/spef/gadolinite_slice_fast.spef``        20009a679f1aafd6
+``handoff/spef/gadolinite_slice_slow.spef``        20009a679f1aafd6
+``handoff/spef/gadolinite_slice_typical.spef``     20009a679f1aafd6
+``handoff/spef/gadolinite_slow.spef``              a0d190829cd4ab07
+``handoff/spef/gadolinite_typical.spef``           a0d190829cd4ab07
+=================================================  ================
+
+Release run R3
+--------------
+
+R3 ran ``make signoff SIGNOFF_FLAGS=--release``, ``make handoff``, ``make
+boundary-timing`` and ``make top-model`` at commit a9ba2e4 in 67 minutes.
+Lines from its log::
+
+    SIGNOFF PASS gadolinite_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gadolinite_gradient: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gadolinite: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    func   slow           30.8       0.0       18.9       0.0      (flat timing: setup, TNS, hold, TNS)
+    func   fast           88.2       0.0        5.5       0.0
+    func   slow      22098     420.0-466.3       30.1  284524         30.1   3210       68.1       53.9
+    func   slow    hold    3548    -15.5     +4.5   -20 to  +5 ps  u_slice3/result_out_data[71]
+    func   slow     hold    314    -11.6     +0.4   -20 to  +5 ps  out_data[57]
+    boundary timing passed: every partition pin's worst setup and hold slack on the models is within 5 ps above and 20 ps below flat timing
+    top model passed: every port's setup and hold slack in the context lies within 5 ps above and 20 ps below the routed top's, ...
+
+Flat hold at FF moved from +4.7 ps in R1 to +5.5 ps at the same input
+(``in_first``), because the mended parasitics move the mean over every
+register that flat timing counts the budgets from.
+
+Left open and unchecked
+-----------------------
+
+* The boundary comparison runs at the slow and fast corners only. The typical
+  models are written and checked by ``make top-model`` for the top alone.
+* The early capacitance share is a calibration, not a derivation.
+* The models carry no power and no noise data, and the fakeram timing under
+  them is the kit's single typical view (an estimate).
