@@ -16,6 +16,7 @@ include tools/synthesis.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/formal.mk
+-include flow/eco.mk
 
 .PHONY: synth cells equiv bench early validate clean
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))

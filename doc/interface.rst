@@ -191,8 +191,37 @@ on the port in cycle t can serve a pass whose first bin is on the input port
 in cycle t + 1 or later. With errors arriving continuously, one block every
 input block, every other error block is used: with D = 3, E_0 serves the pass
 at block 3, E_1 is discarded because block 4 is taken, E_2 serves the pass at
-block 5, and so on. D is latched at bin 0 of every input block and used for
-every decision in that block.
+block 5, and so on. D and FREEZE are latched at bin 0 of every input block and
+used for every decision in that block.
+
+Freezing adaptation
+~~~~~~~~~~~~~~~~~~~
+
+Register ``FREEZE`` (Release 1.2) stops adaptation without touching STEP or the
+error stream, for instance while the link retrains and the returned errors
+cannot be trusted. At bin 0 of an input block b that sees FREEZE at 1, step 3
+above starts no pass: a ready half with n + D equal to b becomes empty instead,
+and neither ``PASSES`` nor ``ERRDROP`` counts it. Steps 1 and 2 are unchanged.
+Everything else goes on as without FREEZE:
+
+* A pass that started at block b - 1 still updates channels 2 and 3 during
+  block b, so a pass that has started always runs to its end.
+* The partition rotation does not move. The first pass after FREEZE returns
+  to 0 updates the partition after the last one updated, or partition 0 if
+  that number is not below A at that pass's start or no pass has started
+  since reset.
+* Error blocks are received, numbered, buffered and discarded by the rules
+  above. A ready half still covers its blocks n + D and n + D + 1 at the
+  arrival of a later error block, so that block is discarded and counted in
+  ``ERRDROP`` even where the half is later emptied by FREEZE.
+* A half that is ready when FREEZE returns to 0 serves its pass if its block
+  n + D has not yet begun.
+* The filter, the output stream and coefficient writes and reads are not
+  affected.
+
+Which bin 0 sees a write of FREEZE follows the register rule below: a write in
+cycle t is seen by every bin 0 that arrives after cycle t, so a write in the
+cycle right before a bin 0 already counts for that block.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -231,11 +260,15 @@ Address  Name         Bits   Reset    Meaning
 0x04     ``PASSES``   8      0        passes started, wraps, read only
 0x05     ``ERRDROP``  8      0        error blocks discarded, wraps,
                                       read only
+0x06     ``FREEZE``   1      0        1: no pass starts (see Freezing
+                                      adaptation); added in Release 1.2
 =======  ===========  =====  =======  =====================================
 
 A register write in cycle t is seen by every bin 0 that arrives after cycle t.
-Writes to read-only or unknown addresses are ignored. A read of an unknown
-address returns 0.
+A write stores the low bits of the value that the register holds (bit 0 alone
+for ``FREEZE``), and a read returns the register zero-extended. Writes to
+read-only or unknown addresses are ignored. A read of an unknown address
+returns 0. Before Release 1.2, address 0x06 was unknown.
 
 Responses are output words with ``out_kind`` 1. Each is placed in the output
 slot of the request word that caused it, 20 cycles after that word, which is
