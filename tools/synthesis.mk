@@ -30,10 +30,12 @@ libraries = $(CELL_LIBS) $(MACRO_LIBS) $(call block_libs,$(1))
 
 # SYNTHESIS
 # $(call synthesize,LEVEL) writes build/LEVEL/synth/LEVEL.v, its reference and stages for the equivalence check, and reports.
-synthesize = mkdir -p $(BUILD)/$(1)/synth && PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(BUILD)/$(1)/synth constraints/$(1)_func.sdc \
+# $(call synthesize_sources,LEVEL,FOLDER,FILES) does the same for other sources of the level, such as a patched copy.
+synthesize = $(call synthesize_sources,$(1),$(BUILD)/$(1)/synth,$(call design_files,$(1)))
+synthesize_sources = mkdir -p $(2) && PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(2) constraints/$(1)_func.sdc \
   threads=$(SYNTHESIS_THREADS) $(addprefix lib=,$(call libraries,$(1))) $(addprefix lef=,$(LEFS)) \
-  $(addprefix block=,$(call block_boxes,$(1))) $(addprefix keep=,$(KEEP_$(1))) $(call design_files,$(1)) \
-  > $(BUILD)/$(1)/synth/synthesis.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synthesis.log; exit 1; }
+  $(addprefix block=,$(call block_boxes,$(1))) $(addprefix keep=,$(KEEP_$(1))) $(3) \
+  > $(2)/synthesis.log 2>&1 || { tail -20 $(2)/synthesis.log; exit 1; }
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with
