@@ -55,7 +55,10 @@
       "+test=malformed +cases=build/eco/freeze/tests/cases",
       "+test=odd_gaps +cases=build/eco/freeze/tests/cases",
       "+test=continuous_errors +cases=build/eco/freeze/tests/cases",
-      "+test=partition_rotation +cases=build/eco/freeze/tests/cases"
+      "+test=partition_rotation +cases=build/eco/freeze/tests/cases",
+      "+test=freeze_boundary +cases=build/eco/freeze/tests/cases",
+      "+test=freeze_hold +cases=build/eco/freeze/tests/cases",
+      "+test=freeze_release +cases=build/eco/freeze/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },

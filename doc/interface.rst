@@ -213,7 +213,10 @@ Everything else goes on as without FREEZE:
 * Error blocks are received, numbered, buffered and discarded by the rules
   above. A ready half still covers its blocks n + D and n + D + 1 at the
   arrival of a later error block, so that block is discarded and counted in
-  ``ERRDROP`` even where the half is later emptied by FREEZE.
+  ``ERRDROP`` even where the half is later emptied by FREEZE. Once a frozen
+  bin 0 has emptied a half, no pass covers the next block, so with D = 2 and
+  an error block every input block no block is discarded while frozen, and
+  with D = 3 every other one still is.
 * A half that is ready when FREEZE returns to 0 serves its pass if its block
   n + D has not yet begun.
 * The filter, the output stream and coefficient writes and reads are not
@@ -221,7 +224,13 @@ Everything else goes on as without FREEZE:
 
 Which bin 0 sees a write of FREEZE follows the register rule below: a write in
 cycle t is seen by every bin 0 that arrives after cycle t, so a write in the
-cycle right before a bin 0 already counts for that block.
+cycle right before a bin 0 already counts for that block, and a write in any
+later cycle counts from the next bin 0.
+
+An error block whose first word arrives in the same cycle as a bin 0 is taken
+by the steps at its first word on the halves as they were before that bin 0.
+A half that this bin 0 empties, by FREEZE or by steps 1 and 2, therefore
+still covers its blocks and is not yet free for it.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -264,11 +273,13 @@ Address  Name         Bits   Reset    Meaning
                                       adaptation); added in Release 1.2
 =======  ===========  =====  =======  =====================================
 
-A register write in cycle t is seen by every bin 0 that arrives after cycle t.
-A write stores the low bits of the value that the register holds (bit 0 alone
-for ``FREEZE``), and a read returns the register zero-extended. Writes to
-read-only or unknown addresses are ignored. A read of an unknown address
-returns 0. Before Release 1.2, address 0x06 was unknown.
+A register write in cycle t is seen by every bin 0 that arrives after cycle t,
+and by every read of that register whose header arrives after cycle t. A write
+to STEP, LEAK, ACTIVE or FREEZE stores the low bits of the value (bit 0 alone
+for ``FREEZE``). A write to DELAY compares the whole 32-bit value, so 9 stores
+4. A read returns the register zero-extended. Writes to read-only or unknown
+addresses are ignored. A read of an unknown address returns 0. Before Release
+1.2, address 0x06 was unknown.
 
 Responses are output words with ``out_kind`` 1. Each is placed in the output
 slot of the request word that caused it, 20 cycles after that word, which is
