@@ -11,12 +11,18 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 netlist = $(BUILD)/$(1)/synth/$(1).v
 block_view = $(BUILD)/$(1)/views/$(1)_slow.lib
 
+# THE TOP UNDER SIGN-OFF
+# Release 1.2's top is Release 1.1's routed top with the FREEZE register added by a functional ECO, under a
+# sign-off configuration of its own. TOP_VARIANT=base TOP_SIGNOFF=gadolinite checks Release 1.1's top.
+TOP_VARIANT ?= freeze
+TOP_SIGNOFF ?= gadolinite_freeze
+
 include tools/synthesis.mk
 -include flow/layout.mk
+-include flow/eco.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/formal.mk
--include flow/eco.mk
 
 .PHONY: synth cells equiv bench early validate clean
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
@@ -61,9 +67,9 @@ clean::
 
 # CONTINUOUS INTEGRATION
 # Model and cases, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at
-# every level, the slice's flow through global placement with its equivalence, floorplan, scan shift and Vt
-# checks, and early sign-off at every level.
-CI_LEVELS := gadolinite gadolinite_slice gadolinite_gradient
+# every level and on the FREEZE top from its patched copy, the slice's flow through global placement with its
+# equivalence, floorplan, scan shift and Vt checks, and early sign-off at every level.
+CI_LEVELS := gadolinite gadolinite_slice gadolinite_gradient gadolinite_freeze
 
 .PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout early
@@ -71,7 +77,10 @@ ci: ci-function ci-layout early
 ci-function:
 	$(PYTHON) -m pytest -q tests
 	$(PYTHON) model/cases.py --check
+	$(MAKE) eco-source
+	cd $(ECO_SOURCE) && $(PYTHON) -m pytest -q tests
 	$(MAKE) four-state
+	$(MAKE) four-state TOP_VARIANT=base
 	for level in $(CI_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$$level || exit 1; \
 	done
@@ -91,6 +100,7 @@ layout:
 	$(MAKE) views-gadolinite_slice views-gadolinite_gradient
 	$(MAKE) synth-gadolinite
 	$(MAKE) final-gadolinite
+	$(if $(filter-out base,$(TOP_VARIANT)),$(MAKE) eco-source eco-synth eco-layout)
 	$(MAKE) picture-gadolinite_slice picture-gadolinite_gradient picture-gadolinite
 
 # Every level's sign-off and every own check runs, and the target fails at the end if any of them failed.
@@ -102,7 +112,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout
 	failed=""; \
-	for level in gadolinite_slice gadolinite_gradient gadolinite; do \
+	for level in gadolinite_slice gadolinite_gradient $(TOP_SIGNOFF); do \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \

@@ -878,3 +878,84 @@ gradient  scan_in           input   1       600     5000    146.3     73.5     5
 gradient  scan_out          output  1       650     5000    186.7     88.0     5636.7    same
 ========  ================  ======  ======  ======  ======  ========  =======  ========  =======
 
+
+Changes after sign-off
+----------------------
+
+A change after sign-off leaves the signed-off release buildable as it is. Its
+RTL, model and testbench changes are a patch in ``eco/`` that make applies to
+a copy (``make eco-source``), and the change to the layout is a script that
+runs on the routed database that the release's scripts rebuild. The changed
+top has a sign-off configuration of its own with the same limits and a
+``[frozen]`` table that starts from the release's routed top, so the sign-off
+shows what moved.
+
+Functional ECO: FREEZE (Release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds register ``FREEZE`` to the top's configuration unit. The
+patch (``eco/freeze.patch``) changes three top modules and no partition:
+
+* ``config_unit`` stores bit 0 of a write to address 0x06, returns it on a
+  read, and gives the next value to the scheduler, as it does for D.
+* ``pass_scheduler`` prepares its bin 0 flags a cycle ahead from that next
+  value. With FREEZE set, a half that is due is flagged overdue instead, so it
+  is emptied and no pass starts. The start decision itself keeps its short
+  path, and the flags had 250 ps of slack in Release 1.1.
+* ``gadolinite`` connects the two.
+
+``eco/freeze.tcl`` makes the same change in the routed top
+(``make eco-layout``) and writes it as the layout variant ``freeze``:
+
+* The register is a scan flop named as synthesis names it in the patched top.
+  It is placed beside the other configuration registers, on DELAY's clock leaf
+  and scan enable, and goes into DELAY's chain right after it.
+* The write decode takes the input port register's complemented outputs and
+  the packet state, the reset comes from the nearest copy of the top's reset
+  tree, and the due and overdue flags and bit 0 of the read response each get
+  one gate in front of their register.
+* Every existing cell is locked, the new cells are legalized into the sites of
+  the fillers and decaps nearest to their connections, and the rest of the
+  fill is put back as it was. Only the touched nets lose their wires. The
+  global router reroutes them incrementally, and the detailed router finishes
+  them.
+* The stage fails if a touched endpoint misses setup or hold at either corner
+  on extracted wires, or if any slew, capacitance or fanout limit is broken,
+  rather than repairing cells that the change did not touch.
+* As a separate step, it removes the 51 buffers that drive nothing on slice
+  3's unused chain outputs at the top (50 ``spec_out_data`` bits and one
+  ``cfg_out_data`` bit). Slice 3 is the last slice, so nothing reads these
+  pins, and the router's repair had buffered their stubs.
+
+We predicted the size of the change from the patch before laying it out:
+
+================  =========  ==============================================
+Figure            Predicted  Counted from
+================  =========  ==============================================
+cells added       19         18 gates (address 3, operation 2, word and
+                             header 2, write 1, hold 1, next value 2, reset
+                             1, flags 4, read-back 2) and the register
+cells removed     51         the buffers on slice 3's chain outputs
+cells moved       0          every existing cell is locked
+nets rerouted     96         19 new nets, 26 existing nets that gain or
+                             lose a pin (17 register outputs of the decode,
+                             reset, clock leaf, scan enable, chain, four flag
+                             inputs, one response input), and the 51 slice
+                             3 outputs whose buffers go
+================  =========  ==============================================
+
+The changed top's sign-off holds the ECO to no cell moved and at most twice
+the predicted cells added and nets rerouted.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+The layouts hold no spare cells, and ASAP7's fillers and decaps have no logic
+function. A metal-only ECO on these layouts could therefore only rewire
+existing cells: swap connections between existing drivers and loads, remove
+logic from a path by bypassing it, tie an input to a tie cell already placed,
+or reverse a polarity where a spare inverting stage happens to be free. It
+could not add a register or a gate, so FREEZE needed new cells on the base
+layers. A block that must take metal-only fixes would need spare gates and
+scan flops spread over the top region before routing, tied off and kept from
+the optimizer, at the cost of their area and leakage.

@@ -16,8 +16,9 @@ CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 # when the routed layout is missing. CHECK_NETLIST_LEVEL and CHECK_DEF_LEVEL name another netlist or DEF.
 CHECK_STAGE ?= final
 check_results = $(abspath $(BUILD))/$(1)/results/asap7/$(1)/base
-final_netlist = $(or $(CHECK_NETLIST_$(1)),$(call check_results,$(1))/6_final.v)
-final_def = $(or $(CHECK_DEF_$(1)),$(call check_results,$(1))/6_final.def)
+final_netlist = $(or $(CHECK_NETLIST_$(1)),$(call final_results,$(1))/6_final.v)
+final_def = $(or $(CHECK_DEF_$(1)),$(call final_results,$(1))/6_final.def)
+final_synth = $(if $(and $(filter gadolinite,$(1)),$(filter-out base,$(TOP_VARIANT))),$(ECO_SYNTH),$(abspath $(BUILD))/$(1)/synth)/$(1).v
 
 ifeq ($(CHECK_STAGE),final)
 check_netlist = $(call final_netlist,$(1))
@@ -86,7 +87,7 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call check_level,$(level))))
 # four-state runs the top's RTL, and FOUR_STATE_RTL can name a changed copy of it. four-state-final runs the
 # top's routed netlist with its partitions' routed netlists, whose ports must be exactly those that the bench
 # connects.
-FOUR_STATE_RTL ?= $(call design_files,gadolinite)
+FOUR_STATE_RTL ?= $(if $(filter-out base,$(TOP_VARIANT)),$(eco_design_files),$(call design_files,gadolinite))
 FOUR_STATE_WORK := $(abspath $(BUILD))/gadolinite/four_state
 FOUR_STATE_FINAL_WORK := $(abspath $(BUILD))/gadolinite/four_state_final
 FOUR_STATE_NETLISTS = $(foreach level,$(CHECK_BLOCKS_gadolinite) gadolinite,$(call final_netlist,$(level)))
@@ -118,7 +119,7 @@ four-state-final: $(CELL_MODELS) $(MACRO_MODELS) tests/four_state_tb.sv
 .PHONY: flat-cells
 flat-cells: scripts/flat_cells.py scripts/scan_chains.py scripts/cell_report.py
 	$(PYTHON) scripts/flat_cells.py --top gadolinite $(foreach level,$(CHECK_LEVELS),--def $(level)=$(call final_def,$(level)) \
-	  --synth $(level)=$(abspath $(BUILD))/$(level)/synth/$(level).v) $(addprefix --macro-lef ,$(CHECK_MACRO_LEFS))
+	  --synth $(level)=$(call final_synth,$(level))) $(addprefix --macro-lef ,$(CHECK_MACRO_LEFS))
 
 clean::
 	rm -rf $(dir $(CELL_MODELS)) $(FOUR_STATE_WORK) $(FOUR_STATE_FINAL_WORK) \
@@ -134,10 +135,12 @@ FLAT_SCRIPTS := scripts/flat_views.py scripts/flat_extract.tcl scripts/flat_load
 
 .PHONY: flat-timing clock-report bus-plan
 flat-timing: scripts/flat_timing.py scripts/flat_timing.tcl $(FLAT_SCRIPTS)
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/flat_timing.py --build $(FLAT_BUILD) --work $(FLAT_WORK)/timing
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/flat_timing.py --build $(FLAT_BUILD) --work $(FLAT_WORK)/timing \
+	  --top-variant $(TOP_VARIANT) --top-signoff $(TOP_SIGNOFF)
 
 clock-report: scripts/clock_report.py scripts/clock_report.tcl $(FLAT_SCRIPTS)
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/clock_report.py --build $(FLAT_BUILD) --work $(FLAT_WORK)/clock
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/clock_report.py --build $(FLAT_BUILD) --work $(FLAT_WORK)/clock \
+	  --top-variant $(TOP_VARIANT) --top-signoff $(TOP_SIGNOFF)
 
 # BUS PLAN
 # BUS_PLAN_DEF names another layout of the top. BUS_PLAN_OPTIONS=--placed accepts a top without routing and
@@ -147,6 +150,7 @@ BUS_PLAN_TABLE := $(FLAT_WORK)/bus_plan.tsv
 
 bus-plan: scripts/bus_plan.py
 	$(PYTHON) scripts/bus_plan.py --build $(FLAT_BUILD) --kit $(CHECK_KIT) $(if $(BUS_PLAN_DEF),--def $(BUS_PLAN_DEF)) \
+	  --top-variant $(TOP_VARIANT) \
 	  --tsv $(BUS_PLAN_TABLE) $(BUS_PLAN_OPTIONS)
 
 # PLAN TABLES
@@ -166,7 +170,7 @@ clean::
 # SUPPLY FEED POINTS
 # The top's sign-off reads the modeled bumps from signoff/gadolinite.bumps.toml. bump-sources writes it from
 # the routed top, and bump-sources-check fails when the committed file no longer matches the straps.
-BUMP_DEF ?= $(abspath $(BUILD))/gadolinite/results/asap7/gadolinite/base/6_final.def
+BUMP_DEF ?= $(call final_results,gadolinite)/6_final.def
 
 .PHONY: bump-sources bump-sources-check
 bump-sources: scripts/bump_sources.py

@@ -30,7 +30,7 @@ handoff_listing = ls -l --time-style=full-iso 6_final.odb 6_final.gds 6_final.sp
 
 # Sessions run on one thread each, because up to four of them run side by side.
 handoff_flow = $(call layout_flow,$(1)) NUM_CORES=1 WORK_HOME=$(call handoff_work,$(1)) \
-  HANDOFF_LAYOUT=$(call layout_results,$(1))
+  HANDOFF_LAYOUT=$(call final_results,$(1))
 
 HANDOFF_FILES :=
 HANDOFF_INSTANCES_gadolinite_slice := u_slice0 u_slice1 u_slice2 u_slice3
@@ -42,12 +42,12 @@ define handoff_level
 # database means that the level is being rebuilt.
 $(call handoff_stamp,$(1)): handoff-layout-files
 	mkdir -p $$(@D)
-	@cd $(call layout_results,$(1)) && for file in 6_final.odb 6_final.spef 6_final.gds; do \
+	@cd $(call final_results,$(1)) && for file in 6_final.odb 6_final.spef 6_final.gds; do \
 	  test -f $$$$file || { echo "no $$$$file of $(1): run make final-$(1) first"; exit 1; }; \
 	  test ! 6_final.odb -nt $$$$file || { echo "$$$$file of $(1) is older than its 6_final.odb: wait for the layout"; \
 	    exit 1; }; \
 	done
-	cd $(call layout_results,$(1)) && $(handoff_listing) > $$@.new
+	cd $(call final_results,$(1)) && $(handoff_listing) > $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # ABSTRACT AND NETLIST
@@ -146,10 +146,10 @@ $(HANDOFF)/gds/gadolinite.gds: $(call handoff_stamp,gadolinite) \
     $(foreach level,$(LAYOUT_LEVELS),$(call handoff_netlist,$(level))) scripts/handoff_check.py
 	mkdir -p $(@D)
 	rm -f $@
-	$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff_check.py gds --gds $(call layout_results,gadolinite)/6_final.gds \
+	$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff_check.py gds --gds $(call final_results,gadolinite)/6_final.gds \
 	  --top gadolinite \
 	  $(foreach level,$(LAYOUT_LEVELS),--netlist $(call handoff_netlist,$(level)))
-	cp $(call layout_results,gadolinite)/6_final.gds $@.part
+	cp $(call final_results,gadolinite)/6_final.gds $@.part
 	mv $@.part $@
 
 HANDOFF_FILES += $(HANDOFF)/gds/gadolinite.gds
@@ -163,7 +163,7 @@ handoff-views: $(HANDOFF_FILES)
 # views are handed over only if no layout changed while they were written.
 handoff:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
-	@$(foreach level,$(LAYOUT_LEVELS),(cd $(call layout_results,$(level)) && $(handoff_listing)) | \
+	@$(foreach level,$(LAYOUT_LEVELS),(cd $(call final_results,$(level)) && $(handoff_listing)) | \
 	  cmp -s - $(call handoff_stamp,$(level)) || { echo "the layout of $(level) changed while its views were written: \
 	  run make handoff again"; exit 1; };)
 	$(PYTHON) scripts/handoff_check.py views --handoff $(HANDOFF) $(foreach level,$(LAYOUT_LEVELS),--level $(level))

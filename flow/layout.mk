@@ -14,6 +14,10 @@ layout_work = $(abspath $(BUILD))/$(1)
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
 layout_views = $(call layout_work,$(1))/views
 
+# The final layout of a level, which for the top is the variant under sign-off.
+TOP_VARIANT ?= base
+final_results = $(call layout_work,$(1))/results/asap7/$(1)/$(if $(filter gadolinite,$(1)),$(TOP_VARIANT),base)
+
 # The netlist comes from synthesis, so the flow is told to take its copies of the netlist and the
 # constraints as they stand.
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

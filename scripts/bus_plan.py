@@ -589,6 +589,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--kit", required=True)
     parser.add_argument("--def", dest="layout", help="top DEF; by default the latest stage of the flow")
+    parser.add_argument("--top-variant", default="base", help="layout variant of the top")
     parser.add_argument("--placed", action="store_true",
                         help="accept a top without routing, and leave the wire layers out")
     parser.add_argument("--tsv", help="write each bus's stations, pin groups and wire length per layer here "
@@ -601,7 +602,7 @@ def main():
         table.unlink()
 
     build = pathlib.Path(args.build)
-    results = build / TOP / "results" / "asap7" / TOP / "base"
+    results = build / TOP / "results" / "asap7" / TOP / args.top_variant
     layout = pathlib.Path(args.layout) if args.layout else next(
         (results / f"{stage}.def" for stage in STAGES if (results / f"{stage}.def").exists()), None)
     if layout is None:

@@ -11,7 +11,9 @@ parser = argparse.ArgumentParser(description="Flat clock insertion, skew and sle
 parser.add_argument("--build", default="build")
 parser.add_argument("--work", required=True)
 parser.add_argument("--project", default=".")
+flat_views.add_layout_arguments(parser)
 args = parser.parse_args()
+flat_views.use_layout_arguments(args)
 
 try:
     _, manifest = flat_views.prepare(args.build, args.work, "clock report", need_tree=True)

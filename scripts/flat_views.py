@@ -59,8 +59,24 @@ def kit_lefs():
     return [str(path) for path in files]
 
 
+# A level's layout variant and the folder of its sign-off run. The top can be a variant that a change after
+# sign-off made, with a sign-off configuration of its own.
+VARIANTS = {level: "base" for level in LEVELS}
+SIGNOFF_RUNS = {level: level for level in LEVELS}
+
+
+def add_layout_arguments(parser):
+    parser.add_argument("--top-variant", default="base", help="layout variant of the top")
+    parser.add_argument("--top-signoff", default=TOP, help="folder of the top's sign-off run under build/signoff")
+
+
+def use_layout_arguments(args):
+    VARIANTS[TOP] = args.top_variant
+    SIGNOFF_RUNS[TOP] = args.top_signoff
+
+
 def results_dir(build, level):
-    return build / level / "results" / "asap7" / level / "base"
+    return build / level / "results" / "asap7" / level / VARIANTS[level]
 
 
 def age_note(path, newer):
@@ -72,7 +88,7 @@ def age_note(path, newer):
 
 def choose(build, level):
     """Pick the newest layout of a level that the flat run can read."""
-    signoff = build / "signoff" / level
+    signoff = build / "signoff" / SIGNOFF_RUNS[level]
     netlist = signoff / "layout" / "final.v"
     spefs = {corner: signoff / "parasitics" / f"{name}.spef" for corner, name in CORNERS.items()}
     final = results_dir(build, level) / "6_final.odb"
