@@ -29,23 +29,28 @@ diff -ruN a/model/cases.py b/model/cases.py
      OP_COEFFICIENT_READ, OP_COEFFICIENT_WRITE,
      Inputs, Stimulus, coefficient_header, pack, register_read, register_write, run,
  )
-@@ -646,8 +646,166 @@
+@@ -646,8 +646,184 @@
      return case
  
  
 +def freeze_boundary():
 +    case = Case("freeze_boundary", 1010, "FREEZE written in the last cycle before a bin 0 and in the cycle after one at "
-+                "D = 2 with two active partitions, errors every block and wide values.")
++                "D = 2 with two active partitions, errors every block and wide values, error blocks that start with "
++                "a bin 0, and D raised to 4 by a write of 9.")
 +    case.reset(0)
 +    case.register_write(FIRST_READY + 1, STEP, 7)
 +    case.register_write(FIRST_READY + 3, ACTIVE, 1)
-+    starts = full_blocks(case, 14)
++    starts = full_blocks(case, 21)
 +    case.load_coefficients(starts[0] + 1, 40, partitions=(0, 1))
 +
 +    # E_4 and E_8 end in the cycle of the FREEZE write right before the bin 0 that they are due at
-+    for number in range(13):
++    for number in range(20):
 +        if number in (4, 8):
 +            case.error_block(starts[number + 1] + 1, spacing=2)
++        elif number == 14:
++            case.error_block(starts[16])
++        elif number == 15:
++            case.error_block(starts[16] + 260)
 +        else:
 +            case.error_block(starts[number + 1] + 40)
 +    case.register_read(starts[1] + 301, FREEZE)
@@ -61,6 +66,9 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    case.register_read(starts[7] + 301, FREEZE)
 +    case.register_read(starts[7] + 303, ERRDROP)
 +
++    # a second block numbered 5 starts with that bin 0 and is dropped, because E_5 still covers block 7
++    case.error_block(starts[7], count=40)
++
 +    # not seen by block 8, whose pass on E_6 finishes in frozen block 9
 +    case.register_write(starts[8] + 1, FREEZE, 0x3)
 +    case.register_read(starts[8] + 301, FREEZE)
@@ -72,7 +80,17 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    case.register_read(starts[10] + 301, FREEZE)
 +    case.register_read(starts[10] + 303, PASSES)
 +
-+    end = starts[13] + BLOCK_CYCLES
++    # a write of 9 gives D = 4 from block 11 on
++    case.register_write(starts[10] + 305, DELAY, 9)
++    case.register_read(starts[11] + 301, DELAY)
++
++    # E_14 starts with the bin 0 of block 16, which ends the pass on E_10 and starts one on E_12. E_14 finds no
++    # free half and is dropped, and E_15 serves block 19.
++    case.register_read(starts[16] + 201, ERRDROP)
++    case.register_read(starts[18] + 301, PASSES)
++    case.register_read(starts[19] + 301, PASSES)
++
++    end = starts[20] + BLOCK_CYCLES
 +    cycle = end + 1
 +    for target in ((0, 0, 9), (1, 0, 77), (2, 0, 130), (3, 0, 255), (0, 1, 1), (1, 1, 100), (2, 1, 200), (3, 1, 254)):
 +        cycle = case.coefficient_read(cycle, *target) + 1
@@ -197,7 +215,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  
  
  # MAIN
-@@ -655,8 +813,10 @@
+@@ -655,8 +831,10 @@
  def describe(case, result):
      stats = result.stats
      passes = " ".join(f"{block}:p{partition}" for _, block, _, partition in result.passes)
@@ -285,16 +303,30 @@ diff -ruN a/model/gadolinite_model.py b/model/gadolinite_model.py
                  self.halves[h] = Half()
  
          for h, half in enumerate(self.halves):
-@@ -555,10 +561,12 @@
+@@ -472,11 +478,12 @@
+         if before.block is None:
+             raise OutsideSpecification(f"error block at {cycle} before any input block")
+         number = before.block - 1
+-        after = self._view()
+-        decisions = {self._place(number, view) for view in self._variants(before) + self._variants(after)}
++
++        # The steps read the halves as they were before a bin 0 in the same cycle, which has already acted on them.
++        decisions = {self._place(number, view) for view in self._variants(before)}
+         if len(decisions) > 1:
+-            raise OutsideSpecification(f"error block at {cycle} meets a bin 0 in the same cycle")
+-        decision = self._place(number, self._variants(before)[0])
++            raise OutsideSpecification(f"error block at {cycle} meets a half completed in the cycle of a bin 0")
++        decision = decisions.pop()
+ 
+         for h, half in enumerate(self.halves):
+             if half.state == "filling":
+@@ -555,10 +562,9 @@
      def _register_write(self, cycle, address, value):
          if address not in WRITABLE:
              return
 -        if value >> REGISTER_BITS[address]:
 -            raise OutsideSpecification(f"register write at {cycle} wider than its register")
          if address == DELAY:
-+            # Whether a wide value is clamped before or after its low bits are taken is left open.
-+            if value >> REGISTER_BITS[DELAY]:
-+                raise OutsideSpecification(f"DELAY write at {cycle} wider than its register")
              value = min(4, max(2, value))
 +        value &= (1 << REGISTER_BITS[address]) - 1
          self._set_register(cycle, address, value)
@@ -420,21 +452,16 @@ diff -ruN a/rtl/pass_scheduler.sv b/rtl/pass_scheduler.sv
 diff -ruN a/tests/test_model.py b/tests/test_model.py
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -1,10 +1,12 @@
- import sys
- from pathlib import Path
- 
-+import pytest
-+
+@@ -4,7 +4,7 @@
  sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
  
  from model import (  # noqa: E402
 -    DELAY, ERRDROP, PASSES, increment, leak_update, pack_coefficient, run,
-+    ACTIVE, DELAY, ERRDROP, FREEZE, PASSES, OutsideSpecification, increment, leak_update, pack_coefficient, run,
++    ACTIVE, DELAY, ERRDROP, FREEZE, PASSES, increment, leak_update, pack_coefficient, run,
  )
  from model.cases import FIRST_READY, Case, full_blocks  # noqa: E402
  from model.gadolinite_model import pack  # noqa: E402
-@@ -62,3 +64,113 @@
+@@ -62,3 +62,152 @@
      assert [partition for *_, partition in result.passes] == [0, 1, 2]
      assert result.outputs[end + 20].data == 2 << 92 | PASSES << 80 | 3
      assert result.outputs[end + 21].data == 2 << 92 | ERRDROP << 80 | 3
@@ -478,13 +505,52 @@ diff -ruN a/tests/test_model.py b/tests/test_model.py
 +                                                                   for value in (0, 1, 0, 0, 1)]
 +
 +
-+def test_wide_delay_write_is_left_open():
++def test_delay_write_compares_the_whole_value():
 +    case = Case("wide_delay", 5, "")
 +    case.reset(0)
-+    case.register_write(FIRST_READY, DELAY, 9)
-+    case.length = FIRST_READY + 10
-+    with pytest.raises(OutsideSpecification):
-+        run(case.stimulus())
++    case.spectrum(FIRST_READY, first=1)
++    cycle = FIRST_READY + 1
++    reads = []
++    for value in (9, 3, 0x80000003, 1, 0xFFFFFFFF):
++        case.register_write(cycle, DELAY, value)
++        reads.append(case.register_read(cycle + 30, DELAY))
++        cycle += 60
++    case.length = cycle + 30
++    result = run(case.stimulus())
++    assert [result.outputs[read + 20].data for read in reads] == [2 << 92 | DELAY << 80 | value
++                                                                   for value in (4, 3, 4, 2, 4)]
++
++
++def test_error_block_with_a_bin_0_sees_the_halves_before_it():
++    # frozen block 4 empties E_2, which still covers block 4 for the block numbered 2 that starts with its bin 0
++    case = Case("same_cycle_frozen", 7, "")
++    case.reset(0)
++    starts = full_blocks(case, 6)
++    for number in range(5):
++        case.error_block(starts[number + 1] + 40)
++    case.error_block(starts[4], count=20)
++    case.register_write(starts[4] - 1, FREEZE, 1)
++    case.length = starts[5] + 560
++    result = run(case.stimulus())
++    assert [(block, number) for _, block, number in result.frozen] == [(4, 2), (5, 3)]
++    assert [(cycle, number) for cycle, number, _ in result.drops] == [(starts[2] + 40, 1), (starts[4], 2)]
++
++    # at D = 4 block 6 ends the pass on E_0 and starts one on E_2, so no half is free for E_4 at that bin 0
++    case = Case("same_cycle_pass_end", 8, "")
++    case.reset(0)
++    case.register_write(FIRST_READY + 1, DELAY, 4)
++    starts = full_blocks(case, 11)
++    for number in range(10):
++        if number == 4:
++            case.error_block(starts[6])
++        elif number == 5:
++            case.error_block(starts[6] + 260)
++        else:
++            case.error_block(starts[number + 1] + 40)
++    case.length = starts[10] + 560
++    result = run(case.stimulus())
++    assert (starts[6], 4, "full") in result.drops
++    assert [(block, number) for _, block, number, _ in result.passes] == [(4, 0), (6, 2), (9, 5)]
 +
 +
 +def test_freeze_write_before_and_after_bin_0():

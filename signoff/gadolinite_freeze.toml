@@ -46,7 +46,7 @@ stage = "layout"
 reason = "the top's four chains are stitched after the first global placement, and scan_en is low in functional mode"
 
 [power]
-workload = "test=workload,cases=build/eco/freeze/tests/cases"
+workload = "test=workload,cases=cases"
 
 # CHANGE AGAINST RELEASE 1.1
 [frozen]
