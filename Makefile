@@ -17,6 +17,16 @@ block_view = $(BUILD)/$(1)/views/$(1)_slow.lib
 TOP_VARIANT ?= freeze
 TOP_SIGNOFF ?= gadolinite_freeze
 
+# CONTENT STAMPS
+# Rules depend on a stamp of each committed file instead of the file, because a checkout gives every file a
+# new date. The stamp holds the file's hash and is rewritten only when the hash changes. Its recipe is marked
+# recursive, so that make -n runs it too and lists only what a real run would redo.
+CONTENT := $(BUILD)/content
+content = $(patsubst %,$(CONTENT)/%.sha256,$(patsubst $(CURDIR)/%,%,$(1)))
+
+$(CONTENT)/%.sha256: %
+	+@mkdir -p $(@D) && sha256sum $< > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 include tools/synthesis.mk
 -include flow/layout.mk
 -include flow/eco.mk
@@ -31,7 +41,8 @@ include tools/synthesis.mk
 define level_rules
 synth-$(1): $(call netlist,$(1))
 
-$(call netlist,$(1)): $(call design_files,$(1)) constraints/$(1)_func.sdc $(SYNTHESIS_SCRIPT) tools/synthesis.mk $(call block_libs,$(1))
+$(call netlist,$(1)): $(call content,designs/$(1).json $(call design_files,$(1)) constraints/$(1)_func.sdc \
+    $(SYNTHESIS_SCRIPT) tools/synthesis.mk) $(call block_libs,$(1))
 	@echo "synthesis of $(1), log in $(BUILD)/$(1)/synth/synthesis.log"
 	@$$(call synthesize,$(1))
 

@@ -10,7 +10,7 @@ eco-source: $(ECO_SOURCE)/patched
 
 $(addprefix $(ECO_SOURCE)/,$(ECO_COPIED)): $(ECO_SOURCE)/patched ;
 
-$(ECO_SOURCE)/patched: $(ECO_PATCH) $(ECO_COPIED)
+$(ECO_SOURCE)/patched: $(call content,$(ECO_PATCH) $(ECO_COPIED))
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)/tests
 	cp -r rtl model tb $(ECO_SOURCE)/
@@ -23,14 +23,15 @@ $(ECO_SOURCE)/patched: $(ECO_PATCH) $(ECO_COPIED)
 # The patched RTL is synthesized as the top was, for the equivalence of the changed layout and for the
 # register names that the ECO gives its new cells.
 ECO_DESIGN := designs/gadolinite_freeze.json
-ECO_SYNTH := $(ECO_SOURCE)/synth
+ECO_SYNTH := $(BUILD)/eco/synth
 eco_design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)/gadolinite.v
 
-$(ECO_SYNTH)/gadolinite.v: $(ECO_SOURCE)/patched $(ECO_DESIGN) constraints/gadolinite_func.sdc $(SYNTHESIS_SCRIPT) \
-    tools/synthesis.mk $(call block_libs,gadolinite)
+$(ECO_SYNTH)/gadolinite.v: $(ECO_SOURCE)/patched \
+    $(call content,$(ECO_DESIGN) constraints/gadolinite_func.sdc $(SYNTHESIS_SCRIPT) tools/synthesis.mk) \
+    $(call block_libs,gadolinite)
 	@echo "synthesis of the patched top, log in $(ECO_SYNTH)/synthesis.log"
 	@$(call synthesize_sources,gadolinite,$(ECO_SYNTH),$(eco_design_files))
 
@@ -45,18 +46,18 @@ eco_flow = $(call layout_flow,gadolinite) FLOW_VARIANT=$(ECO_VARIANT)
 .PHONY: eco-layout
 eco-layout: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc eco/freeze.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc $(call content,eco/freeze.tcl)
 	mkdir -p $(@D)
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(eco_flow) RUN_SCRIPT=$(LAYOUT_ROOT)/eco/freeze.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_START_VARIANT=base \
 	  ECO_REPORT=$(call layout_work,gadolinite)/reports/asap7/gadolinite/$(ECO_VARIANT)/eco.rpt run
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/common/final_rc.tcl
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(call content,flow/common/final_rc.tcl)
 	$(eco_flow) do-6_report
 
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(gadolinite_BLOCK_GDS) scripts/gds_stamps.py
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(gadolinite_BLOCK_GDS) $(call content,scripts/gds_stamps.py)
 	$(eco_flow) do-gds
 	$(PYTHON) scripts/gds_stamps.py $(ECO_RESULTS)/6_1_merged.gds $@

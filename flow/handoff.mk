@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # Every view is written from the final layout of its level into build/handoff. The layout folders are only
-# read, and the views follow a new layout through the stamps below.
+# read, and the views follow a changed layout through the stamps below.
 HANDOFF := $(abspath $(BUILD))/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -26,7 +26,7 @@ handoff_model_netlists = $(foreach level,$(LAYOUT_BLOCKS_$(1)) $(1),$(call hando
 handoff_model_spef = $(if $(LAYOUT_BLOCKS_$(1)),$(HANDOFF)/work/flat.spef,$(call handoff_work,$(1))/$(1).spef)
 handoff_model_inputs = $(call handoff_model_netlists,$(1)) $(call handoff_model_spef,$(1))
 handoff_log = $(call handoff_work,$(1))/logs/asap7/$(1)/base/$(2).log
-handoff_listing = ls -l --time-style=full-iso 6_final.odb 6_final.gds 6_final.spef
+handoff_listing = sha256sum 6_final.odb 6_final.gds 6_final.spef
 
 # Sessions run on one thread each, because up to four of them run side by side.
 handoff_flow = $(call layout_flow,$(1)) NUM_CORES=1 WORK_HOME=$(call handoff_work,$(1)) \
@@ -38,21 +38,23 @@ HANDOFF_INSTANCES_gadolinite_gradient := u_gradient
 
 define handoff_level
 # LAYOUT STAMP
-# The flow writes the database, then the parasitics and last the GDS, so a GDS or SPEF older than the
-# database means that the level is being rebuilt.
+# The stamp holds the hashes of the final database, GDS and parasitics, so that a layout rebuilt to the same
+# bytes writes no view again. Its recipe is marked recursive, so that make -n lists only the views that a
+# run would write. The flow writes the database, then the parasitics and last the GDS, so a GDS or SPEF older
+# than the database means that the level is being rebuilt.
 $(call handoff_stamp,$(1)): handoff-layout-files
-	mkdir -p $$(@D)
-	@cd $(call final_results,$(1)) && for file in 6_final.odb 6_final.spef 6_final.gds; do \
+	+mkdir -p $$(@D)
+	+@cd $(call final_results,$(1)) && for file in 6_final.odb 6_final.spef 6_final.gds; do \
 	  test -f $$$$file || { echo "no $$$$file of $(1): run make final-$(1) first"; exit 1; }; \
 	  test ! 6_final.odb -nt $$$$file || { echo "$$$$file of $(1) is older than its 6_final.odb: wait for the layout"; \
 	    exit 1; }; \
 	done
-	cd $(call final_results,$(1)) && $(handoff_listing) > $$@.new
-	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	+cd $(call final_results,$(1)) && $(handoff_listing) > $$@.new
+	+if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # ABSTRACT AND NETLIST
-$(call handoff_lef,$(1)) $(call handoff_netlist,$(1)) &: $(call handoff_stamp,$(1)) flow/handoff/abstract.tcl \
-    scripts/handoff_check.py
+$(call handoff_lef,$(1)) $(call handoff_netlist,$(1)) &: $(call handoff_stamp,$(1)) \
+    $(call content,flow/handoff/abstract.tcl scripts/handoff_check.py)
 	mkdir -p $(HANDOFF)/lef $(HANDOFF)/netlist
 	rm -f $(call handoff_lef,$(1)) $(call handoff_netlist,$(1))
 	$$(call handoff_flow,$(1)) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/handoff/abstract.tcl RUN_LOG_NAME_STEM=abstract \
@@ -66,7 +68,7 @@ $(call handoff_lef,$(1)) $(call handoff_netlist,$(1)) &: $(call handoff_stamp,$(
 # PARASITICS
 # The layout is extracted as the sign-off extracts it. The kit has one set of extraction rules, so every
 # corner's file holds the same wires, and the run's date is taken out so that a rebuild gives the same bytes.
-$(call handoff_work,$(1))/$(1).spef: $(call handoff_stamp,$(1)) flow/handoff/extract.tcl
+$(call handoff_work,$(1))/$(1).spef: $(call handoff_stamp,$(1)) $(call content,flow/handoff/extract.tcl)
 	mkdir -p $$(@D)
 	rm -f $$@
 	$$(call handoff_flow,$(1)) OPENROAD_EXE=$(HANDOFF_EXTRACT_EXE) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/handoff/extract.tcl \
@@ -87,13 +89,13 @@ $(call handoff_spef,$(1),$(corner)): $(call handoff_work,$(1))/$(1).spef
 # clock port's buffer to every arc. A partition's model is timed on its own parasitics, the top's on the
 # whole hierarchy with every partition copy's parasitics, so that its clock pin carries the partitions'
 # trees too.
-$(call handoff_work,$(1))/$(1)_model.sdc: constraints/$(1)_func.sdc
+$(call handoff_work,$(1))/$(1)_model.sdc: $(call content,constraints/$(1)_func.sdc)
 	mkdir -p $$(@D)
-	grep -v '^ *set_driving_cell' $$< > $$@
+	grep -v '^ *set_driving_cell' constraints/$(1)_func.sdc > $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),
 $(call handoff_lib,$(1),$(corner)): $(call handoff_model_inputs,$(1)) $(call handoff_work,$(1))/$(1)_model.sdc \
-    flow/handoff/timing_model.tcl scripts/model_loads.py
+    $(call content,flow/handoff/timing_model.tcl scripts/model_loads.py)
 	mkdir -p $(HANDOFF)/lib
 	rm -f $$@
 	$$(call handoff_flow,$(1)) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/handoff/timing_model.tcl \
@@ -114,12 +116,12 @@ $(call handoff_lib,$(1),$(corner)): $(call handoff_model_inputs,$(1)) $(call han
 # Each mode's constraints are written with the port budgets' reference register named, so that they load
 # without the sign-off command's helper, and are then loaded alone in a plain timer session.
 $(foreach mode,$(HANDOFF_MODES),
-$(call handoff_sdc,$(1),$(mode)): constraints/$(1)_$(mode).sdc $(call handoff_netlist,$(1)) \
-    $(call handoff_spef,$(1),slow) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,$(1),$(corner))) \
-    scripts/handoff_sdc.py scripts/handoff_sdc.tcl scripts/handoff_sdc_check.tcl
+$(call handoff_sdc,$(1),$(mode)): $(call handoff_netlist,$(1)) $(call handoff_spef,$(1),slow) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,$(1),$(corner))) \
+    $(call content,constraints/$(1)_$(mode).sdc scripts/handoff_sdc.py scripts/handoff_sdc.tcl scripts/handoff_sdc_check.tcl)
 	mkdir -p $(HANDOFF)/sdc
 	rm -f $$@
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_sdc.py --level $(1) --constraints $$< \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_sdc.py --level $(1) --constraints constraints/$(1)_$(mode).sdc \
 	  --netlist $(call handoff_netlist,$(1)) --spef $(call handoff_spef,$(1),slow) --handoff $(HANDOFF) \
 	  $(foreach block,$(LAYOUT_BLOCKS_$(1)),--block $(block)) --work $(call handoff_work,$(1))/sdc_$(mode) --out $$@
 )
@@ -134,7 +136,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(level))))
 # FLAT PARASITICS
 # The top's parasitics with every partition copy's joined in, for the top's model and the boundary timing.
 $(HANDOFF)/work/flat.spef: $(foreach level,$(LAYOUT_LEVELS),$(call handoff_work,$(level))/$(level).spef) \
-    scripts/flat_spef.py
+    $(call content,scripts/flat_spef.py)
 	$(PYTHON) scripts/flat_spef.py --top $(call handoff_work,gadolinite)/gadolinite.spef \
 	  $(foreach level,$(LAYOUT_BLOCKS_gadolinite),$(foreach instance,$(HANDOFF_INSTANCES_$(level)), \
 	    --part $(instance)=$(call handoff_work,$(level))/$(level).spef)) --out $@
@@ -143,7 +145,7 @@ $(HANDOFF)/work/flat.spef: $(foreach level,$(LAYOUT_LEVELS),$(call handoff_work,
 # The top's GDS already holds the partitions' and the kit's cells. It is handed over only once every
 # partition and macro of the netlists stands in it as often as they are instantiated.
 $(HANDOFF)/gds/gadolinite.gds: $(call handoff_stamp,gadolinite) \
-    $(foreach level,$(LAYOUT_LEVELS),$(call handoff_netlist,$(level))) scripts/handoff_check.py
+    $(foreach level,$(LAYOUT_LEVELS),$(call handoff_netlist,$(level))) $(call content,scripts/handoff_check.py)
 	mkdir -p $(@D)
 	rm -f $@
 	$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff_check.py gds --gds $(call final_results,gadolinite)/6_final.gds \
