@@ -2,7 +2,7 @@ include = ["signoff/gadolinite.limits.toml", "signoff/gadolinite.bumps.toml"]
 design = "designs/gadolinite_freeze.json"
 
 [files]
-synth = "build/eco/freeze/synth/gadolinite.v"
+synth = "build/eco/synth/gadolinite.v"
 def = "build/gadolinite/results/asap7/gadolinite/freeze/6_final.def"
 gds = "build/gadolinite/results/asap7/gadolinite/freeze/6_final.gds"
 
