@@ -5,7 +5,10 @@ The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it, and only faults shown with a failing case are
 listed. R1 to R11 come from the first review. S1 to S4 come from a second
 review, and their fixes are part of the architecture as it now stands in the
-plan and the specification. Bench runs are named by their ``+test`` argument.
+plan and the specification. F1 to F4 come from working the FREEZE register of
+Release 1.2 through the specification while its model and cases were written
+by engineers who had no part in the RTL change. Bench runs are named by their
+``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +152,39 @@ plan and the specification. Bench runs are named by their ``+test`` argument.
        An update write meets a filter read only when the next bin came seven
        cycles later. It then moves one cycle later, which is free.
      - ``odd_gaps``
+   * - F1
+     - A DELAY write of 9. The new rule that a write stores the value's low
+       bits gives 1, clamped to 2, while the clamp on the value gives 4.
+     - low
+     - DELAY compares the whole 32-bit value, as the RTL does, so 9 stores 4.
+     - ``freeze_boundary`` (reads 4)
+   * - F2
+     - D = 2, FREEZE set. A new error block starts in the cycle of the bin 0
+       that empties a ready half due at that block. Taken after the bin 0, the
+       block finds the half free and is buffered; taken before, the half still
+       covers its block and the new one is discarded.
+     - medium
+     - The first word's steps see the halves as they were before the bin 0,
+       frozen or not, as the RTL decides.
+     - ``freeze_boundary`` (ERRDROP reads 3)
+   * - F3
+     - A read of FREEZE in the cycle after its write. The specification said
+       when a bin 0 sees a write but not when a read does.
+     - low
+     - A read whose header arrives after the write's cycle returns the
+       written value.
+     - ``freeze_boundary`` reads FREEZE after each write, but no case reads a
+       register within 20 cycles of its change
+   * - F4
+     - An error block whose last word arrives with the bin 0 of the block that
+       its pass is due at.
+     - low
+     - No change. The rules already give the outcome: the half becomes ready,
+       since the last word is taken before that bin 0, but serves no pass,
+       since a last word serves only a bin 0 after it. It covers its two
+       blocks until the next bin 0 empties it, as the RTL does. The model
+       does not take such a stimulus.
+     - none; listed in *Gadolinite-FDE verification*
 
 Hold at the register-to-register hops between partitions, which have no logic
 between them, was noted without a finding. Hold buffers go in the top's strips

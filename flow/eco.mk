@@ -61,3 +61,6 @@ $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef:
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(gadolinite_BLOCK_GDS) $(call content,scripts/gds_stamps.py)
 	$(eco_flow) do-gds
 	$(PYTHON) scripts/gds_stamps.py $(ECO_RESULTS)/6_1_merged.gds $@
+
+clean::
+	rm -rf $(BUILD)/eco
