@@ -15,6 +15,22 @@ gadolinite,setup_slack_ns,0.063712
 gadolinite,synth_cells,8530
 gadolinite,timed_endpoints,23867
 gadolinite,wire_length_um,378425
+gadolinite_freeze,bench_block_cycles,512
+gadolinite_freeze,bench_latency_cycles,20
+gadolinite_freeze,bench_latency_min_cycles,20
+gadolinite_freeze,cell_area_um2,2923.38
+gadolinite_freeze,core_area_um2,129509
+gadolinite_freeze,die_area_um2,131236
+gadolinite_freeze,excepted_endpoints,0
+gadolinite_freeze,exceptions,3
+gadolinite_freeze,hold_slack_ns,0.010866
+gadolinite_freeze,latency_spread_cycles,0
+gadolinite_freeze,period_ns,1
+gadolinite_freeze,power_mw,229.405
+gadolinite_freeze,setup_slack_ns,0.063712
+gadolinite_freeze,synth_cells,8503
+gadolinite_freeze,timed_endpoints,23872
+gadolinite_freeze,wire_length_um,379104
 gadolinite_gradient,bench_block_cycles,512
 gadolinite_gradient,bench_latency_cycles,20
 gadolinite_gradient,bench_latency_min_cycles,20
