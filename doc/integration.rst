@@ -24,6 +24,30 @@ timing are R1's. The partitions have not changed since run P4 and gave the
 same figures in R1. Figures that rest on the fakeram models, which have
 abstract power and one typical timing view, are marked as estimates.
 
+Release 1.2
+-----------
+
+Release 1.2 adds register ``FREEZE`` (address 0x06), which stops gradient
+passes from starting while error blocks are still received, for instance
+during a link retrain (*Gadolinite-FDE interface*, section Freezing
+adaptation). Firmware writes 1 before the returned errors become unreliable
+and 0 once they can be trusted again. STEP, the error stream and the filter
+need no other handling. Earlier releases read 0 at this address and ignored
+writes to it.
+
+The change was made as a functional ECO on Release 1.1's routed top (run E1),
+so the block drops into the same floorplan: outline, pins, pin order, supply
+straps and every placed cell are those of Release 1.1, and the top's LEF is
+the same file. The top's netlist, Liberty models, SPEF, SDC and GDS change.
+Both partitions and all their views are the same bytes as in Release 1.1. One
+top scan chain grows by one flop (section Scan). Sign-off of the changed top
+(run R5) read setup +63.7 ps at SS, hold +10.9 ps at FF (+10.8 ps before),
+229.4 mW and 1.46% of drop (estimates, as before), and 379.1 mm of signal
+wire against 378.4 mm. The clock and timing-model figures below were read
+again on the changed top in run R5. The other figures keep their run,
+because the ECO touches none of the pins, port paths, supply straps or macros
+that they describe.
+
 Pins
 ----
 
@@ -114,8 +138,8 @@ Clock
 
 ``clk`` enters on the south edge, on M5 at x = 286.188 um (run P14). The block
 has one clock domain and no generated clock. ``clk`` runs at 1.0 GHz in
-``func`` and at 100 MHz in ``shift``. Its tree reaches 22,098 sinks in both
-levels, 22,072 flops and the clock pins of the 26 macros. The top's part of
+``func`` and at 100 MHz in ``shift``. Its tree reaches 22,099 sinks in both
+levels, 22,073 flops and the clock pins of the 26 macros (run R5). The top's part of
 the tree is built from BUFx12, BUFx16f and BUFx24 buffers with a BUFx24 at its
 root, and is routed on M4 to M7. A BUFx12 stands in front of the gradient's
 clock pin, placed after the tree is built, to keep the gradient's registers
@@ -148,26 +172,30 @@ table, at every corner.
      - ``make clock-report``
    * - Insertion over all sinks, earliest to latest
      - 420.0 to 466.3
-     - 317.5 to 360.8
-     - 258.1 to 302.6
-     - ``make clock-report``, run H1
+     - 317.5 to 361.2
+     - 258.1 to 303.0
+     - ``make clock-report``, run R5
    * - Worst skew between two registers that talk
      - 30.1
-     - 26.3
-     - 27.8
-     - ``make clock-report``, run H1
+     - 26.6
+     - 28.2
+     - ``make clock-report``, run R5
    * - Largest offset of one of the 272 port registers from the mean
      - 14.1
      - 15.5
      - 17.0
      - sign-off
 
+The FREEZE register of Release 1.2 hangs on an existing leaf of the top's
+tree. It moved the mean arrivals over all sinks by less than 0.1 ps at every
+corner (runs R3 and R5), so the mean rows keep their run.
+
 The clock report times the tree on extracted wires without the OCV derates.
 Sign-off takes each register's arrival midway between early and late, so its
 derates cancel in the mean. Both start at the ``clk`` pin with the constraints'
 BUFx4 driving it, so a chip driver of another strength moves the insertion by
 the difference in its delay and slew. The worst clock pin slew is 42.9 ps at
-typical against a limit of 60 ps (``make clock-report``, run R1).
+typical against a limit of 60 ps (``make clock-report``, runs R1 and R5).
 
 At SS the trunk reaches the clock pins of the slices at 216.7 to 229.5 ps and
 the gradient's, behind its own buffer, at 282.1 ps (run H1, the layouts of R1
@@ -337,8 +365,10 @@ generated on those.
 ASAP7 scan flops have only a QN output, so each flop inverts the bit that it
 passes on. The output polarity of every chain matches the parity of its
 length. The lengths below were traced back from each ``scan_out`` through the
-routed DEFs of run P14 (top) and P4 (partitions), and ``make scan-LEVEL``
-shifted through every chain of the routed netlists of every level in run R1.
+routed DEFs of run E1 (top) and P4 (partitions), and ``make scan-LEVEL``
+shifted through every chain of the routed netlists of every level in run R5.
+Chain 21 holds the FREEZE register of Release 1.2 right after DELAY's bit 0,
+so it is one flop longer and inverts, unlike in Release 1.1.
 
 ===============  =====================  ============  =========
 Chains           Flops of               Flops each    Output
@@ -347,7 +377,8 @@ Chains           Flops of               Flops each    Output
 16, 18           gradient               522           true
 17, 19           gradient               523           inverted
 20, 22           top                    923           inverted
-21, 23           top                    924           true
+21               top                    925           inverted
+23               top                    924           true
 ===============  =====================  ============  =========
 
 The longest chain sets one load or unload at 1,018 shift cycles, 10.2 us at
@@ -553,7 +584,9 @@ The port budgets count from the clock arrival at the top's reference register
 not visible, so a budget becomes a delay from the edge at the block's ``clk``
 pin with the reference register's arrival added: late to the maximum delays
 and early to the minimum ones, as the timer takes a reference pin. On the
-final layouts, with ``BUFx4_ASAP7_75t_R`` driving ``clk`` and 5% OCV (run H5):
+final layouts, with ``BUFx4_ASAP7_75t_R`` driving ``clk`` and 5% OCV (run H5;
+Release 1.2's reference register is ``u_delay_line.feed_data[44]`` and gives
+the same figures to 0.1 ps in run R5):
 
 =======================================  ==========  ==========  ==========
 Reference register arrival (ps)          Slow        Typical     Fast
@@ -563,14 +596,15 @@ late                                     477.1       367.4       305.5
 =======================================  ==========  ==========  ==========
 
 The insertion that the model carries at ``clk``, with the arrival at the pin
-added, against the routed top and the clock report (without derates, run H5):
+added, against the routed top and the clock report (without derates, run R5 on
+the FREEZE top):
 
 =========  =====================  =====================  =====================
 Corner     Model (ps)             Routed top (ps)        Clock report (ps)
 =========  =====================  =====================  =====================
 slow       407.2 to 466.8         406.8 to 466.3         420.0 to 466.3
-typical    308.5 to 361.2         308.3 to 360.8         317.5 to 360.8
-fast       251.3 to 303.0         251.0 to 302.6         258.1 to 302.6
+typical    308.5 to 361.6         308.3 to 361.2         317.5 to 361.2
+fast       251.3 to 303.3         251.0 to 303.0         258.1 to 303.0
 =========  =====================  =====================  =====================
 
 The model's earliest path is the early analysis of the earliest register. The
@@ -585,8 +619,8 @@ setup and hold slack with the routed top and its partitions. It also holds the
 clock tree paths within 5 ps of the routed top and of the clock report's
 latest figure. ``make boundary-timing`` does the same for every partition pin
 at the slow and fast corners, against flat timing of the whole hierarchy. On
-the final layouts the top's ports read -11.6 to +1.1 ps and the partitions'
-pins -15.5 to +4.5 ps against the layouts (run R3).
+the final layouts the top's ports read -11.6 to +1.0 ps and the partitions'
+pins -15.5 to +4.5 ps against the layouts (run R5, with the FREEZE top).
 
 The models leave out the block's inner paths between its own registers, which
 sign-off and flat timing cover, and carry no power or noise data. The
@@ -604,7 +638,14 @@ README, section Tools.
 * ``make layout`` builds each level from its RTL through synthesis,
   placement, clock tree, routing and fill to GDS, partitions first, into
   ``build/LEVEL/``. Each partition's timing views and abstract go to
-  ``build/LEVEL/views/``.
+  ``build/LEVEL/views/``. It then applies the FREEZE patch to a copy of the
+  sources (``make eco-source``), synthesizes the patched top (``make
+  eco-synth``) and runs the ECO on the routed top (``make eco-layout``),
+  whose layout is the variant ``build/gadolinite/results/asap7/gadolinite/freeze``.
+  A stage is redone only when the content of its inputs or scripts changes.
+* Every later step reads the top from that variant. ``TOP_VARIANT=base
+  TOP_SIGNOFF=gadolinite`` on make's command line takes Release 1.1's top
+  and its sign-off configuration instead.
 * ``make handoff`` builds the hand-off set in ``build/handoff/`` from the
   final layout of each level: the top's GDS, which already holds both
   partitions and all macros and is handed over only once each of them stands

@@ -49,6 +49,10 @@ H4   every level              hand-off   as R1     0         as R1      as R1   
 H5   ``gadolinite``           hand-off   as R1     0         as R1      as R1     not run   8,530   572.5 x 229.2  h1_timing_models.rst
 R3   every level              release    as R1     0         as R1      6         0         34,277  572.5 x 229.2  this table
 R4   every level              GDS        not run   not run   not run    6         not run   34,277  572.5 x 229.2  this table
+E1   ``gadolinite``           ECO        +63.7     0         +10.9      not read  0         8,503   572.5 x 229.2  e1_freeze_eco.rst
+R5   every level              release    as R1/E1  0         as R1/E1   not read  0         34,250  572.5 x 229.2  r5_release_1_2.rst
+R6   every level              GDS        not run   not run   not run    not read  not run   34,250  572.5 x 229.2  r5_release_1_2.rst
+B1   every level              rebuild    not run   not run   not run    not read  not run   34,250  572.5 x 229.2  r5_release_1_2.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
