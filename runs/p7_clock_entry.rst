@@ -13,13 +13,13 @@ Breakdown before the change (run P6, func, SS)
 The P6 top has the P4 clock tree on a new grid; its figures are within 30 ps
 of P4's.
 
-===========  =========  =============  ==============  =============  ==========
-Part         Pin (ps)   Stages to pin  Inside (ps)     Stages inside  Insertion
-===========  =========  =============  ==============  =============  ==========
-top          0          12 to 13       476 to 502      none           476 to 502
-gradient     325        not traced     154 to 173      4 to 5         479 to 498
-slices       252 to 264 not traced     200 to 230      6              454 to 494
-===========  =========  =============  ==============  =============  ==========
+===========  ==========  =============  ==============  =============  ==========
+Part         Pin (ps)    Stages to pin  Inside (ps)     Stages inside  Insertion
+===========  ==========  =============  ==============  =============  ==========
+top          0           12 to 13       476 to 502      none           476 to 502
+gradient     325         not traced     154 to 173      4 to 5         479 to 498
+slices       252 to 264  not traced     200 to 230      6              454 to 494
+===========  ==========  =============  ==============  =============  ==========
 
 Each stage costs 35 to 40 ps. The insertion is set by the partitions: their
 clock pins see the clock 250 to 325 ps after the port, and their own trees add
