@@ -21,7 +21,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     dict set sinks [get_full_name [$pin instance]] $pin
   }
 }
+set memories {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+  dict set memories [get_full_name $cell] 1
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if { [sta::is_clock $pin] } {
       dict set sinks [get_full_name $cell] $pin
@@ -52,9 +54,9 @@ summary_line insertion_min_pin [lindex $ranked 0]
 summary_line insertion_max [format %.1f [lindex $ranked end]]
 summary_line insertion_max_pin [lindex $ranked end-1]
 
-# TREE SEGMENTS
-# The latest and the earliest sink of each partition and of the top are traced back to the clock port,
-# stage by stage, and the path is cut where it enters the partition.
+# CLOCK PATHS
+# Each sink's clock is traced back to the port, stage by stage, and the path crosses into the top at the
+# partition's clk pin. The stages above every cell are kept, so a leaf's path is walked once for all its sinks.
 proc clock_driver {pin} {
   set net [get_nets -of_objects $pin]
   while { $net ne "" } {
@@ -83,45 +85,164 @@ proc clock_input {driver} {
   return ""
 }
 
-set segments [open $out/segments.tsv w]
-puts $segments "part\tsink\tinsertion\tpin_arrival\tstages_outside\tstages_inside\tgates"
+set upstream {}
+proc clock_path {pin} {
+  global upstream
+  set driver [clock_driver $pin]
+  set part [partition_of [get_full_name $pin]]
+  if { $driver eq "" && $part ne "top" } {
+    set driver [clock_driver [get_pins $part/clk]]
+  }
+  if { $driver eq "" } {
+    return {}
+  }
+  set input [clock_input $driver]
+  if { $input eq "" } {
+    return {}
+  }
+  if { ![dict exists $upstream $input] } {
+    dict set upstream $input [clock_path $input]
+  }
+  return [linsert [dict get $upstream $input] 0 $input]
+}
+
+# Stages outside and inside the sink's partition, the clock gates among them, and the partition's first
+# clock cell.
+set stage_kinds {}
+proc path_counts {part path} {
+  global stage_kinds
+  set outside 0
+  set inside 0
+  set gates 0
+  set first ""
+  foreach stage $path {
+    if { ![dict exists $stage_kinds $stage] } {
+      dict set stage_kinds $stage [list [partition_of [get_full_name $stage]] \
+                                     [string match ICG* [get_property [$stage instance] ref_name]]]
+    }
+    lassign [dict get $stage_kinds $stage] owner gate
+    incr gates $gate
+    if { $owner eq $part && $part ne "top" } {
+      incr inside
+      set first $stage
+    } else {
+      incr outside
+    }
+  }
+  return [list $outside $inside $gates $first]
+}
+
+# STRUCTURE BY PART
+# A path that stops short of a port is a break in the trace, not a short tree, so its sink is reported.
+set parts [concat top {*}[dict values [dict get $flat_inputs partitions]]]
+set network {}
+set sink_counts {}
+set stage_counts {}
+set first_cells {}
+set roots {}
+set untraced {}
+dict for {cell pin} $sinks {
+  set part [partition_of $cell]
+  dict incr sink_counts $part
+  set path [clock_path $pin]
+  set root $pin
+  if { [llength $path] } {
+    set root [lindex $path end]
+  }
+  if { ![dict exists $roots $root] } {
+    dict set roots $root [llength [get_ports -of_objects [get_nets -of_objects $root]]]
+  }
+  if { ![dict get $roots $root] } {
+    lappend untraced [get_full_name $pin]
+    continue
+  }
+  lassign [path_counts $part $path] outside inside gates first
+  dict lappend stage_counts $part [list [llength $path] $inside]
+  foreach stage $path {
+    dict set network $stage 1
+  }
+  if { $first ne "" } {
+    dict set first_cells $part $first 1
+  }
+}
+summary_line untraced [llength $untraced]
+summary_line untraced_pins [lrange $untraced 0 9]
+
+set buffer_counts {}
+set buffer_areas {}
+set gate_counts {}
+foreach part $parts {
+  dict incr sink_counts $part 0
+  dict set buffer_counts $part 0
+  dict set buffer_areas $part 0.0
+  dict set gate_counts $part 0
+}
+foreach stage [dict keys $network] {
+  set owner [partition_of [get_full_name $stage]]
+  set cell [$stage instance]
+  if { [string match ICG* [get_property $cell ref_name]] } {
+    dict incr gate_counts $owner
+  } elseif { ![dict exists $sinks [get_full_name $cell]] } {
+    dict incr buffer_counts $owner
+    set area [get_property [get_property $cell liberty_cell] area]
+    dict set buffer_areas $owner [expr { [dict get $buffer_areas $owner] + $area }]
+  }
+}
+
 set by_part {}
 dict for {cell arrival} $latency {
   dict lappend by_part [partition_of $cell] [list $cell $arrival]
 }
+set table [open $out/structure.tsv w]
+puts $table [join {part sinks buffers buffer_area gates stages_min stages_max inside_min inside_max
+                    insertion_min insertion_max pin_min pin_max} "\t"]
+foreach part $parts {
+  set row [list $part [dict get $sink_counts $part] [dict get $buffer_counts $part] \
+             [format %.2f [dict get $buffer_areas $part]] [dict get $gate_counts $part]]
+  if { [dict exists $stage_counts $part] } {
+    set counts [dict get $stage_counts $part]
+    set total [lsort -integer [lmap entry $counts { lindex $entry 0 }]]
+    set inside [lsort -integer [lmap entry $counts { lindex $entry 1 }]]
+    lappend row [lindex $total 0] [lindex $total end]
+  } else {
+    set inside {}
+    lappend row - -
+  }
+  if { $part eq "top" || [llength $inside] == 0 } {
+    lappend row - -
+  } else {
+    lappend row [lindex $inside 0] [lindex $inside end]
+  }
+  if { [dict exists $by_part $part] } {
+    set ranked [lsort -real -index 1 [dict get $by_part $part]]
+    lappend row [format %.1f [lindex $ranked 0 1]] [format %.1f [lindex $ranked end 1]]
+  } else {
+    lappend row - -
+  }
+  if { [dict exists $first_cells $part] } {
+    set pins [dict keys [dict get $first_cells $part]]
+    set arrivals [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
+    lappend row [format %.1f [lindex $arrivals 0]] [format %.1f [lindex $arrivals end]]
+  } else {
+    lappend row - -
+  }
+  puts $table [join $row "\t"]
+}
+close $table
+
+# TREE SEGMENTS
+# The latest and the earliest sink of each partition and of the top, with the path cut where it enters the
+# partition.
+set segments [open $out/segments.tsv w]
+puts $segments "part\tsink\tinsertion\tpin_arrival\tstages_outside\tstages_inside\tgates"
 dict for {part entries} $by_part {
   set ranked [lsort -real -index 1 $entries]
   foreach entry [list [lindex $ranked 0] [lindex $ranked end]] {
     lassign $entry cell arrival
-    set pin [dict get $sinks $cell]
-    set outside 0
-    set inside 0
-    set gates 0
+    lassign [path_counts $part [clock_path [dict get $sinks $cell]]] outside inside gates first
     set pin_arrival 0.0
-    set crossed 0
-    while { 1 } {
-      set driver [clock_driver $pin]
-      if { $driver eq "" && $part ne "top" && !$crossed } {
-        set crossed 1
-        set driver [clock_driver [get_pins $part/clk]]
-      }
-      if { $driver eq "" } break
-      set input [clock_input $driver]
-      if { $input eq "" } break
-      set name [get_full_name $input]
-      if { [string match ICG* [get_property [$input instance] ref_name]] } {
-        incr gates
-      }
-      if { [partition_of $name] eq $part && $part ne "top" } {
-        incr inside
-        set pin_arrival [get_property $input arrival_max_rise]
-      } else {
-        incr outside
-      }
-      set pin $input
-    }
-    if { $part eq "top" } {
-      set pin_arrival 0.0
+    if { $first ne "" } {
+      set pin_arrival [get_property $first arrival_max_rise]
     }
     puts $segments [format "%s\t%s\t%.1f\t%.1f\t%d\t%d\t%d" $part $cell $arrival $pin_arrival $outside $inside $gates]
   }
@@ -171,18 +292,101 @@ foreach kind {all cross} {
   summary_line ${kind}_capture $cell
 }
 
+# PORT REGISTERS
+# The first flop behind each input and the last one before each output, for the top at its ports and for
+# each partition copy at its pins, against the mean arrival over the flops of that level. A pin that is tied
+# off or left open in the assembly reaches no flop and is only counted. Scan pins are left out in func mode,
+# as for the skew.
+set levels [dict create top [list [all_inputs -no_clocks] [all_outputs]]]
+foreach part [lrange $parts 1 end] {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $part] -filter "direction == input"] {
+    if { [get_full_name $pin] ne "$part/clk" } {
+      lappend inputs $pin
+    }
+  }
+  dict set levels $part [list $inputs [get_pins -of_objects [get_cells $part] -filter "direction == output"]]
+}
+
+set flops {}
+dict for {cell arrival} $latency {
+  if { ![dict exists $memories $cell] } {
+    dict set flops [partition_of $cell] $cell $arrival
+  }
+}
+
+set levels_table [open $out/port_levels.tsv w]
+puts $levels_table "level\tflops\tmean\tports\tports_without_register\tport_registers"
+set registers_table [open $out/port_registers.tsv w]
+puts $registers_table "level\tregister\tside\tport\tarrival\toffset"
+set idle_table [open $out/ports_without_register.tsv w]
+puts $idle_table "level\tport"
+dict for {level ports} $levels {
+  if { ![dict exists $flops $level] } {
+    puts $levels_table "$level\t0\t-\t0\t0\t0"
+    continue
+  }
+  set members [dict get $flops $level]
+  set mean [expr { [tcl::mathop::+ {*}[dict values $members]] / [dict size $members] }]
+  lassign $ports inputs outputs
+  set found {}
+  set idle 0
+  foreach port [concat $inputs $outputs] {
+    if { [get_property $port direction] == "input" } {
+      set side in
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set side out
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    set reached 0
+    foreach pin $pins {
+      set cell [get_full_name [$pin instance]]
+      if { ![dict exists $members $cell] } continue
+      if { $side == "in" && [sta::is_clock $pin] } continue
+      if { $side == "in" && $flat_mode == "func" && [get_property $pin lib_pin_name] in {SI SE} } continue
+      incr reached
+      if { ![dict exists $found $cell] } {
+        dict set found $cell [list $side [get_full_name $port]]
+      } elseif { $side ni [lindex [dict get $found $cell] 0] } {
+        dict set found $cell [list "in out" [lindex [dict get $found $cell] 1]]
+      }
+    }
+    if { $reached == 0 } {
+      incr idle
+      puts $idle_table "$level\t[get_full_name $port]"
+    }
+  }
+  puts $levels_table [format "%s\t%d\t%.2f\t%d\t%d\t%d" $level [dict size $members] $mean \
+                        [llength [concat $inputs $outputs]] $idle [dict size $found]]
+  dict for {cell source} $found {
+    lassign $source side port
+    set arrival [dict get $members $cell]
+    set offset [expr { $arrival - $mean }]
+    puts $registers_table [format "%s\t%s\t%s\t%s\t%.2f\t%.2f" $level $cell $side $port $arrival $offset]
+  }
+}
+close $levels_table
+close $registers_table
+close $idle_table
+
 # CLOCK SLEW
 # Every pin of the clock network, from the port through buffers and gates to the sinks.
 set limits $out/max_slew.rpt
 report_check_types -max_slew -violators -digits 1 > $limits
 set over {}
+set unread 0
 set file [open $limits]
 foreach line [split [read $file] "\n"] {
-  if { [llength $line] >= 4 && [string match *VIOLATED* $line] } {
+  if { ![string match *VIOLATED* $line] } continue
+  if { [llength $line] >= 4 } {
     dict set over [lindex $line 0] 1
+  } else {
+    incr unread
   }
 }
 close $file
+summary_line slew_report_unread $unread
 
 set table [open $out/clock_slew.tsv w]
 set slew_max {0 ""}
