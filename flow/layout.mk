@@ -109,8 +109,9 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_5_place_dp.odb
 # CLOCK TREE
 # The tree step also repairs timing in its closing hook, once the port budgets follow the tree.
 $$($(1)_RESULTS)/4_1_cts.odb: $$($(1)_RESULTS)/3_place.odb \
-    $(call content,flow/common/clock_tree.tcl flow/common/clock_repair.tcl $(wildcard flow/$(1)/clock_repair.tcl) \
-    $(LAYOUT_TOOL_CTS_HOOK))
+    $(call content,flow/common/clock.mk flow/common/clock_cells.tcl flow/common/clock_tree.tcl \
+    flow/common/clock_balance.tcl flow/common/clock_repair.tcl $(wildcard flow/$(1)/clock_tree.tcl) \
+    $(wildcard flow/$(1)/clock_repair.tcl) $(LAYOUT_TOOL_CTS_HOOK) $(LAYOUT_TOOL_CLOCK_HOOK))
 	$$(call layout_flow,$(1)) do-4_1_cts
 
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/4_1_cts.odb

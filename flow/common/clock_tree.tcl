@@ -2,17 +2,34 @@
 # The platform prices clock wires at 51 ohm/um, but the tree is routed on M5, which has 19.
 set_wire_rc -clock -layer M5
 
-# MACRO CLOCK PINS
-# The tree builder would put the SRAMs on a tree of their own and clock them well ahead of the flops. Their
-# clock pins leave the net here and join a leaf of the register tree once it is built.
-set ::sram_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match fakeram_* [[$inst getMaster] getName]] } {
-    set pin [$inst findITerm clk]
-    lappend ::sram_clock_pins [list $pin [$pin getNet]]
-    $pin disconnect
+# DESIGNED TREE
+# The clock pin feeds a few region roots, each at the centre of its share of the upper loads: the clock gates'
+# own buffers and the ungated registers' branch buffers. Every register is then four cells from the pin
+# (plan, section Clocking).
+source $::env(PROJECT_DIR)/flow/common/clock_cells.tcl
+set ::clock_leaf_count 0
+set ::clock_level_count 0
+set ::clock_gate_count 0
+
+set block [ord::get_db_block]
+set port_net [[$block findBTerm clk] getNet]
+set upper [clock_branch $port_net clock]
+
+set share [expr { ([llength $upper] + $::env(CLOCK_REGIONS) - 1) / $::env(CLOCK_REGIONS) }]
+set region 0
+foreach group [clock_groups $upper $share] {
+  lassign [clock_centre $group] x y
+  set root [clock_cell $::env(CLOCK_ROOT_CELL) clock_root_$region $x $y]
+  foreach point $group {
+    clock_connect [lindex $point 0] [clock_output $root]
   }
+  [$root findITerm A] connect $port_net
+  incr region
 }
+utl::info FLW 1005 "Clock tree: $region region roots, $::clock_gate_count clock gates, $::clock_level_count branch\
+  buffers, $::clock_leaf_count leaf buffers."
+
+global_connect
 
 # TOOL SETTINGS
 if { [info exists ::env(LAYOUT_TOOL_CTS_HOOK)] } {

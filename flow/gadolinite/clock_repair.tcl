@@ -13,15 +13,3 @@ foreach chain $::env(SCAN_CHAINS) {
 }
 global_connect
 detailed_placement
-
-# GRADIENT CLOCK
-# The trunk reaches the gradient's clock pin first, and in flat timing the top's stations that feed the
-# gradient were clocked 46 ps after its registers at SS (run P14), over the 40 ps skew budget, while the
-# tree builder saw the top balanced. A clock buffer in front of the gradient's pin moves its registers
-# later by one stage. It is placed at the pin and kept by the repairs.
-set gradient_clock [get_pins u_gradient/clk]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects $gradient_clock] \
-  -load_pins $gradient_clock -buffer_name gradient_clock_buffer -net_name gradient_clock_net
-set_dont_touch [get_cells "gradient_clock_buffer*"]
-global_connect
-detailed_placement

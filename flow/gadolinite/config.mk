@@ -62,14 +62,24 @@ export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_check.tcl
 
 # CLOCK TREE AND REPAIR
-# The tree is built of LVT buffers on M5, with a BUFx24 at its root, so that the trunk across the die
-# reaches all four slices' clock pins within a few ps of each other (run P10). Timing is repaired in the
-# hook after the tree, where the port budgets can follow it. Hold keeps 20 ps: flat timing counts the port
-# budgets from the mean clock arrival of every register, partitions included, and read the scan inputs'
-# hold 12.8 ps worse than sign-off at the top, which left +2.4 ps at a 10 ps margin (run P12).
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
-export PRE_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
+# The tree is built by the project's own scripts: a trunk from the port to a node at each partition's pin and
+# at each pair of the top's twelve region roots. Timing is repaired in the hook after the tree, where the port
+# budgets can follow it. Hold keeps 20 ps: flat timing counts the port budgets from the mean clock arrival of
+# every register, partitions included, and read the scan inputs' hold 12.8 ps worse than sign-off at the top,
+# which left +2.4 ps at a 10 ps margin (run P12).
+include $(COMMON_DIR)/clock.mk
+# The top's registers stand in long rows in the strips and stations, so its leaves span up to 80 um, and a
+# leaf is padded only 15 ps ahead, which saves about half of the pads. The top's region roots hang in pairs
+# under node buffers.
+export CLOCK_REGIONS = 12
+export CLOCK_LEAF_SPAN = 80
+export CLOCK_PAD_THRESHOLD = 15
+export CLOCK_NODE_FANOUT = 2
+export CLOCK_NODE_CELL = BUFx12_ASAP7_75t_L
+export CLOCK_TOP_NODE_CELL = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_LAYERS = M5-M7
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = $(SDC_FILE)

@@ -50,9 +50,11 @@ export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_check.tcl
 
 # CLOCK TREE AND REPAIR
-# The tree is built of LVT BUFx12 on M5. Timing is repaired in the hook after the tree, where the port
-# budgets can follow it, and hold keeps 10 ps because a partition reads worse in flat timing than alone.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree is built by the project's own scripts from the clock pin, with four region roots. Timing is
+# repaired in the hook after the tree, where the port budgets can follow it, and hold keeps 10 ps because a
+# partition reads worse in flat timing than alone.
+include $(COMMON_DIR)/clock.mk
+export CLOCK_REGIONS = 4
 export PRE_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,0 +1,105 @@
+# BALANCE
+# Level by level from the roots down, every cell of the designed tree is sized so that its loads see the
+# clock close to the level's target, and leaves still early by more than the threshold get a small buffer
+# in front (plan, section Clocking). The sizes are chosen on placement estimates with the tree's wire rules.
+source $::env(PROJECT_DIR)/flow/common/clock_cells.tcl
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_cells_named { pattern } {
+  return [lmap inst [[ord::get_db_block] getInsts] { if { [string match $pattern [$inst getName]] } { set inst } else continue }]
+}
+
+set block [ord::get_db_block]
+set gates [lmap inst [$block getInsts] { if { [string match ICG* [[$inst getMaster] getName]] } { set inst } else continue }]
+# The trunk and the partitions' nodes keep their cells: a partition's constraints name its node's cell as the
+# driver of its clock pin. The top's own nodes are sized with the levels below.
+set levels [list \
+  nodes [lmap inst [clock_cells_named clock_node_*] { expr { [string match clock_node_u_* [$inst getName]] ? [continue] : $inst } }] \
+  roots [clock_cells_named clock_root_*] \
+  upper [concat [clock_cells_named clock_gate_buffer_*] [clock_cells_named clock_free_branch1_*]] \
+  lower [concat $gates [clock_cells_named clock_free_branch0_*]] \
+  leaves [clock_cells_named clock_*_leaf_*]]
+set ::clock_pad_count 0
+foreach {level cells} $levels {
+  if { [llength $cells] == 0 } continue
+  lassign [clock_balance $cells $::env(CLOCK_SLEW_AIM)] target earliest latest target_fast earliest_fast latest_fast
+  utl::info FLW 1006 [format "Clock %s: target %.1f ps, loads at %.1f to %.1f ps; fast %.1f ps, %.1f to %.1f ps." \
+    $level $target $earliest $latest $target_fast $earliest_fast $latest_fast]
+}
+
+# Leaves of a few registers at the edge of a group stay early by more than one pad, so padding runs twice.
+set padded 0
+foreach round {1 2} {
+  incr padded [clock_pad [clock_cells_named clock_*_leaf_*] $::env(CLOCK_PAD_THRESHOLD)]
+  detailed_placement
+  estimate_parasitics -placement
+}
+lassign [clock_balance [clock_cells_named clock_*_leaf_*] $::env(CLOCK_SLEW_AIM)] target earliest latest target_fast \
+  earliest_fast latest_fast
+utl::info FLW 1006 [format "Clock leaves after %d pads: target %.1f ps, loads at %.1f to %.1f ps; fast %.1f ps,\
+  %.1f to %.1f ps." $padded $target $earliest $latest $target_fast $earliest_fast $latest_fast]
+
+# PARTITIONS AGAINST THE TOP
+# At the top, a partition's registers see the clock at its pin plus the insertion that its timing view gives,
+# and the top's own registers hang below its two top buffers. Each group (every partition, and the top's
+# registers) is compared by its mean arrival at the slow corner with the latest group, and a group more than
+# the group threshold ahead gets a pad in front of its node (or of the top buffers), one at a time, up to
+# three.
+proc clock_group_mean { group } {
+  if { $group ne "top" } {
+    set pin [get_pins $group/clk]
+    set master [get_property [get_cells $group] ref_name]
+    return [expr { [get_property $pin arrival_max_rise] + \
+      [clock_view_latency $master $::env(SLOW_LIB_FILES) [get_property $pin slew_max]] }]
+  }
+  set arrivals [lmap pin [all_registers -edge_triggered -clock_pins] {
+    set master [get_property [$pin instance] ref_name]
+    expr { [string match ICG* $master] || [string match gadolinite_* $master] ? [continue] : [get_property $pin arrival_max_rise] }
+  }]
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+proc clock_group_inputs { group } {
+  if { $group ne "top" } {
+    return [list [[[ord::get_db_block] findInst clock_node_$group] findITerm A]]
+  }
+  return [lmap name {clock_trunk_west_top clock_trunk_east_top} {
+    set inst [[ord::get_db_block] findInst $name]
+    expr { $inst eq "NULL" ? [continue] : [$inst findITerm A] }
+  }]
+}
+
+set groups [lmap inst [$block getInsts] {
+  expr { [[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]] ? [$inst getName] : [continue] }
+}]
+if { [llength $groups] > 0 } {
+  lappend groups top
+  set means [lmap group $groups { clock_group_mean $group }]
+  set latest [tcl::mathfunc::max {*}$means]
+  foreach group $groups {
+    for { set round 0 } { $round < 3 } { incr round } {
+      set lead [expr { $latest - [clock_group_mean $group] }]
+      if { $lead <= $::env(CLOCK_GROUP_THRESHOLD) } break
+      foreach input [clock_group_inputs $group] {
+        lassign [clock_pin_point $input] - x y
+        set pad [clock_cell $::env(CLOCK_PAD_CELL) clock_pad_$::clock_pad_count $x $y]
+        incr ::clock_pad_count
+        [$pad findITerm A] connect [$input getNet]
+        clock_connect $input [clock_output $pad]
+      }
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    utl::info FLW 1006 [format "Clock %s: registers %.1f ps ahead of the latest group at the slow corner after %d\
+      pads." $group [expr { $latest - [clock_group_mean $group] }] $round]
+  }
+}
+
+# The repairs from here on keep the tree as designed.
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
