@@ -88,29 +88,13 @@ proc touch { net } {
 }
 
 # CELLS NOT DRIVING ANYTHING
-# Slice 3 is the last in the chains, and its spectra and configuration outputs go nowhere. The router's
-# repair still drove 50 spec_out_data bits and one cfg_out_data bit into buffers without a load. They are
-# removed with their output nets, and the slice pins keep their nets alone.
+# The base top's floorplan takes out the nets of partition outputs that nothing reads, so no repair buffer
+# without a load is left on them. One found here means the base is not the one that the change was planned on.
 set unloaded [unloaded_buffers]
-puts $report "unloaded buffers before: [llength $unloaded]"
-set removed {}
-foreach buffer $unloaded {
-  set input [pin_net $buffer A]
-  set source [driver $input]
-  if { $source eq "NULL" || [plain_name [$source getInst]] ne "u_slice3"
-    || ![regexp {^(spec|cfg)_out_} [[$source getMTerm] getName]] } {
-    utl::error FLW 972 "[plain_name $buffer] drives nothing but is not on a chain output of u_slice3."
-  }
-  set output [[$buffer findITerm Y] getNet]
-  lappend removed [plain_name $buffer]
-  odb::dbInst_destroy $buffer
-  if { $output ne "NULL" } {
-    odb::dbNet_destroy $output
-  }
-  touch $input
+puts $report "unloaded buffers: [llength $unloaded]"
+if { [llength $unloaded] > 0 } {
+  utl::error FLW 972 "[llength $unloaded] buffers drive nothing, such as [plain_name [lindex $unloaded 0]]."
 }
-puts $report "removed: [lsort -dictionary $removed]"
-puts $report "unloaded buffers after: [llength [unloaded_buffers]]"
 
 # NEW CELLS
 # Each new cell is named after its function. Its placement target is set once its neighbours are placed.
