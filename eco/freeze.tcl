@@ -104,7 +104,12 @@ proc add_cell { master name pins } {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   foreach {pin net} $pins {
+    # The designed clock tree marks its nets untouchable for the repairs. The new register joins a leaf net
+    # on purpose, so the mark is lifted for the connection and put back.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm $pin] connect $net
+    $net setDoNotTouch $held
     touch $net
   }
   lappend added $inst
