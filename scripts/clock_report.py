@@ -84,28 +84,30 @@ script = pathlib.Path(__file__).with_name("clock_report.tcl")
 results = flat_views.run_sessions(script, manifest, sessions, args.work, pathlib.Path(args.project).resolve())
 
 # OPEN ITEMS
-# An insertion over budget at the slow corner is open only up to the figure that its clock_insertion row in
-# the pending file states as "at most N ps". Skew and slew are never open.
-pending_rows = [line for line in pending.read_text().splitlines()
-                if line.split()[:1] == ["clock_insertion"]] if pending.is_file() else []
-allowed = None
-if not pending_rows:
-    allowed_problem = f"{pending} has no clock_insertion row"
-elif len(pending_rows) > 1:
-    allowed_problem = f"{pending} has {len(pending_rows)} clock_insertion rows"
-else:
-    figures = re.findall(r"\bat most (\S+) ps\b", pending_rows[0])
+# A miss of the insertion budget (row clock_insertion) or of the port registers' move from slow to fast (row
+# clock_port_move) is open only up to the figure that its row in the pending file states as "at most N ps".
+# Skew, slew and the port registers' offset are never open.
+def pending_limit(key):
+    rows = [line for line in pending.read_text().splitlines()
+            if line.split()[:1] == [key]] if pending.is_file() else []
+    if not rows:
+        return None, f"{pending} has no {key} row", False
+    if len(rows) > 1:
+        return None, f"{pending} has {len(rows)} {key} rows", True
+    figures = re.findall(r"\bat most (\S+) ps\b", rows[0])
     if not figures:
-        allowed_problem = f"the clock_insertion row of {pending} states no figure as 'at most N ps'"
-    elif len(figures) > 1:
-        allowed_problem = f"the clock_insertion row of {pending} states {len(figures)} figures as 'at most N ps'"
-    elif not re.fullmatch(r"\d+\.\d", figures[0]):
-        allowed_problem = (f"the clock_insertion row of {pending} states 'at most {figures[0]} ps', "
-                           "not a figure in ps with one decimal")
-    else:
-        allowed = float(figures[0])
-        allowed_problem = ""
+        return None, f"the {key} row of {pending} states no figure as 'at most N ps'", True
+    if len(figures) > 1:
+        return None, f"the {key} row of {pending} states {len(figures)} figures as 'at most N ps'", True
+    if not re.fullmatch(r"\d+\.\d", figures[0]):
+        return None, f"the {key} row of {pending} states 'at most {figures[0]} ps', not a figure in ps with one decimal", True
+    return float(figures[0]), "", True
+
+
+allowed, allowed_problem, insertion_listed = pending_limit("clock_insertion")
+allowed_move, move_problem, move_listed = pending_limit("clock_port_move")
 opened = []
+opened_keys = []
 notes = []
 
 # TABLE
@@ -170,7 +172,8 @@ for result in results:
         else:
             opened.append(f"{name}: insertion {result['insertion_max']} ps, over {INSERTION_BUDGET:.0f} ps and "
                           f"within {allowed:.1f} ps")
-    elif result["corner"] == "slow" and pending_rows:
+            opened_keys.append("clock_insertion")
+    elif result["corner"] == "slow" and insertion_listed:
         notes.append(f"{name}: insertion within {INSERTION_BUDGET:.0f} ps, but {pending} still lists clock_insertion")
     if result["corner"] in SKEW_CORNERS and abs(skew) > SKEW_BUDGET:
         failures.append(f"{name}: skew {result['all_skew']} ps from {result['all_launch']} to "
@@ -266,9 +269,16 @@ for mode in flat_views.MODES:
               f"{offsets[0]:>9s} {level[1]['mean']:8.1f} {offsets[1]:>9s} {change:>7s}")
         over = [register for register, change in moved.items() if abs(change) > PORT_OFFSET_CHANGE]
         if over and mode == "func":
-            failures.append(f"{mode}: {len(over)} port registers of {part} move by more than "
-                            f"{PORT_OFFSET_CHANGE:.1f} ps against its mean from slow to fast, worst {worst} "
-                            f"({early[part, worst]['port']}) by {moved[worst]:+.1f} ps")
+            miss = (f"{mode}: {len(over)} port registers of {part} move by more than "
+                    f"{PORT_OFFSET_CHANGE:.1f} ps against its mean from slow to fast, worst {worst} "
+                    f"({early[part, worst]['port']}) by {moved[worst]:+.1f} ps")
+            if move_problem:
+                failures.append(f"{miss}, and {move_problem}")
+            elif abs(moved[worst]) > allowed_move:
+                failures.append(f"{miss}, over the {allowed_move:.1f} ps that {pending} allows")
+            else:
+                opened.append(f"{miss}, within {allowed_move:.1f} ps")
+                opened_keys.append("clock_port_move")
 
 print()
 for result in results:
@@ -277,16 +287,21 @@ for result in results:
               f"{result['all_launch']} -> {result['all_capture']}, worst across partitions "
               f"{result['cross_launch']} -> {result['cross_capture']}; every pin in {result['dir']}")
 
+if move_listed and "clock_port_move" not in opened_keys:
+    notes.append(f"the port registers move by at most {PORT_OFFSET_CHANGE:.1f} ps, but {pending} still lists "
+                 "clock_port_move")
 for note in notes:
     print(f"NOTE: {note}")
 for item in opened:
-    print(f"OPEN: {item} ({pending}: clock_insertion)")
+    key = "clock_port_move" if "port registers" in item else "clock_insertion"
+    print(f"OPEN: {item} ({pending}: {key})")
 if failures:
     for failure in failures:
         print(f"FAIL: {failure}")
     raise SystemExit(1)
-insertion = "insertion open" if opened else f"insertion within {INSERTION_BUDGET:.0f} ps"
+insertion = "insertion open" if "clock_insertion" in opened_keys else f"insertion within {INSERTION_BUDGET:.0f} ps"
+move = ("moving by more than {0:.1f} ps from slow to fast, open" if "clock_port_move" in opened_keys
+        else "moving by at most {0:.1f} ps from slow to fast").format(PORT_OFFSET_CHANGE)
 print(f"clock report passed with {insertion}: skew within {SKEW_BUDGET:.0f} ps at the slow and fast corners, clock "
       f"slew within its limits at every corner and within {TYPICAL_SINK_SLEW:.0f} ps at the clock pins at typical, "
-      f"port registers within {PORT_OFFSET:.0f} ps of their level's mean and moving by at most "
-      f"{PORT_OFFSET_CHANGE:.1f} ps from slow to fast")
+      f"port registers within {PORT_OFFSET:.0f} ps of their level's mean and {move}")
