@@ -15,8 +15,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # BOUNDARY
 # The block's timing views must be written without these driving cells, or every arc would count the one on clk.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-# The clock pin is driven by the top's node buffer of the clock trunk.
-set_driving_cell -lib_cell BUFx12_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 5 [all_outputs]
 
 # SCAN ENABLE

@@ -188,12 +188,12 @@ $$(addprefix $(call layout_views,$(1))/,$$($(1)_VIEW_FILES)): $(call layout_view
 # PICTURE
 picture-$(1): $(BUILD)/$(1)/$(1).png
 
-# The picture shows the latest layout, routed where there is one.
+# The picture shows the latest layout, routed where there is one, and a second one its clock nets alone.
 $(BUILD)/$(1)/$(1).png: $$(or $$(wildcard $$($(1)_RESULTS)/6_final.def),$$($(1)_RESULTS)/3_place.def) \
     $(call content,scripts/picture.tcl)
 	QT_QPA_PLATFORM=offscreen $$(call layout_flow,$(1)) OPENROAD_EXE=$(PICTURE_EXE) \
 	  RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_DEF=$$< PICTURE_FILE=$$(abspath $$@) run
+	  PICTURE_DEF=$$< PICTURE_FILE=$$(abspath $$@) PICTURE_CLOCK_FILE=$$(abspath $$(@D))/$(1)_clock.png run
 
 # PLACED NETLIST AND ITS EQUIVALENCE WITH THE RTL
 .PHONY: equiv-placed-$(1)

@@ -68,11 +68,9 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_check.tcl
 # every register, partitions included, and read the scan inputs' hold 12.8 ps worse than sign-off at the top,
 # which left +2.4 ps at a 10 ps margin (run P12).
 include $(COMMON_DIR)/clock.mk
-# The top's registers stand in long rows in the strips and stations, so its leaves span up to 80 um, and a
-# leaf is padded only 15 ps ahead, which saves about half of the pads. The top's region roots hang in pairs
-# under node buffers.
+# A leaf at the top is padded only 15 ps ahead, which saves about half of the pads. The top's region roots
+# hang in pairs under node buffers.
 export CLOCK_REGIONS = 12
-export CLOCK_LEAF_SPAN = 80
 export CLOCK_PAD_THRESHOLD = 15
 export CLOCK_NODE_FANOUT = 2
 export CLOCK_NODE_CELL = BUFx12_ASAP7_75t_L
@@ -86,6 +84,7 @@ export LAYOUT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 20
 # The routing stage drops the flow's own margin, so the repair on extracted wires reads this copy.
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_SETUP_MARGIN = 0
 
 # GLOBAL ROUTING
 # Detailed routing starts only from a global route within 30 ps of setup.

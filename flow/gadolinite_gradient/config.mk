@@ -64,6 +64,7 @@ export LAYOUT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 # The routing stage drops the flow's own margin, so the repair on extracted wires reads this copy.
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_SETUP_MARGIN = 0
 
 # GLOBAL ROUTING
 # Detailed routing starts only from a global route within 30 ps of setup.

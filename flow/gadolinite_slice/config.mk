@@ -64,6 +64,10 @@ export HOLD_SLACK_MARGIN = 10
 export HOLD_BRANCH_PORTS = spec_in_* result_in_* cfg_in_*
 # The routing stage drops the flow's own margin, so the repair on extracted wires reads this copy.
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Setup keeps 5 ps: with the designed tree a chain input path that the router's extraction met by 2.8 ps missed
+# sign-off by 0.7 ps (trial run R7).
+export SETUP_SLACK_MARGIN = 5
+export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # GLOBAL ROUTING
 # Detailed routing starts only from a global route within 30 ps of setup.
