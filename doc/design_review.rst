@@ -7,8 +7,11 @@ listed. R1 to R11 come from the first review. S1 to S4 come from a second
 review, and their fixes are part of the architecture as it now stands in the
 plan and the specification. F1 to F4 come from working the FREEZE register of
 Release 1.2 through the specification while its model and cases were written
-by engineers who had no part in the RTL change. Bench runs are named by their
-``+test`` argument.
+by engineers who had no part in the RTL change. K1 to K5 come from a review of
+the request for a designed clock structure, before it was filed, and K6 to
+K13 from a reviewer who had no part in the designed tree and worked concrete
+cases through it on the routed layout of run C5. Bench runs are named by their
+``+test`` argument, layout runs by their record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +188,110 @@ by engineers who had no part in the RTL change. Bench runs are named by their
        blocks until the next bin 0 empties it, as the RTL does. The model
        does not take such a stimulus.
      - none; listed in *Gadolinite-FDE verification*
+   * - K1
+     - In a slice, ``spec_data_q`` behind its clock gate and ``spec_valid_q``
+       ungated both start chains. A gate buffer, the gate and a leaf level put
+       the gated registers about two stages (70 to 80 ps at SS) after the
+       ungated ones, while the slice has +1.1 ps of setup.
+     - high
+     - The ungated registers get two branch levels that stand for the gate
+       buffer and the gate, and every level is sized to one target at SS and
+       FF together, with each gate's stage delay stated in the plan.
+     - ``make clock-report`` at SS and FF, sign-off timing at every level
+       (runs C4 to C11)
+   * - K2
+     - The clock report passed any insertion while ``signoff/pending`` listed
+       ``clock_insertion``, so a worse tree at 480 ps would pass.
+     - high
+     - The row states its figure as "at most N ps", and the report fails above
+       it. Skew and slew fail whatever the row says.
+     - ``make clock-report`` failed with a row of 450.0 ps on Release 1.2's
+       466.3 ps (run C0)
+   * - K3
+     - A scan hop from slice 2 to slice 3 with about 250 ps of uncommon clock
+       on each side loses 25 ps to 5% OCV on each, leaving 15 ps of the 40 ps
+       skew budget.
+     - medium
+     - The 40 ps is shared as the report measures it, without derates. The
+       OCV stays in the timing checks and the port budgets.
+     - plan, section Clocking; ``make clock-report``
+   * - K4
+     - Every balance was stated at SS only. The insertion falls by about 40%
+       from SS to FF, so a top station balanced at SS sits about 30 ps off a
+       slice register at FF, with flat hold at +6.2 ps.
+     - medium
+     - The skew, the groups' alignment and the port registers' offsets are
+       held at SS and FF, and the balance sizes for both corners at once.
+     - ``make clock-report`` at FF, flat hold, ``make boundary-timing``
+   * - K5
+     - The latest register of Release 1.2 (466.3 ps) is a top register after
+       twelve stages, so a split of 150 ps of trunk and 200 ps of partition
+       still lets the top's own registers land late.
+     - medium
+     - The 350 ps is split three ways, and the top's registers must land no
+       later than the latest partition register. The top's branch is the
+       partitions' branch, and the groups are aligned by their means.
+     - baseline table of run C0, run C11
+   * - K6
+     - The top's ``out_data`` registers move by -10.6 ps against the top's
+       mean from SS to FF (run C5), over the 10 ps that the plan states,
+       because their branch is of weak cells, which scale less than the mean.
+     - medium
+     - Keeping BUFx2 out of the sizes (run C8) did not help. With the top's
+       leaves held within 50 um, as the partitions' are, the worst port
+       register moves by 8.4 ps (run C14).
+     - ``make clock-report``, which failed on run C11 (-10.2 ps)
+   * - K7
+     - The ``clock_insertion`` row stated no "at most N ps" figure, so the
+       report failed on the project's own pending file.
+     - medium
+     - The row states its figure.
+     - ``make clock-report``
+   * - K8
+     - The plan says eight cells from the port, but with the pads only about
+       a quarter of the registers are (8 to 11 cells).
+     - medium
+     - The plan counts eight cells with the pads aside, and states 8 to 11.
+     - the structure table of ``make clock-report``
+   * - K9
+     - The plan's budget did not follow from ``scripts/clock_budget.py``,
+       which gives 510 ps in all, against about 400 ps measured.
+     - medium
+     - The plan quotes the script and the measured figures side by side and
+       says why they differ.
+     - ``scripts/clock_budget.py``, run C11
+   * - K10
+     - The plan gave each gate's stage as 25 to 35 ps at SS. Measured over 177
+       gates it is 16 to 48 ps at SS and 9 to 29 ps at FF.
+     - low
+     - The plan quotes the measured range.
+     - ``make clock-report``
+   * - K11
+     - The top's pad threshold of 15 ps also served as the groups' alignment
+       threshold, which breaks the 10 ps share of the skew budget.
+     - low
+     - The groups have a threshold of their own, 10 ps, at every level.
+     - run C11
+   * - K12
+     - The balance resized the trunk and the nodes, while the partitions'
+       constraints named a BUFx24 as the driver of ``clk``. A BUFx12 moves a
+       slice's mean arrival by 7 ps, so the constraints named a cell that the
+       layout did not have.
+     - low
+     - The trunk and the partitions' nodes keep their cells. The partitions'
+       constraints keep the specification's BUFx4 on every input, ``clk``
+       included, since sign-off holds them to it (trial run R7 failed its
+       constraint check with a BUFx12 on ``clk``). The top's timing reads the
+       real node through the partitions' views, which carry no driver.
+     - partition sign-off, ``make boundary-timing``
+   * - K13
+     - 55 tree pins exceed the balance's 50 ps slew aim at SS, up to 115 ps at
+       a node's input.
+     - low
+     - The plan states the aim as one for each level's loads where the
+       candidates allow, and the limits that hold: 60 ps at typical at
+       register and gate clock pins, Liberty's 320 ps elsewhere.
+     - ``make clock-report``
 
 Hold at the register-to-register hops between partitions, which have no logic
 between them, was noted without a finding. Hold buffers go in the top's strips

@@ -136,6 +136,14 @@ register at the top.
 Clock
 -----
 
+The figures of this section are Release 1.2's, the release that chip
+integration receives. After it the clock trees were redesigned (*Gadolinite-FDE
+plan*, section Clocking). That design is not released: it would bring the
+insertion at SS to 374.1 to 412.8 ps and at FF to 235.6 to 267.6 ps, the
+partitions' clock pins to 202.1 to 212.0 ps at SS, and their views' clock tree
+paths to about 150 to 220 ps at SS (run C14), and the chip's tree would then
+follow the new views. The pin stays where it is.
+
 ``clk`` enters on the south edge, on M5 at x = 286.188 um (run P14). The block
 has one clock domain and no generated clock. ``clk`` runs at 1.0 GHz in
 ``func`` and at 100 MHz in ``shift``. Its tree reaches 22,099 sinks in both

@@ -614,22 +614,130 @@ Clocking
 --------
 
 ``clk`` enters on the south edge halfway between the clock pins of slices 0
-and 3 (x = 285.1 um), so that the trunk reaches both over equal lengths. The trunk runs
-north through the band to the channel under the slice row and then east and
-west in it, with drops north into each slice's ``clk`` pin in the middle of its
-south edge and south into the gradient and the top region. The top's tree is
-balanced against the insertion delay that each partition's timing view reports
-at its ``clk`` pin.
+and 3 (x = 286.2 um). The clock structure is designed from the floorplan and
+built by the project's own scripts: ``flow/common/clock_cells.tcl`` holds the
+steps, ``flow/common/clock_tree.tcl`` builds each partition's tree,
+``flow/gadolinite/clock_tree.tcl`` the trunk and the top's own branch, and
+``flow/common/clock_balance.tcl`` balances the result. The tree step keeps the
+tree as it stands and adds no cell. Every register of the die sees the clock
+through eight cells, pads aside: four in the trunk and four in its partition's
+(or the top's) branch. All clock cells are LVT.
 
-We budget 350 ps of insertion and 40 ps of skew at the slow corner between any
-two registers that talk, measured flat. The routed top misses the insertion
-budget: 410 to 455 ps at SS after three attempts (runs P7 to P10), with 200
-to 230 ps inside the partitions' trees and 210 to 270 ps in the trunk across
-the die. Skew (28.3 ps) and clock slew are within their limits. The budget
-stands, and the item is open in ``signoff/pending``. Clock gates sit in the ``clock_gate``
-wrapper, which holds the gate open while reset is asserted so that a
-synchronous reset reaches the flops behind it. ``scan_en`` drives the test
-enable of each gate.
+Trunk
+~~~~~
+
+Each cell of the trunk is placed at a point that the script finds by query,
+and the trunk's nets are held to M5 to M7.
+
+=================  ==========================================  ======================================
+Cell               Placed at                                   Drives
+=================  ==========================================  ======================================
+port buffer,       beside the ``clk`` pin                      the two centre buffers
+BUFx24
+centre buffers,    in the channel under the slice row,         on its side, the partitions' buffer
+BUFx24             straight north of the pin, at the           and the top's buffer
+                   channel's middle height
+side buffers,      in the channel, halfway between the clock   the nodes of those slices (and the
+BUFx24             pins of the two slices on that side         gradient's node on the east side), or
+                                                               the top's nodes on that side
+partition nodes,   2 um outside each partition's clock pin     the partition's clock pin
+BUFx12
+top nodes          at the centre of each pair of the top's     two region roots
+                   region roots
+=================  ==========================================  ======================================
+
+The two long legs, 101 um north from the port and 141 um east or west along
+the channel, each carry one buffer's input. The four slice pins are 70 um from
+their side buffer. The trunk and the partition nodes keep their cells through
+the balance. A partition's own constraints keep the specification's BUFx4 as
+the driver of every input, ``clk`` included, which sign-off checks. Its tree is
+therefore laid out and signed off with a slower edge at the pin than the node
+gives it at the top, which moves its registers evenly and changes no balance.
+
+Branches
+~~~~~~~~
+
+Below each partition's clock pin, and below each of the top's region roots,
+the branch is the same:
+
+=================  ===========================================================
+Level              Design
+=================  ===========================================================
+region roots       four in a partition and up to twelve at the top (ten in
+                   run C14), each at the centre of its share of the loads
+                   below
+gate buffers       one beside each clock-gate copy, so that every gate's
+                   input is driven by a buffer of its own
+clock gates        each gate is copied once for every twelve leaf clusters
+                   within 80 um, with the same enables, and each copy sits at
+                   the centre of its clusters
+ungated branch     two buffer levels, fanout four within 80 um, standing for
+                   the gate buffer and the gate
+leaf clusters      at most 48 registers within 50 um under one buffer, and a
+                   leaf of its own for each SRAM's clock pin
+=================  ===========================================================
+
+A gated and an ungated register therefore both sit four cells below the
+partition's pin. The balance then sizes every cell below the trunk, level by
+level from the top down, so that its loads see the clock as close as its
+candidates allow to the level's target at SS and FF together. The candidates
+run from BUFx2 to BUFx24 (ICGx2 to ICGx8DC for the gates), and a larger cell is
+taken only where it comes more than 2 ps closer, which keeps the clock power
+down. Leaves still ahead of the target get a BUFx2 pad in front, twice over:
+from 10 ps ahead in a slice and from 15 ps at the top and in the gradient,
+whose registers sit closer together. With the pads a register is 8 to 11 cells
+from the port (run C14). The sizes are chosen on placement estimates with the
+kit's extraction rules in force, because plain estimates read the tree's long
+wires 30 to 40 ps late.
+
+At the top, each partition's registers see the clock at its pin plus the
+insertion that its timing view gives (the middle of its shortest and longest
+clock tree paths, read for the slew at the pin). The top's own registers, each
+slice and the gradient are compared by their mean arrival at SS, and a group
+more than 10 ps ahead of the latest gets pads in front of its node (or of the
+top's side buffers).
+
+Budget
+~~~~~~
+
+We budget 350 ps of insertion at SS: about 150 ps from the port to a
+partition's clock pin, about 200 ps from the pin to its registers, and the
+top's own registers no later than the latest partition register. The 40 ps of
+skew between registers that talk is judged as ``make clock-report`` measures
+it, on extracted wires without derates, and is shared as 10 ps between the
+groups, 25 ps inside a partition and 5 ps between the trunk's pins. The OCV
+stays in the timing checks and the port budgets.
+
+``scripts/clock_budget.py`` derives each stage from the kit's Liberty tables
+and the platform's wire resistance and capacitance, for the loads and lengths
+of this floorplan. It gives 273 ps from the port to a slice's pin and 237 to
+243 ps inside at SS (199 and 163 to 171 ps at FF). The routed tree is 20 to 30%
+faster than this model, because the platform's wire values run high against
+extraction: run C14 measures 202 to 212 ps to the slice pins and 374 to 413 ps
+at the registers. Either way eight cells of 45 to 55 ps, with 312 um from the
+port to the far slices' pins, do not reach a register in 350 ps, which needs
+44 ps a cell. The budget stands, and the item stays open in
+``signoff/pending`` with run C14's figure.
+
+The skew holds: 32.0 ps at SS and 22.3 ps at FF between registers that talk,
+and the partitions' registers and the top's within 10 ps of each other by
+their means (run C14). Each clock gate's stage (the gate with its wire to the
+leaves) measures 16 to 48 ps at SS (median 31 ps) and 9 to 29 ps at FF. The
+ungated branch's second level stands for it, and the balance sizes both to
+the same target at both corners.
+
+The port registers of every level keep their offset from the level's mean
+clock arrival within 30 ps at SS and at FF, and the offset may move by at most
+10 ps from SS to FF (``make clock-report``), because the port budgets are
+counted from that mean. In run C14 the worst port register sits 13.6 ps from
+its mean and moves by 8.4 ps. The balance aims at 50 ps of slew at each level's
+loads at SS, where the candidates allow. Register and gate clock pins stay
+under sign-off's 60 ps at typical (45.1 ps in run C14), while the trunk's and
+the roots' inputs reach about 90 ps at SS against Liberty's 320 ps.
+
+Clock gates sit in the ``clock_gate`` wrapper, which holds the gate open while
+reset is asserted so that a synchronous reset reaches the flops behind it.
+``scan_en`` drives the test enable of each gate and of each copy.
 
 Reset
 ~~~~~
@@ -923,10 +1031,11 @@ patch (``eco/freeze.patch``) changes three top modules and no partition:
 * The stage fails if a touched endpoint misses setup or hold at either corner
   on extracted wires, or if any slew, capacitance or fanout limit is broken,
   rather than repairing cells that the change did not touch.
-* As a separate step, it removes the 51 buffers that drive nothing on slice
-  3's unused chain outputs at the top (50 ``spec_out_data`` bits and one
-  ``cfg_out_data`` bit). Slice 3 is the last slice, so nothing reads these
-  pins, and the router's repair had buffered their stubs.
+* It fails if the base top has a buffer that drives nothing. The base top's
+  floorplan takes out the nets of partition outputs that nothing reads (slice
+  3 is the last slice, so its chain outputs go nowhere), so the repair after
+  global routing finds no stub to buffer. Release 1.2's base top had 51 such
+  buffers, which its ECO removed.
 
 We predicted the size of the change from the patch before laying it out:
 
@@ -936,14 +1045,17 @@ Figure            Predicted  Counted from
 cells added       19         18 gates (address 3, operation 2, word and
                              header 2, write 1, hold 1, next value 2, reset
                              1, flags 4, read-back 2) and the register
-cells removed     51         the buffers on slice 3's chain outputs
+cells removed     0          the base top has no buffer without a load
 cells moved       0          every existing cell is locked
-nets rerouted     96         19 new nets, 26 existing nets that gain or
+nets rerouted     45         19 new nets and 26 existing nets that gain or
                              lose a pin (17 register outputs of the decode,
                              reset, clock leaf, scan enable, chain, four flag
-                             inputs, one response input), and the 51 slice
-                             3 outputs whose buffers go
+                             inputs, one response input)
 ================  =========  ==============================================
+
+Release 1.2 counted 51 cells removed and 96 nets, with the 51 buffers on slice
+3's chain outputs and their input nets, and measured 19 added, 51 removed and
+110 nets rerouted (run E1).
 
 The changed top's sign-off holds the ECO to no cell moved and at most twice
 the predicted cells added and nets rerouted.

@@ -53,6 +53,25 @@ E1   ``gadolinite``           ECO        +63.7     0         +10.9      not read
 R5   every level              release    as R1/E1  0         as R1/E1   not read  0         34,250  572.5 x 229.2  r5_release_1_2.rst
 R6   every level              GDS        not run   not run   not run    not read  not run   34,250  572.5 x 229.2  r5_release_1_2.rst
 B1   every level              rebuild    not run   not run   not run    not read  not run   34,250  572.5 x 229.2  r5_release_1_2.rst
+C0   every level              clock      as R5     0         as R5      not read  not run   34,250  572.5 x 229.2  c0_clock_baseline.rst
+C1   every level              GDS        not run   not run   not run    not read  not run   34,277  572.5 x 229.2  c1_clock_designs.rst
+C2   every level              GDS        not run   not run   not run    not read  not run   34,277  572.5 x 229.2  c1_clock_designs.rst
+C3   every level              GDS        not run   not run   not run    not read  not run   34,277  572.5 x 229.2  c1_clock_designs.rst
+C4   every level              GDS        not run   not run   not run    not read  not run   34,277  572.5 x 229.2  c1_clock_designs.rst
+C5   every level              GDS        not run   not run   not run    not read  not run   34,277  572.5 x 229.2  c1_clock_designs.rst
+C6   both partitions          GDS        not run   not run   not run    not read  not run   25,747  as R5          c1_clock_designs.rst
+C7   every level              GDS        not run   not run   not run    not read  not run   34,277  572.5 x 229.2  c1_clock_designs.rst
+C8   every level              GDS        not run   not run   not run    not read  not run   34,277  572.5 x 229.2  c1_clock_designs.rst
+C9   every level              GDS        not run   not run   not run    not read  not run   34,277  572.5 x 229.2  c1_clock_designs.rst
+C10  ``gadolinite``           stopped    not run   not run   not run    not read  not run   8,530   572.5 x 229.2  c1_clock_designs.rst
+C11  every level              GDS        not run   not run   not run    not read  not run   34,277  572.5 x 229.2  c1_clock_designs.rst
+R7   ``gadolinite_slice``     sign-off   -0.7      -0.7      +12.7      not read  0         16,708  128.5 x 117.5  c1_clock_designs.rst
+R7   ``gadolinite_gradient``  sign-off   +50.1     0         +13.4      not read  0         9,039   80.6 x 95.0    c1_clock_designs.rst
+R7   ``gadolinite``           sign-off   +63.7     0         +18.7      not read  0         8,517   572.5 x 229.2  c1_clock_designs.rst
+C12  ``gadolinite``           GDS        not run   not run   not run    not read  not run   8,530   572.5 x 229.2  c1_clock_designs.rst
+C13  ``gadolinite_slice``     slack      +6.9      0         +9.4       not read  not run   16,708  128.5 x 117.5  c1_clock_designs.rst
+C13  ``gadolinite_gradient``  slack      +32.1     0         +13.1      not read  not run   9,039   80.6 x 95.0    c1_clock_designs.rst
+C14  ``gadolinite``           GDS        not run   not run   not run    not read  not run   8,530   572.5 x 229.2  c1_clock_designs.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is

@@ -1,0 +1,210 @@
+C1 to C14: the designed clock structure
+=======================================
+
+Release 1.2's trees are the tree builder's (run C0). These runs replace them
+with a structure of our own (*Gadolinite-FDE plan*, section Clocking): a trunk
+of placed buffers at the top, and in every partition region roots, a buffer of
+its own in front of each clock gate, copies of the gates near their registers,
+an ungated branch of two buffer levels, and leaf clusters, all sized level by
+level to a common target at SS and FF, with small pads in front of early
+leaves. The tree builder keeps the tree and adds nothing.
+
+Trunk designs, judged at global route
+-------------------------------------
+
+Each trunk was built on the first designed partitions and judged on the global
+route's estimates at SS (``FLW-0982`` and ``FLW-0983`` in the global route
+log), before any detailed routing. The estimates read the trunk 30 to 40 ps
+later than extraction does.
+
+======  =============================================  ===============  ===========  ===========
+Design  Trunk                                          Partition pins   Pin slew     Registers
+======  =============================================  ===============  ===========  ===========
+R1.2    the tree builder's, 5 to 6 stages (run R5)     249 to 266 ps    18 to 30 ps  249 to 527
+A0      port buffer, west and east buffers in the      287 to 311       48           287 to 528
+        channel, node buffers at the pins
+A       A0 with a repeater straight north of the       241 to 269       37 to 49     241 to 464
+        port and the trunk held to M6 and M7
+B       one buffer at the port for each partition      266 to 442       508 to 1038  266 to 493
+        pin and each group of the top's roots, wires
+        five times the least width
+C       port, a centre pair, side buffers driving      211 to 239       161 to 229   211 to 435
+        the partition pins directly
+C2      C with one side buffer for each pin            205 to 238       108 to 210   205 to 448
+D       C with a node buffer at each pin, and the      224 to 255       46 to 49     224 to 455
+        top's roots in pairs under nodes
+======  =============================================  ===============  ===========  ===========
+
+Design B failed twice over. The global router prices a wire by its layer and
+not by the width of its rule, so its estimates read the wide wires as thin,
+the far slices saw over 1 ns of slew, and the route gate stopped the flow at
+-145.4 ps of setup. We could not have judged the wide wires before detailed
+routing, so they were dropped. Designs C and C2 reached the pins earliest but
+with 108 to 229 ps of slew, because a partition's clock pin carries the wire
+to its four region roots (about 30 fF). Design D is kept, with the trunk held
+to M5 to M7 after M6 and M7 alone left 510 detailed-routing violations in the
+channel under the slices.
+
+A partition variant with its region roots standing beside the clock pin
+instead of at the centres of their loads left the slice's leaves 83 ps apart
+at the tree step, against 31 ps, and was dropped.
+
+Routed designs
+--------------
+
+Every level routed to the end, figures from ``make clock-report`` on the
+routed layouts (SS unless stated, no derates) and from the sign-off command's
+power check (``signoff run --only power``). R5 is Release 1.2.
+
+=====  ==================================  =============  ===========  ==================  =========================
+Run    Change                              Insertion      Skew SS/FF   Clock power (mW),   Verdict
+                                                                       top / slice /
+                                                                       gradient
+=====  ==================================  =============  ===========  ==================  =========================
+R5     Release 1.2                         420.0-466.3    30.1/-28.2   1.971/2.004/0.730   baseline
+C1     design D, first partition trees     351.0-414.9    -43.2/-35.3  not run             skew over 40 ps
+C2     estimates with the extraction       347.3-416.1    59.3/37.1    not run             top 30 ps early
+       rules in force
+C3     a buffer in front of each top root  362.9-429.7    50.9/38.7    not run             gradient 30 ps early
+C4     partitions aligned by their views'  395.9-428.9    26.4/-21.3   2.225/1.963/0.686   every clock check passes;
+       insertion, gate copies for 12                                                       top clock power over
+       leaves, smaller sizes preferred
+C5     groups aligned to the latest, no    375.0-412.2    -26.2/-21.4  not run             top port registers move
+       buffers in front of top roots                                                       by -10.6 ps
+C6     pads at every level                 not routed     not run      not run/2.012/      slice clock power over
+                                                                       0.683
+C7     top leaves within 80 um, top pads   365.2-413.9    35.9/28.7    2.096/1.963/0.686   every clock check passes;
+       only 15 ps ahead                                                                    top clock power over
+C8     top gates without buffers, one      368.0-407.2    29.1/-26.2   2.131/1.950/0.686   a gate's clock pin at
+       top branch level, no BUFx2 in the                                                   64.2 ps at typical; top
+       sizes                                                                               port registers move by
+                                                                                           -15.8 ps
+C9     top roots on the side buffers,      374.5-418.8    37.8/31.8    2.087/1.893/0.674   42 register clock pins
+       eight top regions, top branches                                                     over 60 ps at typical
+       of eight
+C10    C9 with top leaves of 64            stopped        not run      not run             stopped at the tree
+                                                                                           step, since C9's leaves
+                                                                                           already broke the slew
+C11    C7's top with the review's fixes:   382.1-424.8    29.6/22.6    2.072/1.903/0.659   top clock power over,
+       groups aligned at 10 ps, the                                                        top port registers move
+       trunk and the partitions' nodes                                                     by -10.2 ps; trial
+       not resized (BUFx12 nodes, as the                                                   sign-off run R7
+       partitions' constraints say),
+       gradient pads 15 ps ahead
+C12    C11 with a top trunk of BUFx16f,    369.4-419.9    33.2/24.9    2.032/not run/      top port registers move
+       top gates at most ICGx4, top pads                                   not run         by -15.0 ps
+       20 ps ahead
+C13    C11 with the specification's BUFx4  373.0-419.9    45.6/30.5    2.135/1.919/0.666   skew over 40 ps and six
+       on the partitions' clk and 5 ps of                                                  register clock pins over
+       setup kept in the slice                                                             60 ps at typical, both at
+                                                                                           the top's 80 um leaves
+C14    C13 with the top's leaves within    374.1-412.8    -32.0/22.3   2.225/1.919/0.666   kept on main: every clock
+       50 um                                                                               check passes; top clock
+                                                                                           power over
+=====  ==================================  =============  ===========  ==================  =========================
+
+Trial sign-off (run R7)
+-----------------------
+
+R7 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of C11's
+commit with an empty build folder. Every level laid out in 8 minutes. The
+FREEZE ECO first stopped on the don't-touch mark that the designed tree puts on
+its nets (ODB-0373), which the ECO now lifts for the one leaf net that it
+joins. With that, the sign-off command found:
+
+* ``gadolinite_slice``: ``slack`` (setup at SS -0.7 ps on ``result_in_data[38]``
+  to ``result_data_q[38]``, a chain input with three hold buffers on it) and
+  ``sdc`` (``clk`` driven by BUFx12, where the specification has BUFx4). Every
+  other check passed, equivalence with the copied clock gates, LVS, DRC,
+  clocks and electrical among them.
+* ``gadolinite_gradient``: ``sdc`` as above and ``record`` (setup 50.1 ps against
+  the recorded 25.2 ps).
+* ``gadolinite_freeze``: ``levels`` (the partitions failed), ``record`` (wire
+  length 390,800 um against 379,100 um) and ``goals`` (516 nets rerouted by
+  the ECO against at most 90). Setup +63.7 ps and hold +18.7 ps, and
+  ``power_mw`` 228.75 against Release 1.2's 229.41.
+
+C13 put the BUFx4 back and keeps 5 ps of setup in the slice: sign-off's slack
+check then reads +6.9 ps of setup and +9.4 ps of hold in the slice and +32.1
+and +13.1 ps in the gradient (``signoff run --only slack,clocks,power``). The
+records and the ECO's rerouted nets are open. C14's layouts have not had a
+whole sign-off run.
+
+Against Release 1.2
+-------------------
+
+C14 is the design on main (*Gadolinite-FDE plan*, section Clocking). Its
+figures against Release 1.2, every level from the flow's routed layouts:
+
+===================================  ===================  ===================
+Figure                               Release 1.2 (R5)     C14
+===================================  ===================  ===================
+Insertion, SS                        420.0-466.3 ps       374.1-412.8 ps
+Insertion, TT                        317.5-361.2 ps       288.9-318.1 ps
+Insertion, FF                        258.1-303.0 ps       235.6-267.6 ps
+Skew between registers that talk,    30.1 / -28.2 ps      -32.0 / 22.3 ps
+SS / FF
+Worst register or gate clock pin     42.9 ps              45.1 ps
+slew, typical
+Slice pins, SS                       216.7-229.5 ps       202.1-212.0 ps
+Stages from the port                 10 to 12             8 to 11 (8 without
+                                                          pads)
+Clock cells, top / slice /           190 / 235 / 97       345 / 281 / 81
+gradient
+Clock cell area, top / slice /       51.64 / 54.82 /      56.03 / 47.85 /
+gradient (um2)                       22.63                15.25
+Clock gates, top / slice /           32 / 22 / 13         33 / 31 / 13
+gradient
+Worst port register move, SS to FF   8.0 ps               8.4 ps
+``clock_power_mw``, top / slice /    1.971 / 2.004 /      2.225 / 1.919 /
+gradient                             0.730                0.666
+Instance clock power (top, four      10.717 mW            10.567 mW
+slices, gradient)
+``power_mw``, slice / gradient       39.404 / 18.991      39.213 / 18.975
+===================================  ===================  ===================
+
+The top's figure is the base top's under ``signoff/gadolinite.toml``
+(Release 1.2's base top gave 1.971 mW there, and its FREEZE top 1.972 mW). The
+partitions' figures are C13's, whose partitions C14 keeps.
+
+Not released
+------------
+
+The designed tree beats Release 1.2's insertion by 46 to 54 ps and lowers the
+partitions' clock power and the instance's, but the top's own clock power is
+13% over Release 1.2's, and no design of these runs brought it under. So no
+Release 1.3 is cut from these runs, and Release 1.2 stays the signed-off
+release.
+
+``runs/c14_gadolinite_clock.png`` shows C14's top with its clock nets alone:
+the trunk from the pin on the south edge to the channel under the slices, the
+nodes at the slices' and the gradient's pins, and the top's own branches in the
+band.
+
+
+Notes
+-----
+
+* C2 made the balance follow extraction, which moved the top's registers 30 ps
+  ahead of the slices' at the same depth, because a partition's roots stand
+  behind the wire of its clock pin. C3's fixed buffer in front of the top's
+  roots overshot and left the gradient, whose tree is smaller, 30 ps ahead. C4
+  and C5 read each partition's insertion from its own timing view (the middle
+  of its shortest and longest clock tree paths) and pad whichever group is
+  ahead, which brought the skew to 26 ps.
+* C6 padded early cells at every level. It placed more pads in all, not fewer,
+  and raised the slice's clock power above Release 1.2's, so padding went back
+  to the leaves.
+* C8 showed why the clock gates need a buffer of their own: without it one top
+  gate copy's clock pin reached 64.2 ps at typical on its region root's net.
+* The top's clock power stayed 6 to 13% over Release 1.2's in every design.
+  Most of it is in the leaves (1.17 to 1.26 mW, as in Release 1.2) and in wires
+  that any tree needs. The rest (about 0.3 mW) is in the gate buffers, the
+  pads and the ungated branch levels that the designed balance adds, against
+  about 0.2 mW that the shallower trunk saves.
+* The gradient's total power rose by 0.002 to 0.029 mW (at most 0.15%) over
+  Release 1.2's in every design, although its clock power fell by 6 to 8%,
+  because its repair placed about 200 more hold buffers.
+* The global route stage now prints the clock arrival at the registers and
+  at each partition's clock pin (``FLW-0982``, ``FLW-0983``), so every design
+  is judged there before detailed routing.
