@@ -47,7 +47,7 @@ CELL_MODEL_LIBS := $(foreach vt,LVT RVT SLVT, \
   $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-MACRO_MODELS := $(abspath sim/models/ICGx1_ASAP7_75t_L.sv sim/models/fakeram_256x64.sv sim/models/fakeram_256x128.sv)
+MACRO_MODELS := $(abspath $(wildcard sim/models/ICGx*_ASAP7_75t_L.sv) sim/models/fakeram_256x64.sv sim/models/fakeram_256x128.sv)
 CHECK_MACRO_LEFS := $(CHECK_KIT)/lef/fakeram_256x64.lef $(CHECK_KIT)/lef/fakeram_256x128.lef
 CHECK_LEFS := $(foreach vt,L R SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(CHECK_MACRO_LEFS)
 
