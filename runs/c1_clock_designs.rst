@@ -124,11 +124,25 @@ joins. With that, the sign-off command found:
   the ECO against at most 90). Setup +63.7 ps and hold +18.7 ps, and
   ``power_mw`` 228.75 against Release 1.2's 229.41.
 
+Of the project's own checks, flat timing, the bus plan, the hand-off views,
+the top's model, the floorplan, SLVT share, cell count, feed points and the
+four-state run of the RTL passed. These failed:
+
+* the scan shift of all three routed levels and the four-state run of the
+  routed top, because the simulation models covered only ICGx1, while the
+  balance sizes the gate copies from ICGx2 to ICGx8DC. Models of those cells
+  were added, and all four runs pass on C14's layouts;
+* ``make clock-report``, on the top's port registers moving by 10.2 ps (C11);
+  C14 passes;
+* ``make boundary-timing``: the slices' models read the setup of the
+  ``cfg_in`` inputs 5.3 to 6.0 ps above flat timing, over the 5 ps that the
+  check allows on the optimistic side (about 1,700 pins). This is open.
+
 C13 put the BUFx4 back and keeps 5 ps of setup in the slice: sign-off's slack
 check then reads +6.9 ps of setup and +9.4 ps of hold in the slice and +32.1
 and +13.1 ps in the gradient (``signoff run --only slack,clocks,power``). The
-records and the ECO's rerouted nets are open. C14's layouts have not had a
-whole sign-off run.
+records, the ECO's rerouted nets and the boundary check are open. C14's
+layouts have not had a whole sign-off run.
 
 Against Release 1.2
 -------------------
