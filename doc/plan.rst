@@ -663,8 +663,8 @@ the branch is the same:
 =================  ===========================================================
 Level              Design
 =================  ===========================================================
-region roots       four in a partition and up to twelve at the top (ten in
-                   run C14), each at the centre of its share of the loads
+region roots       four in a partition and up to twelve at the top (eleven
+                   in run C14), each at the centre of its share of the loads
                    below
 gate buffers       one beside each clock-gate copy, so that every gate's
                    input is driven by a buffer of its own
