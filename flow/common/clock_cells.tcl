@@ -1,5 +1,3 @@
-# Procedures shared by the clock tree scripts of every level.
-
 # POINT GROUPS
 # Splits {item x y} points by recursive bisection across the wider side into groups of at most limit points
 # and at most span microns wide and high, of nearly equal size.
