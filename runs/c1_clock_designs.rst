@@ -1,4 +1,4 @@
-C1 to C14: the designed clock structure
+C1 to C15: the designed clock structure
 =======================================
 
 Release 1.2's trees are the tree builder's (run C0). These runs replace them
@@ -101,6 +101,10 @@ C13    C11 with the specification's BUFx4  373.0-419.9    45.6/30.5    2.135/1.9
 C14    C13 with the top's leaves within    374.1-412.8    -32.0/22.3   2.225/1.919/0.666   kept on main: every clock
        50 um                                                                               check passes; top clock
                                                                                            power over
+C15    C14 with top leaves of 64 and top   371.7-414.4    -33.0/not    2.173/as C14/       insertion over the
+       pads 20 ps ahead                                   read         as C14              pending row's 412.8 ps,
+                                                                                           so the report failed;
+                                                                                           top clock power over
 =====  ==================================  =============  ===========  ==================  =========================
 
 Trial sign-off (run R7)
