@@ -148,6 +148,36 @@ and +13.1 ps in the gradient (``signoff run --only slack,clocks,power``). The
 records, the ECO's rerouted nets and the boundary check are open. C14's
 layouts have not had a whole sign-off run.
 
+Sign-off of C14 (run R8)
+------------------------
+
+R8 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+8060b16 (C14) with an empty build folder, layouts, the FREEZE ECO and every
+check included. The sign-off command passed every check of both partitions
+and of the FREEZE top, but for these:
+
+* The pending rows of the partitions' records and of the ECO's rerouted nets,
+  which R7 had found failing, had nothing under them: both partitions' figures
+  lie within the record again, and the ECO now adds 19 cells, removes none,
+  moves none and reroutes 78 nets (at most 90). The rows are removed.
+* The FREEZE top's record: its wire length is 392,493 um against the recorded
+  379,100 um (3.5%, over the 2% that the record allows). This stays in
+  ``signoff/pending`` until a release records the new figures.
+* The FREEZE top's ``levels`` check, which reads the partitions' verdicts and
+  failed with them.
+
+Figures: setup +6.9 / +32.1 / +63.8 ps at SS and hold +9.4 / +13.1 / +18.2 ps
+(slice, gradient, FREEZE top), ``power_mw`` 39.213 / 18.975 / 229.02 (Release
+1.2: 39.404 / 18.991 / 229.41), ``clock_power_mw`` 1.919 / 0.666 / 2.226.
+
+Of the own checks, flat timing, ``make clock-report`` (insertion open at
+412.8 ps, within the pending row), the bus plan, the scan shift and four-state
+runs, the SLVT share, the floorplan, the cell count, the feed points, the
+hand-off views and the top's model passed. ``make boundary-timing`` failed:
+the slices' models read the setup of the ``cfg_in`` inputs 5.6 to 5.7 ps above
+flat timing, over the 5 ps that it allows on the optimistic side (about 1,700
+pins).
+
 Against Release 1.2
 -------------------
 
@@ -189,10 +219,10 @@ Not released
 ------------
 
 The designed tree beats Release 1.2's insertion by 46 to 54 ps and lowers the
-partitions' clock power and the instance's, but the top's own clock power is
-13% over Release 1.2's, and no design of these runs brought it under. So no
-Release 1.3 is cut from these runs, and Release 1.2 stays the signed-off
-release.
+partitions' clock power and the instance's, and C14 passes sign-off but for the
+top's record and the boundary check. But the top's own clock power is 13% over
+Release 1.2's, and no design of these runs brought it under. So no Release 1.3
+is cut from these runs, and Release 1.2 stays the signed-off release.
 
 ``runs/c14_gadolinite_clock.png`` shows C14's top with its clock nets alone:
 the trunk from the pin on the south edge to the channel under the slices, the

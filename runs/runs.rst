@@ -73,6 +73,9 @@ C13  ``gadolinite_slice``     slack      +6.9      0         +9.4       not read
 C13  ``gadolinite_gradient``  slack      +32.1     0         +13.1      not read  not run   9,039   80.6 x 95.0    c1_clock_designs.rst
 C14  ``gadolinite``           GDS        not run   not run   not run    not read  not run   8,530   572.5 x 229.2  c1_clock_designs.rst
 C15  ``gadolinite``           GDS        not run   not run   not run    not read  not run   8,530   572.5 x 229.2  c1_clock_designs.rst
+R8   ``gadolinite_slice``     sign-off   +6.9      0         +9.4       not read  0         16,708  128.5 x 117.5  c1_clock_designs.rst
+R8   ``gadolinite_gradient``  sign-off   +32.1     0         +13.1      not read  0         9,039   80.6 x 95.0    c1_clock_designs.rst
+R8   ``gadolinite``           sign-off   +63.8     0         +18.2      not read  0         8,591   572.5 x 229.2  c1_clock_designs.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
