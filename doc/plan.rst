@@ -1055,7 +1055,8 @@ nets rerouted     45         19 new nets and 26 existing nets that gain or
 
 Release 1.2 counted 51 cells removed and 96 nets, with the 51 buffers on slice
 3's chain outputs and their input nets, and measured 19 added, 51 removed and
-110 nets rerouted (run E1).
+110 nets rerouted (run E1). On the designed clock tree's base top the ECO
+measured 19 added, none removed, none moved and 78 nets rerouted (run R8).
 
 The changed top's sign-off holds the ECO to no cell moved and at most twice
 the predicted cells added and nets rerouted.
