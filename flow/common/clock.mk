@@ -19,16 +19,20 @@ export CLOCK_BRANCH_FANOUT = 4
 export CLOCK_BRANCH_SPAN = 80
 export CLOCK_FREE_LEVELS = 2
 
-# First sizes of the gate copies by their load in fF, and the sizes that the balance chooses from.
+# First sizes of the gate copies by their load in fF, and the sizes that the balance chooses from for the
+# gates, the buffers and the gates' own buffers.
 export CLOCK_GATE_SIZES = 6 ICGx2_ASAP7_75t_L 12 ICGx4_ASAP7_75t_L 20 ICGx6p67DC_ASAP7_75t_L 60 ICGx8DC_ASAP7_75t_L
 export CLOCK_GATE_CELLS = ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 export CLOCK_BUFFER_CELLS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_GATE_BUFFER_CELLS = $(CLOCK_BUFFER_CELLS)
 
 # Balance: slew aim at the loads of every level at SS, in ps, the lead over the level's target beyond which a
-# leaf gets a pad, how much closer to the target a larger cell must come to be taken, and the lead of a group
-# of registers (a partition, or the top's own) over the latest group beyond which it gets a pad.
+# cell of the padded levels gets a pad, how much closer to the target a larger cell must come to be taken,
+# and the lead of a group of registers (a partition, or the top's own) over the latest group beyond which it
+# gets a pad.
 export CLOCK_SLEW_AIM = 50
 export CLOCK_PAD_THRESHOLD = 10
+export CLOCK_PAD_LEVELS = leaves
 export CLOCK_SIZE_TOLERANCE = 2
 export CLOCK_GROUP_THRESHOLD = 10

@@ -27,11 +27,22 @@ foreach {level cells} $levels {
   lassign [clock_balance $cells $::env(CLOCK_SLEW_AIM)] target earliest latest target_fast earliest_fast latest_fast
   utl::info FLW 1006 [format "Clock %s: target %.1f ps, loads at %.1f to %.1f ps; fast %.1f ps, %.1f to %.1f ps." \
     $level $target $earliest $latest $target_fast $earliest_fast $latest_fast]
+
+  # A gate buffer that is early pads its whole gated branch with one cell, where padding its leaves takes one
+  # for each of them.
+  if { $level eq "leaves" || $level ni $::env(CLOCK_PAD_LEVELS) } continue
+  set padded 0
+  foreach round {1 2} {
+    incr padded [clock_pad $cells $::env(CLOCK_PAD_THRESHOLD)]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  utl::info FLW 1010 "Clock $level: $padded pads."
 }
 
 # Leaves of a few registers at the edge of a group stay early by more than one pad, so padding runs twice.
 set padded 0
-foreach round {1 2} {
+foreach round [expr { "leaves" in $::env(CLOCK_PAD_LEVELS) ? {1 2} : {} }] {
   incr padded [clock_pad [clock_cells_named clock_*_leaf_*] $::env(CLOCK_PAD_THRESHOLD)]
   detailed_placement
   estimate_parasitics -placement

@@ -286,21 +286,25 @@ proc clock_percentile { values } {
   return [lindex $sorted [expr { int(0.9 * ([llength $sorted] - 1)) }]]
 }
 
+proc clock_candidates { inst } {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    return $::env(CLOCK_GATE_CELLS)
+  }
+  if { [string match *_gate_buffer_* [$inst getName]] } {
+    return $::env(CLOCK_GATE_BUFFER_CELLS)
+  }
+  return $::env(CLOCK_BUFFER_CELLS)
+}
+
 proc clock_balance { cells slew_limit } {
   foreach inst $cells {
-    set strongest [lindex [expr { [string match ICG* [[$inst getMaster] getName]] ? $::env(CLOCK_GATE_CELLS) : \
-      $::env(CLOCK_BUFFER_CELLS) }] end]
-    $inst swapMaster [[ord::get_db] findMaster $strongest]
+    $inst swapMaster [[ord::get_db] findMaster [lindex [clock_candidates $inst] end]]
   }
   set arrivals [lmap inst $cells { clock_load_arrival $inst }]
   set target [clock_percentile [lmap arrival $arrivals { lindex $arrival 0 }]]
   set target_fast [clock_percentile [lmap arrival $arrivals { lindex $arrival 2 }]]
   foreach inst $cells {
-    if { [string match ICG* [[$inst getMaster] getName]] } {
-      set candidates $::env(CLOCK_GATE_CELLS)
-    } else {
-      set candidates $::env(CLOCK_BUFFER_CELLS)
-    }
+    set candidates [clock_candidates $inst]
     set best ""
     set best_error 1e9
     foreach name $candidates {

@@ -72,6 +72,13 @@ include $(COMMON_DIR)/clock.mk
 # hang in pairs under node buffers.
 export CLOCK_REGIONS = 12
 export CLOCK_PAD_THRESHOLD = 15
+# A BUFx16f or BUFx24 draws 8 or 12 uW at typical whatever it drives, against 5.7 uW for a BUFx12, so the
+# top's branches stop at BUFx12 and its gate buffers, which drive one gate each, at BUFx4. Early gate
+# buffers are padded in front, ahead of their leaves.
+export CLOCK_BUFFER_CELLS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx12_ASAP7_75t_L
+export CLOCK_GATE_BUFFER_CELLS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_PAD_LEVELS = upper leaves
 export CLOCK_NODE_FANOUT = 2
 export CLOCK_NODE_CELL = BUFx12_ASAP7_75t_L
 export CLOCK_TOP_NODE_CELL = BUFx24_ASAP7_75t_L
