@@ -1,4 +1,4 @@
-H1 to H5: timing models that chip integration can close on
+H1 to H6: timing models that chip integration can close on
 ===========================================================
 
 Release 1.0 handed over Liberty models of both partitions and the top, but
@@ -212,11 +212,77 @@ Flat hold at FF moved from +4.7 ps in R1 to +5.5 ps at the same input
 (``in_first``), because the mended parasitics move the mean over every
 register that flat timing counts the budgets from.
 
+H6: the clock pin's capacitance
+-------------------------------
+
+With the designed clock tree, ``make boundary-timing`` failed in run R8. At SS
+the models read setup 5.5 to 5.9 ps above flat timing at every slice input
+driven by a register of the top (the ``inc_data``, ``rst_n`` and scan inputs
+of every slice, slice 0's ``cfg_in`` and ``spec_in``), and hold up to 8.2 ps
+above at the launches through the same clock pin, over the 5 ps bound. Inputs
+from slice to slice agreed within 1 ps. So the models put a slice's registers
+about 5 ps later behind its clock pin than flat timing does, while the launch
+and capture through two slices cancelled.
+
+Term by term on ``u_slice1/inc_data[0]`` (func, SS, setup):
+
+=============================================  ========  ==========  ========
+Term (ps)                                      Flat      R8 model    H6 model
+=============================================  ========  ==========  ========
+node buffer ``clock_node_u_slice1``, A to Y    34.24     39.71       36.87
+slew at the slice's clock pin                  40.37     40.26       32.48
+pin to the capturing register's requirement    46.19     46.31       43.74
+slack                                          525.70    531.35      525.93
+=============================================  ========  ==========  ========
+
+Everything after the node buffer agrees within 0.12 ps, and the derates and
+the reconvergence credit (11.71 ps, at a common point in the trunk) are the
+same in both. The difference is the node buffer's load. The model declared
+the clock pin as 26.3 fF early and 27.2 fF late, the region roots' pins and
+all 23.5 fF of the wire inside, lumped at the pin. In flat timing the buffer
+sees that wire through its resistance, as 11.9 fF of effective load against
+23.0 fF in the model. An input transition or a load on ``clk`` in the view's
+constraints left the model unchanged.
+
+``scripts/model_loads.py`` now gives the clock pin 0.7 of its inner wire,
+early and late. A smaller share speeds the node buffer further but lowers the
+slew at which the model's arcs are read, which moves them the other way. Read
+over R8's layouts, shares of 0.5 to 0.9 gave:
+
+=====  ===================  ===================  ==================
+Share  SS setup, all pins   SS hold, all pins    Rows outside
+=====  ===================  ===================  ==================
+0.5    -15.5 to +5.6        -19.1 to +3.9        1
+0.6    -15.7 to +3.9        -19.2 to +3.4        0
+0.7    -15.9 to +2.4        -19.4 to +3.2        0
+0.8    -15.9 to +2.4        -21.1 to +4.7        1
+0.9    -16.2 to +4.1        -23.1 to +6.4        34
+=====  ===================  ===================  ==================
+
+Giving the clock pin the inputs' early share alone, with the whole wire kept
+late, mended the top's inputs but failed the slice-to-slice paths on the
+pessimistic side (setup -25.3 ps, hold -29.0 ps). With 0.7 on the layouts of
+run C16 the check passes (``make boundary-timing``)::
+
+    func   slow    setup   3548    -16.0     +1.3   -20 to  +5 ps  u_gradient/inc3_data[114]
+    func   slow    hold    3548    -19.4     +3.2   -20 to  +5 ps  u_slice3/spec_in_data[84]
+    func   fast    setup   3548     -5.9     +1.1   -20 to  +5 ps  u_gradient/scan_out[2]
+    func   fast    hold    3548     -7.6     +2.2   -20 to  +5 ps  u_slice3/result_in_data[88]
+
+The worst pessimistic row, a hold between slices at -19.4 ps, was -19.7 ps in
+R8 already and does not come from the clock pin. Its cause was not traced.
+The layouts' own views, which the top's flow reads, keep the whole wire, so
+the layouts did not change. The top's model loses 0.13 fF on its clock pin and
+``make top-model`` still passes.
+
 Left open and unchecked
 -----------------------
 
 * The boundary comparison runs at the slow and fast corners only. The typical
   models are written and checked by ``make top-model`` for the top alone.
-* The early capacitance share is a calibration, not a derivation.
+* The early capacitance share and the clock pin's share are calibrations on
+  this layout, not derivations. A chip that drives a partition's clock pin
+  through a much longer wire or a much weaker cell than the top's node buffer
+  would see the clock pin's arcs move by a few picoseconds.
 * The models carry no power and no noise data, and the fakeram timing under
   them is the kit's single typical view (an estimate).

@@ -26,14 +26,11 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_LIB)
 
 # INPUT LOADS
-# Each input's receiving pins and its wire inside the level, for the model's early capacitance. The clock
-# pin keeps its whole wire, the load that the top's tree was built against.
+# Each input's receiving pins and its wire inside the level, for the model's early capacitance and the clock
+# pin's early and late capacitance.
 set loads [open $::env(HANDOFF_LOADS) w]
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if { $name eq "clk" } {
-    continue
-  }
   sta::redirect_string_begin
   report_net -digits 4 $name
   set text [sta::redirect_string_end]
