@@ -664,7 +664,7 @@ the branch is the same:
 Level              Design
 =================  ===========================================================
 region roots       four in a partition and up to twelve at the top (eleven
-                   in run C14), each at the centre of its share of the loads
+                   in run C16), each at the centre of its share of the loads
                    below
 gate buffers       one beside each clock-gate copy, so that every gate's
                    input is driven by a buffer of its own
@@ -680,13 +680,16 @@ leaf clusters      at most 48 registers within 50 um under one buffer, and a
 A gated and an ungated register therefore both sit four cells below the
 partition's pin. The balance then sizes every cell below the trunk, level by
 level from the top down, so that its loads see the clock as close as its
-candidates allow to the level's target at SS and FF together. The candidates
-run from BUFx2 to BUFx24 (ICGx2 to ICGx8DC for the gates), and a larger cell is
-taken only where it comes more than 2 ps closer, which keeps the clock power
-down. Leaves still ahead of the target get a BUFx2 pad in front, twice over:
-from 10 ps ahead in a slice and from 15 ps at the top and in the gradient,
-whose registers sit closer together. With the pads a register is 8 to 11 cells
-from the port (run C14). The sizes are chosen on placement estimates with the
+candidates allow to the level's target at SS and FF together. In the
+partitions the candidates run from BUFx2 to BUFx24 (ICGx2 to ICGx8DC for the
+gates). At the top they stop at BUFx12, and at BUFx4 for a gate buffer, which
+drives a single gate, because of the clock power (below). A larger cell is
+taken only where it comes more than 2 ps closer. Leaves still ahead of the
+target get a BUFx2 pad in front, twice over: from 10 ps ahead in a slice and
+from 15 ps at the top and in the gradient, whose registers sit closer
+together. At the top an early gate buffer is padded first, before the levels
+below it are sized, so that one pad serves its whole gated branch. With the
+pads a register is 8 to 11 cells from the port (run C16). The sizes are chosen on placement estimates with the
 kit's extraction rules in force, because plain estimates read the tree's long
 wires 30 to 40 ps late.
 
@@ -713,27 +716,53 @@ and the platform's wire resistance and capacitance, for the loads and lengths
 of this floorplan. It gives 273 ps from the port to a slice's pin and 237 to
 243 ps inside at SS (199 and 163 to 171 ps at FF). The routed tree is 20 to 30%
 faster than this model, because the platform's wire values run high against
-extraction: run C14 measures 202 to 212 ps to the slice pins and 374 to 413 ps
+extraction: run C16 measures 202 to 215 ps to the slice pins and 372 to 412 ps
 at the registers. Either way eight cells of 45 to 55 ps, with 312 um from the
 port to the far slices' pins, do not reach a register in 350 ps, which needs
 44 ps a cell. The budget stands, and the item stays open in
-``signoff/pending`` with run C14's figure.
+``signoff/pending`` with run C16's figure.
 
-The skew holds: 32.0 ps at SS and 22.3 ps at FF between registers that talk,
+The skew holds: 34.5 ps at SS and 22.3 ps at FF between registers that talk,
 and the partitions' registers and the top's within 10 ps of each other by
-their means (run C14). Each clock gate's stage (the gate with its wire to the
-leaves) measures 16 to 48 ps at SS (median 31 ps) and 9 to 29 ps at FF. The
+their means (run C16). Each clock gate's stage (the gate with its wire to the
+leaves) measured 16 to 48 ps at SS (median 31 ps) and 9 to 29 ps at FF in
+run C14. The
 ungated branch's second level stands for it, and the balance sizes both to
 the same target at both corners.
 
 The port registers of every level keep their offset from the level's mean
 clock arrival within 30 ps at SS and at FF, and the offset may move by at most
 10 ps from SS to FF (``make clock-report``), because the port budgets are
-counted from that mean. In run C14 the worst port register sits 13.6 ps from
-its mean and moves by 8.4 ps. The balance aims at 50 ps of slew at each level's
-loads at SS, where the candidates allow. Register and gate clock pins stay
-under sign-off's 60 ps at typical (45.1 ps in run C14), while the trunk's and
-the roots' inputs reach about 90 ps at SS against Liberty's 320 ps.
+counted from that mean. In run C16 the worst port register sits 13.6 ps from
+its mean in ``func`` and 17.0 ps in ``shift``, where every register of a chain
+counts, and moves by at most 9.7 ps. The balance aims at 50 ps of slew at each
+level's loads at SS, where the candidates allow. Register and gate clock pins
+stay under sign-off's 60 ps at typical (45.1 ps in run C16), while the trunk's
+and the roots' inputs reach about 85 ps at SS against Liberty's 320 ps.
+
+Clock power
+~~~~~~~~~~~
+
+Most of a tree's power at typical is the switching of the leaves' nets, which
+carry the registers' clock pins and which any tree pays. The rest is the cells'
+internal power, which at 1 GHz follows a buffer's size far more than its load:
+sign-off's power check of run C14 reads about 1.1 uW for a BUFx2, 2.0 for a
+BUFx4, 4 for a BUFx8, 5.7 for a BUFx12 and 12 uW for a BUFx24. In C14 the
+top's balance had chosen 31 BUFx24 and 7 BUFx16f below the trunk, nine of the
+BUFx24 as gate buffers that drive one gate each, and had padded 109 leaves
+behind early gate buffers. That put the top at 2.225 mW against Release 1.2's
+1.971 mW.
+
+The top's candidates therefore stop at BUFx12 (BUFx4 for a gate buffer), and
+its early gate buffers are padded instead of their leaves. With C14's cell
+counts and the figures above we predicted about 0.3 mW less at the top: 0.14
+mW from the branch and leaf cells, 0.10 mW from the gate buffers and 0.06 mW
+from about 70 fewer pads. That would bring the top to about 1.92 mW and the
+instance (the top, four slices and the gradient) about 0.45 mW under Release
+1.2's 10.717 mW. Run C16 measures 1.918 mW at the top and 10.260 mW for the
+instance, 0.457 mW under Release 1.2. The trunk (0.17 mW) and the partitions'
+nodes (0.09 mW) keep their cells, since the slice pins' spread and the port
+registers' move depend on them.
 
 Clock gates sit in the ``clock_gate`` wrapper, which holds the gate open while
 reset is asserted so that a synchronous reset reaches the flops behind it.

@@ -105,6 +105,13 @@ C15    C14 with top leaves of 64 and top   371.7-414.4    -33.0/not    2.173/as 
        pads 20 ps ahead                                   read         as C14              pending row's 412.8 ps,
                                                                                            so the report failed;
                                                                                            top clock power over
+C16    C14 with the top's cells up to      371.7-412.1    -34.5/22.3   1.918/as C14/       kept: every clock check
+       BUFx12, its gate buffers up to                                  as C14              passes, top clock power
+       BUFx4, early gate buffers padded                                                    2.7% under Release 1.2
+C17    C16 with top leaves of 64           368.2-414.1    42.6/-26.7   1.893/as C14/       skew over 40 ps and
+                                                                       as C14              insertion over the row's
+                                                                                           412.8 ps, both at the
+                                                                                           gradient's feed inputs
 =====  ==================================  =============  ===========  ==================  =========================
 
 Trial sign-off (run R7)
@@ -177,6 +184,66 @@ hand-off views and the top's model passed. ``make boundary-timing`` failed:
 the slices' models read the setup of the ``cfg_in`` inputs 5.6 to 5.7 ps above
 flat timing, over the 5 ps that it allows on the optimistic side (about 1,700
 pins).
+
+Clock power at the top (runs C16 and C17)
+-----------------------------------------
+
+Sign-off's power check writes every instance's power. Summed by the parts of
+the top's tree, C14's 2.225 mW against C16's 1.918 mW (typical, the
+workload's activity, ``signoff run signoff/gadolinite.toml --only power``):
+
+=====================  =====================  =====================
+Part of the top's      C14: cells, mW         C16: cells, mW
+tree
+=====================  =====================  =====================
+ungated leaves         66, 0.805              66, 0.707
+gated leaves           78, 0.401              78, 0.368
+ungated branches       26, 0.210              26, 0.208
+gate buffers           33, 0.203              33, 0.109
+trunk                  7, 0.168               7, 0.169
+region roots           11, 0.131              11, 0.107
+pads                   113, 0.098             52, 0.044
+partitions' nodes      5, 0.094               5, 0.094
+clock gates            33, 0.062              33, 0.059
+top's nodes            6, 0.055               6, 0.053
+=====================  =====================  =====================
+
+A buffer's internal power at 1 GHz follows its size far more than its load:
+about 1.1 uW for a BUFx2, 2.0 for a BUFx4, 5.7 for a BUFx12 and 12 uW for a
+BUFx24. C14's balance had taken 31 BUFx24 below the trunk, nine of them as
+gate buffers with a single gate to drive, because it sizes every level from a
+target read with every cell at its strongest. And its gate buffers reached
+the gates 20 to 40 ps ahead of the ungated branches, so 109 pads went in front
+of their leaves, two or three for each gate.
+
+C16 limits the top's cells to BUFx12 and its gate buffers to BUFx4, and pads
+an early gate buffer in front (7 pads at that level), before the gates and
+leaves below it are sized. The leaves then needed 41 pads. The tree step
+logged::
+
+    [INFO FLW-1006] Clock upper: target 303.8 ps, loads at 272.0 to 311.5 ps; fast 174.4 ps, 155.7 to 176.1 ps.
+    [INFO FLW-1010] Clock upper: 7 pads.
+    [INFO FLW-1006] Clock leaves after 41 pads: target 389.4 ps, loads at 375.1 to 397.8 ps; fast 216.7 ps, 206.2 to 222.7 ps.
+
+The top's own clock power fell by 0.307 mW, close to the plan's prediction of
+about 0.3 mW (section Clocking), and the insertion and skew stayed within the
+pending row and the budget: 371.7 to 412.1 ps, 34.5 ps at SS and 22.3 ps at
+FF, 45.1 ps of clock pin slew at typical, port registers moving by at most
+9.7 ps. The partitions were not changed and rebuilt to the same bytes. The
+top's flow closed with +10.4 ps of setup on its own (C14: +6.4 ps). The FREEZE
+ECO on C16's base top added 19 cells, removed and moved none and rerouted 53
+nets, and sign-off's slack, clocks, electrical and power checks of the FREEZE
+top passed with +63.9 ps of setup at SS, +18.5 ps of hold at FF and 1.918 mW
+of clock power.
+
+``runs/c16_gadolinite_clock.png`` (``make picture-gadolinite``) shows C16's
+top with its clock nets alone.
+
+C17 ran beside C16 with the top's leaves holding 64 registers instead of 48.
+It saved another 0.025 mW, but the top's feed control station then reached
+the gradient's feed input registers 42.6 ps apart at SS, and the latest
+gradient register landed at 414.1 ps, so the clock report failed on both.
+C16 is kept.
 
 Against Release 1.2
 -------------------

@@ -76,6 +76,9 @@ C15  ``gadolinite``           GDS        not run   not run   not run    not read
 R8   ``gadolinite_slice``     sign-off   +6.9      0         +9.4       not read  0         16,708  128.5 x 117.5  c1_clock_designs.rst
 R8   ``gadolinite_gradient``  sign-off   +32.1     0         +13.1      not read  0         9,039   80.6 x 95.0    c1_clock_designs.rst
 R8   ``gadolinite``           sign-off   +63.8     0         +18.2      not read  0         8,591   572.5 x 229.2  c1_clock_designs.rst
+C16  ``gadolinite``           sign-off   +63.9     0         +18.5      not read  not run   8,591   572.5 x 229.2  c1_clock_designs.rst
+C17  ``gadolinite``           GDS        not run   not run   not run    not read  not run   8,530   572.5 x 229.2  c1_clock_designs.rst
+H6   every level              hand-off   as C16    0         as C16     not read  not run   34,277  572.5 x 229.2  h1_timing_models.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
