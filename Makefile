@@ -12,8 +12,8 @@ netlist = $(BUILD)/$(1)/synth/$(1).v
 block_view = $(BUILD)/$(1)/views/$(1)_slow.lib
 
 # THE TOP UNDER SIGN-OFF
-# Release 1.2's top is Release 1.1's routed top with the FREEZE register added by a functional ECO, under a
-# sign-off configuration of its own. TOP_VARIANT=base TOP_SIGNOFF=gadolinite checks Release 1.1's top.
+# The top under sign-off is the routed top with the FREEZE register added by a functional ECO, under a
+# sign-off configuration of its own. TOP_VARIANT=base TOP_SIGNOFF=gadolinite checks the top before the ECO.
 TOP_VARIANT ?= freeze
 TOP_SIGNOFF ?= gadolinite_freeze
 

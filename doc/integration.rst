@@ -136,28 +136,26 @@ register at the top.
 Clock
 -----
 
-The figures of this section are Release 1.2's, the release that chip
-integration receives. After it the clock trees were redesigned (*Gadolinite-FDE
-plan*, section Clocking). That design is not released: it would bring the
-insertion at SS to 374.1 to 412.8 ps and at FF to 235.6 to 267.6 ps, the
-partitions' clock pins to 202.1 to 212.0 ps at SS, and their views' clock tree
-paths to about 150 to 220 ps at SS (run C14), and the chip's tree would then
-follow the new views. The pin stays where it is.
-
 ``clk`` enters on the south edge, on M5 at x = 286.188 um (run P14). The block
 has one clock domain and no generated clock. ``clk`` runs at 1.0 GHz in
 ``func`` and at 100 MHz in ``shift``. Its tree reaches 22,099 sinks in both
-levels, 22,073 flops and the clock pins of the 26 macros (run R5). The top's part of
-the tree is built from BUFx12, BUFx16f and BUFx24 buffers with a BUFx24 at its
-root, and is routed on M4 to M7. A BUFx12 stands in front of the gradient's
-clock pin, placed after the tree is built, to keep the gradient's registers
-level with the top's stations that feed them.
+levels, 22,073 flops and the clock pins of the 26 macros.
+
+From Release 1.3 the tree is of the project's own design (*Gadolinite-FDE
+plan*, section Clocking). Seven placed BUFx24 carry the clock from the pin
+north to the channel under the slices and out to a BUFx12 node 2 um from each
+partition's clock pin, on M5 to M7. Below each partition's pin, and below the
+top's own region roots, a buffer drives each clock gate, the gates are copied
+near their leaves, the ungated registers get two branch levels, and leaf
+buffers drive at most 48 registers. The top's own clock cells are BUFx2 to
+BUFx12 and its gates ICGx2 to ICGx6p67DC. The partitions also use BUFx16f,
+BUFx24 and ICGx8DC. Every clock cell is LVT.
 
 The chip's tree must treat each instance's ``clk`` pin as a sink with the
 block's insertion delay behind it. The port budgets count from the mean clock
 arrival at the top as sign-off takes it, so the chip should deliver ``clk`` to
 the pin earlier than to the neighbours' registers by the first row of the
-table, at every corner.
+table, at every corner (run C16, the layouts of Release 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -167,86 +165,75 @@ table, at every corner.
      - Slow (SS, 0.63 V, 100 C)
      - Typical (TT, 0.70 V, 25 C)
      - Fast (FF, 0.77 V, 0 C)
-     - Source, run R1
+     - Source
    * - Mean clock arrival at the top, the reference of the port budgets
-     - 444.6
-     - 342.1
-     - 283.9
+     - 380.0
+     - 291.7
+     - 240.3
      - sign-off
    * - Mean clock arrival over every register of both levels
-     - 441.0
-     - 335.0
-     - 274.6
+     - 392.2
+     - 302.2
+     - 250.0
      - ``make clock-report``
    * - Insertion over all sinks, earliest to latest
-     - 420.0 to 466.3
-     - 317.5 to 361.2
-     - 258.1 to 303.0
-     - ``make clock-report``, run R5
+     - 371.7 to 412.1
+     - 283.9 to 320.9
+     - 230.8 to 270.7
+     - ``make clock-report``
    * - Worst skew between two registers that talk
-     - 30.1
-     - 26.6
-     - 28.2
-     - ``make clock-report``, run R5
-   * - Largest offset of one of the 272 port registers from the mean
-     - 14.1
-     - 15.5
-     - 17.0
-     - sign-off
+     - 34.5
+     - 24.9
+     - 22.3
+     - ``make clock-report``
 
-The FREEZE register of Release 1.2 hangs on an existing leaf of the top's
-tree. It moved the mean arrivals over all sinks by less than 0.1 ps at every
-corner (runs R3 and R5), so the mean rows keep their run.
+Sign-off reads the largest offset of a port register from that mean as
+16.2 ps. Against Release 1.2 the mean arrival at the top is 64.6 ps earlier at
+SS, 50.4 ps at TT and 43.6 ps at FF, so a chip tree built for Release 1.2 must
+be rebalanced.
 
 The clock report times the tree on extracted wires without the OCV derates.
 Sign-off takes each register's arrival midway between early and late, so its
 derates cancel in the mean. Both start at the ``clk`` pin with the constraints'
 BUFx4 driving it, so a chip driver of another strength moves the insertion by
-the difference in its delay and slew. The worst clock pin slew is 42.9 ps at
-typical against a limit of 60 ps (``make clock-report``, runs R1 and R5).
+the difference in its delay and slew. The worst clock pin slew is 45.1 ps at
+typical against a limit of 60 ps (``make clock-report``). The mean over every
+register of both levels lies 10 to 12 ps after sign-off's mean, which counts
+the top's own registers only.
 
-At SS the trunk reaches the clock pins of the slices at 216.7 to 229.5 ps and
-the gradient's, behind its own buffer, at 282.1 ps (run H1, the layouts of R1
-with the partitions' whole boundary wires in the flat parasitics):
+At SS the trunk reaches the slices' region roots at 201.5 to 214.6 ps and the
+gradient's at 236.5 to 241.1 ps (run C16):
 
 ==========  ================  ================  ==================
-Part        Clock pin (ps)    Inside (ps)       Insertion (ps)
+Part        Region roots (ps) Inside (ps)       Insertion (ps)
 ==========  ================  ================  ==================
-top         0                 none              436.3 to 466.3
-gradient    282.1             155.0 to 173.7    437.1 to 455.8
-slices      216.7 to 229.5    200.1 to 233.0    420.0 to 460.2
+top         none              none              371.7 to 401.6
+gradient    236.5 to 241.1    150 to 170        386.3 to 410.9
+slices      201.5 to 214.6    172 to 198        373.3 to 412.1
 ==========  ================  ================  ==================
 
-The insertion falls by 36% from the slow to the fast corner. A chip tree of
+The partitions' timing views carry their insertion from the clock pin as the
+shortest and longest clock tree path, read at the pin's slew. At 40 ps of slew
+these are 171.9 to 214.0 ps in a slice and 150.4 to 181.9 ps in the gradient
+at SS, and 105.6 to 135.6 ps and 88.7 to 107.7 ps at FF. The top's tree was
+balanced against them, so the registers of every part and the top's own lie
+within 10 ps of each other by their means.
+
+The insertion falls by 34 to 38% from the slow to the fast corner. A chip tree of
 other cells or wires will not track it exactly, and because each port's
 minimum delay is 0 ps, a mismatch at the fast corner comes straight out of the
-ports' hold margin (see Port budgets). The mean over every register lies 7 to
-12 ps ahead of the sign-off reference. A chip tree balanced to that mean
-takes as much from the input hold margin, as flat timing shows (see Port
-budgets).
+ports' hold margin (see Port budgets).
 
-The insertion misses the plan's budget of 350 ps at SS by 116 ps, and the miss
-stands open in ``signoff/pending`` as ``clock_insertion``. About 155 to 233 ps
-of it lie inside the partitions' own trees, and the trunk across the 572 um die
-adds 217 to 282 ps to the partitions' pins. The top's registers are balanced
-against the partitions' registers behind those pins, so they sit at 436 to
-466 ps. Three attempts (runs P7 to P10) moved the clock pin, tried shallower
-partition trees and built a stronger trunk. They took the insertion from 484 to
-522 ps down to 410 to 455 ps, and the final tree, with the gradient's clock
-buffer (run P16), reads 420.0 to 466.3 ps (run H1). Meeting the budget needs
-both shallower partition trees with their clock gates held to the slew limit
-and a trunk of placed
-drivers, and neither has been tried (run record *P8 to P10: clock insertion,
-attempts 2 and 3*).
+The insertion misses the plan's budget of 350 ps at SS by 62 ps, and the miss
+stands open in ``signoff/pending`` as ``clock_insertion``. Eight cells of 45 to
+55 ps from the pin, with 312 um from the pin to the far slices' pins, do not
+reach a register in 350 ps. Release 1.2's tree, the tree builder's, read 420.0
+to 466.3 ps. Seventeen designs were tried (runs C1 to C17 in
+``runs/c1_clock_designs.rst``).
 
-The skew between talking registers is 30.1 ps at SS, within the 40 ps budget
-(run H1; R1 read 32.3 ps before the flat parasitics were mended).
-Run P14 had read 46.1 ps, from the top's feed control station to the
-gradient's feed input register, which the buffer at the gradient's clock pin
-cured (run record *P14 to P16: skew between the top and the gradient*). Sign-off
-at the top passes, and in flat timing the worst setup path at SS keeps
-+30.8 ps. The insertion changes only the delay that the chip's tree must
-match.
+The skew between talking registers is 34.5 ps at SS and 22.3 ps at FF, within
+the 40 ps budget. Sign-off at every level passes, and the insertion changes
+only the delay that the chip's tree must match.
 
 Reset
 -----
@@ -571,7 +558,9 @@ boundary-timing`` does. Each model holds:
 * at ``clk``, the earliest and the latest clock tree path to a register or
   macro, the minimum pulse width and the minimum period;
 * each input's capacitance, late with the whole wire behind the pin and early
-  with half of it.
+  with half of it, and the clock pin's with 0.7 of its wire, early and late,
+  because the node buffer in front of it sees the far part of the wire through
+  its resistance (run H6).
 
 Load one corner's model with that corner's cell libraries, in a session of
 its own or as that corner of a session with several (``read_liberty -corner``
@@ -592,32 +581,32 @@ The port budgets count from the clock arrival at the top's reference register
 not visible, so a budget becomes a delay from the edge at the block's ``clk``
 pin with the reference register's arrival added: late to the maximum delays
 and early to the minimum ones, as the timer takes a reference pin. On the
-final layouts, with ``BUFx4_ASAP7_75t_R`` driving ``clk`` and 5% OCV (run H5;
-Release 1.2's reference register is ``u_delay_line.feed_data[44]`` and gives
-the same figures to 0.1 ps in run R5):
+final layouts of Release 1.3, with ``BUFx4_ASAP7_75t_R`` driving ``clk`` and
+5% OCV, the reference register is ``u_output_port.out_data[37]`` (run C16;
+Release 1.2's was ``u_delay_line.feed_data[44]``, at 411.3 to 477.1 ps at SS):
 
 =======================================  ==========  ==========  ==========
 Reference register arrival (ps)          Slow        Typical     Fast
 =======================================  ==========  ==========  ==========
-early                                    411.3       317.9       264.9
-late                                     477.1       367.4       305.5
+early                                    354.0       271.4       223.8
+late                                     405.5       310.4       255.5
 =======================================  ==========  ==========  ==========
 
 The insertion that the model carries at ``clk``, with the arrival at the pin
-added, against the routed top and the clock report (without derates, run R5 on
-the FREEZE top):
+added, against the routed top and the clock report (without derates, run C16
+on the FREEZE top):
 
 =========  =====================  =====================  =====================
 Corner     Model (ps)             Routed top (ps)        Clock report (ps)
 =========  =====================  =====================  =====================
-slow       407.2 to 466.8         406.8 to 466.3         420.0 to 466.3
-typical    308.5 to 361.6         308.3 to 361.2         317.5 to 361.2
-fast       251.3 to 303.3         251.0 to 303.0         258.1 to 303.0
+slow       355.1 to 412.1         355.2 to 412.1         371.7 to 412.1
+typical    272.3 to 321.0         272.3 to 320.9         283.9 to 320.9
+fast       222.3 to 270.7         222.3 to 270.7         230.8 to 270.7
 =========  =====================  =====================  =====================
 
 The model's earliest path is the early analysis of the earliest register. The
 clock report gives the late analysis of every sink, which puts the same
-register 12 ps later at SS.
+register 17 ps later at SS.
 
 Two checks hold the models to the layouts, each within 5 ps above and 20 ps
 below the layout's slack (*Gadolinite-FDE plan*, section Boundary timing of
@@ -627,15 +616,17 @@ setup and hold slack with the routed top and its partitions. It also holds the
 clock tree paths within 5 ps of the routed top and of the clock report's
 latest figure. ``make boundary-timing`` does the same for every partition pin
 at the slow and fast corners, against flat timing of the whole hierarchy. On
-the final layouts the top's ports read -11.6 to +1.0 ps and the partitions'
-pins -15.5 to +4.5 ps against the layouts (run R5, with the FREEZE top).
+the final layouts of Release 1.3 the top's ports read -9.9 to +0.4 ps and the
+partitions' pins -19.4 to +3.2 ps against the layouts (runs C16 and H6, with
+the FREEZE top).
 
 The models leave out the block's inner paths between its own registers, which
 sign-off and flat timing cover, and carry no power or noise data. The
 fakeram's single typical timing view lies under every model, so arcs through
 the macros are estimates. The early capacitance share of an input's wire is
 calibrated on the top's own drivers of the partitions (BUFx2 to BUFx8); a much
-weaker or stronger driver of a top input sees an early load a few fF off.
+weaker or stronger driver of a top input sees an early load a few fF off. The
+clock pin's share is calibrated on the top's BUFx12 node 2 um from the pin.
 
 Views and rebuilding them
 -------------------------
@@ -652,7 +643,7 @@ README, section Tools.
   whose layout is the variant ``build/gadolinite/results/asap7/gadolinite/freeze``.
   A stage is redone only when the content of its inputs or scripts changes.
 * Every later step reads the top from that variant. ``TOP_VARIANT=base
-  TOP_SIGNOFF=gadolinite`` on make's command line takes Release 1.1's top
+  TOP_SIGNOFF=gadolinite`` on make's command line takes the top before the ECO
   and its sign-off configuration instead.
 * ``make handoff`` builds the hand-off set in ``build/handoff/`` from the
   final layout of each level: the top's GDS, which already holds both
