@@ -48,6 +48,34 @@ again on the changed top in run R5. The other figures keep their run,
 because the ECO touches none of the pins, port paths, supply straps or macros
 that they describe.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps Release 1.2's function, pins, outline, supply straps and
+macro placement, and replaces the clock tree of every level with the
+structure of *Gadolinite-FDE plan*, section Clocking. Every level was laid out
+again from its clock tree step, and the FREEZE register is added by the same
+ECO on the new routed top. What the chip sees:
+
+* The insertion at SS falls from 420.0 to 466.3 ps to 371.7 to 412.1 ps, and
+  the mean clock arrival at the top, from which the port budgets count, from
+  444.6 to 380.0 ps (section Clock). A chip tree balanced for Release 1.2 must
+  be balanced again.
+* The top's own clock power falls from 1.971 to 1.918 mW and the whole
+  instance's from 10.717 to 10.260 mW. Sign-off's power of the top with its
+  partitions' models falls from 229.41 to 228.77 mW (estimates, as before).
+* The LEF abstracts of the top and of both partitions are the same bytes as
+  Release 1.2's. The partitions' and the top's netlists, Liberty models, SPEF,
+  SDC and GDS are new. The top's port budgets count from a new reference register,
+  ``u_output_port.out_data[37]`` (section Timing models).
+* The partitions' Liberty models give their clock pin 0.7 of its inner wire as
+  capacitance instead of all of it (section Timing models).
+
+The clock, model, power and drop figures below are Release 1.3's (runs C16,
+H6 and the release run R9). Figures of the pins, port paths and scan chains
+keep the run that made them and were not read again on Release 1.3's
+layouts.
+
 Pins
 ----
 
@@ -204,13 +232,13 @@ the top's own registers only.
 At SS the trunk reaches the slices' region roots at 201.5 to 214.6 ps and the
 gradient's at 236.5 to 241.1 ps (run C16):
 
-==========  ================  ================  ==================
-Part        Region roots (ps) Inside (ps)       Insertion (ps)
-==========  ================  ================  ==================
-top         none              none              371.7 to 401.6
-gradient    236.5 to 241.1    150 to 170        386.3 to 410.9
-slices      201.5 to 214.6    172 to 198        373.3 to 412.1
-==========  ================  ================  ==================
+==========  ==================  ================  ==================
+Part        Region roots (ps)   Inside (ps)       Insertion (ps)
+==========  ==================  ================  ==================
+top         none                none              371.7 to 401.6
+gradient    236.5 to 241.1      150 to 170        386.3 to 410.9
+slices      201.5 to 214.6      172 to 198        373.3 to 412.1
+==========  ==================  ================  ==================
 
 The partitions' timing views carry their insertion from the clock pin as the
 shortest and longest clock tree path, read at the pin's slew. At 40 ps of slew
@@ -437,19 +465,20 @@ another offset from the chip's bumps needs its drop read again.
 The static drop is shared between the levels because their drops add: 2.0% to
 the top and 1.0% to each partition, 3% per rail in all. Sign-off measured
 these drops at the typical corner with the activity of the testbench's
-workload run (estimates, top run P14, partitions run P4):
+workload run (estimates, on Release 1.3's layouts, the FREEZE top's record
+run of C16):
 
 ===========  ======  ==========================  ==========================
 Level        Share   ``VDD``                     ``VSS``
 ===========  ======  ==========================  ==========================
-top          2.0%    1.46% (10.2 mV, over        1.33% (9.28 mV, over
+top          2.0%    1.46% (10.2 mV, over        1.32% (9.23 mV, over
                      ``u_slice3``)               ``u_slice0``)
-slice        1.0%    0.48%                       0.50%
-gradient     1.0%    0.28%                       0.26%
+slice        1.0%    0.42%                       0.41%
+gradient     1.0%    0.42%                       0.42%
 ===========  ======  ==========================  ==========================
 
-The worst sum, through the top into a slice, is 1.95% on ``VDD`` and 1.83% on
-``VSS``, against the 3% limit.
+The worst sum, through the top into a partition, is 1.88% on ``VDD`` and
+1.74% on ``VSS``, against the 3% limit.
 
 The fakeram models carry no real power, so the plan assumes 4 mW for each of
 the 18 256x128 macros and 2.5 mW for each of the eight 256x64 macros, 92 mW
@@ -460,10 +489,10 @@ workload's activity (about 2.85 mW). It therefore counts about 6.85 mW for a
 ========================================  ==========  =====================
 Part (estimates)                          Power (mW)  Of which macros (mW)
 ========================================  ==========  =====================
-each slice (run P4)                       39.4        27.4
-gradient (run P4)                         19.0        13.7
-top's own logic and delay line (run P14)  52.8        42.7
-instance (run P14)                        229.4       166.0
+each slice (Release 1.3)                  39.2        27.4
+gradient (Release 1.3)                    19.0        13.7
+top's own logic and delay line (1.3)      52.9        42.7
+instance (Release 1.3)                    228.8       166.0
 ========================================  ==========  =====================
 
 Sixteen instances draw about 3.7 W at these assumptions.

@@ -248,53 +248,56 @@ C16 is kept.
 Against Release 1.2
 -------------------
 
-C14 is the design on main (*Gadolinite-FDE plan*, section Clocking). Its
-figures against Release 1.2, every level from the flow's routed layouts:
+C16 is the design of Release 1.3 (*Gadolinite-FDE plan*, section Clocking).
+Its figures against Release 1.2, every level from the flow's routed layouts:
 
 ===================================  ===================  ===================
-Figure                               Release 1.2 (R5)     C14
+Figure                               Release 1.2 (R5)     C16
 ===================================  ===================  ===================
-Insertion, SS                        420.0-466.3 ps       374.1-412.8 ps
-Insertion, TT                        317.5-361.2 ps       288.9-318.1 ps
-Insertion, FF                        258.1-303.0 ps       235.6-267.6 ps
-Skew between registers that talk,    30.1 / -28.2 ps      -32.0 / 22.3 ps
+Insertion, SS                        420.0-466.3 ps       371.7-412.1 ps
+Insertion, TT                        317.5-361.2 ps       283.9-320.9 ps
+Insertion, FF                        258.1-303.0 ps       230.8-270.7 ps
+Skew between registers that talk,    30.1 / -28.2 ps      -34.5 / 22.3 ps
 SS / FF
 Worst register or gate clock pin     42.9 ps              45.1 ps
 slew, typical
-Slice pins, SS                       216.7-229.5 ps       202.1-212.0 ps
+Slice region roots, SS               216.7-229.5 ps       201.5-214.6 ps
 Stages from the port                 10 to 12             8 to 11 (8 without
                                                           pads)
-Clock cells, top / slice /           190 / 235 / 97       345 / 281 / 81
+Clock cells, top / slice /           190 / 235 / 97       284 / 281 / 81
 gradient
-Clock cell area, top / slice /       51.64 / 54.82 /      56.03 / 47.85 /
+Clock cell area, top / slice /       51.64 / 54.82 /      41.79 / 47.85 /
 gradient (um2)                       22.63                15.25
 Clock gates, top / slice /           32 / 22 / 13         33 / 31 / 13
 gradient
-Worst port register move, SS to FF   8.0 ps               8.4 ps
-``clock_power_mw``, top / slice /    1.971 / 2.004 /      2.225 / 1.919 /
+Worst port register move, SS to FF   8.0 ps               9.7 ps (shift),
+                                                          8.4 ps (func)
+``clock_power_mw``, top / slice /    1.971 / 2.004 /      1.918 / 1.919 /
 gradient                             0.730                0.666
-Instance clock power (top, four      10.717 mW            10.567 mW
+Instance clock power (top, four      10.717 mW            10.260 mW
 slices, gradient)
-``power_mw``, slice / gradient       39.404 / 18.991      39.213 / 18.975
+``power_mw``, slice / gradient /     39.404 / 18.991 /    39.213 / 18.975 /
+FREEZE top                           229.41               228.77
 ===================================  ===================  ===================
 
-The top's figure is the base top's under ``signoff/gadolinite.toml``
-(Release 1.2's base top gave 1.971 mW there, and its FREEZE top 1.972 mW). The
-partitions' figures are C13's, whose partitions C14 keeps.
+The top's clock power is the FREEZE top's (1.9184 mW, and 1.9177 mW for the
+base top). The partitions' figures are C13's, which C14 and C16 keep.
 
-Not released
-------------
+Release
+-------
 
-The designed tree beats Release 1.2's insertion by 46 to 54 ps and lowers the
-partitions' clock power and the instance's, and C14 passes sign-off but for the
-top's record and the boundary check. But the top's own clock power is 13% over
-Release 1.2's, and no design of these runs brought it under. So no Release 1.3
-is cut from these runs, and Release 1.2 stays the signed-off release.
+C14 beat Release 1.2's insertion and the partitions' clock power, but not the
+top's own clock power, so no release was cut from C1 to C15. C16 brought the
+top under Release 1.2 too, with every other figure held, and is Release 1.3
+(run R9, ``runs/r9_release_1_3.rst``). The insertion still misses 350 ps after
+seventeen recorded designs and stays in ``signoff/pending`` with C16's
+figure.
 
 ``runs/c14_gadolinite_clock.png`` shows C14's top with its clock nets alone:
 the trunk from the pin on the south edge to the channel under the slices, the
 nodes at the slices' and the gradient's pins, and the top's own branches in the
-band.
+band. C16's tree (``runs/c16_gadolinite_clock.png``) has the same trunk and
+branches.
 
 
 Notes
@@ -312,11 +315,10 @@ Notes
   to the leaves.
 * C8 showed why the clock gates need a buffer of their own: without it one top
   gate copy's clock pin reached 64.2 ps at typical on its region root's net.
-* The top's clock power stayed 6 to 13% over Release 1.2's in every design.
-  Most of it is in the leaves (1.17 to 1.26 mW, as in Release 1.2) and in wires
-  that any tree needs. The rest (about 0.3 mW) is in the gate buffers, the
-  pads and the ungated branch levels that the designed balance adds, against
-  about 0.2 mW that the shallower trunk saves.
+* The top's clock power stayed 6 to 13% over Release 1.2's in every design up
+  to C15. Most of it is in the leaves (1.17 to 1.26 mW, as in Release 1.2) and
+  in wires that any tree needs. The rest was in BUFx24 cells that the balance
+  chose and in the pads behind early gate buffers, which C16 removed.
 * The gradient's total power rose by 0.002 to 0.029 mW (at most 0.15%) over
   Release 1.2's in every design, although its clock power fell by 6 to 8%,
   because its repair placed about 200 more hold buffers.

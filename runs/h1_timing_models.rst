@@ -8,8 +8,8 @@ run R1 the extremes were -47.3 ps of setup at ``u_slice3/result_out_kind`` and
 +36.5 ps of hold on the same pin group. The plan blamed three terms of the
 model writer: derated arcs derated again by the user, early arcs too close to
 the late ones, and lumped loads at the pins. The top's own model was compared
-with nothing. Runs H1 to H5 re-read the layouts of R1 and R2; no layout
-changed.
+with nothing. Runs H1 to H5 re-read the layouts of R1 and R2, and H6 those of
+R8 and C16 with the designed clock tree; no layout changed.
 
 Cause: the flat reference, not the models
 ------------------------------------------

@@ -79,6 +79,10 @@ R8   ``gadolinite``           sign-off   +63.8     0         +18.2      not read
 C16  ``gadolinite``           sign-off   +63.9     0         +18.5      not read  not run   8,591   572.5 x 229.2  c1_clock_designs.rst
 C17  ``gadolinite``           GDS        not run   not run   not run    not read  not run   8,530   572.5 x 229.2  c1_clock_designs.rst
 H6   every level              hand-off   as C16    0         as C16     not read  not run   34,277  572.5 x 229.2  h1_timing_models.rst
+R9   ``gadolinite_slice``     release    +6.9      0         +9.4       not read  0         16,708  128.5 x 117.5  r9_release_1_3.rst
+R9   ``gadolinite_gradient``  release    +32.1     0         +13.1      not read  0         9,039   80.6 x 95.0    r9_release_1_3.rst
+R9   ``gadolinite``           release    +63.9     0         +18.5      not read  0         8,591   572.5 x 229.2  r9_release_1_3.rst
+R10  every level              GDS        not run   not run   not run    not read  not run   34,338  572.5 x 229.2  r9_release_1_3.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -112,14 +116,21 @@ clone of the same commit at the same time, and every GDS, LEF, Liberty,
 netlist, SPEF and SDC came out byte-identical to R3's (digests in the README).
 Neither changed a layout: their slack, overflow and DRC are R1's.
 
+C1 to C17 laid out every level, or the top alone, with the designed clock
+structure (``c1_clock_designs.rst``). R7 and R8 were trial sign-offs of C11
+and C14 from clean clones. R9 is the release run of Release 1.3, ``make
+signoff SIGNOFF_FLAGS=--release`` in a clean clone with an empty build folder,
+and R10 built every level and the hand-off views from a second clean clone of
+the same commit, with the same bytes in all 35 files.
+
 From P5 on only the top changed, except in P8 and P9, which rebuilt every
 level in a separate build folder to try other partition clock trees and were
 not kept. Their slack was read by sign-off's slack check alone, and their DRC
 was not run. P5 re-read the P4 layout with the bump array as feed points.
 
-Layout pictures of R1: ``gadolinite.png``, ``gadolinite_slice.png``,
-``gadolinite_gradient.png`` in this folder (the partitions' are unchanged
-since P4).
+Layout pictures of R9 (``make picture-LEVEL``): ``gadolinite.png``,
+``gadolinite_slice.png``, ``gadolinite_gradient.png`` in this folder. The top's
+shows the base top, before the ECO.
 
 RTL freeze
 ----------
