@@ -76,6 +76,12 @@ passing. The top's wire grew by 5.3%: 8.5 mm more on M7, 4.0 mm on M5,
 trunk, whose nets are held to M5 to M7. The insertion stays open in
 ``signoff/pending`` at 412.1 ps against the plan's 350 ps.
 
+After R9 the base top's own configuration (``signoff/gadolinite.toml``, the
+top before the ECO), which ``make signoff`` does not run, was signed off with
+``--record`` on the same layouts in the working build: SIGNOFF PASS, 29
+passed, setup +63.9 ps, hold +18.5 ps, 398,475 um of signal wire. Its row in
+``runs/signoff.csv`` had held Release 1.1's figures until then.
+
 R10: the same bytes twice
 -------------------------
 

@@ -2,19 +2,19 @@ name,figure,value
 gadolinite,bench_block_cycles,512
 gadolinite,bench_latency_cycles,20
 gadolinite,bench_latency_min_cycles,20
-gadolinite,cell_area_um2,2929.53
+gadolinite,cell_area_um2,2872.73
 gadolinite,core_area_um2,129509
 gadolinite,die_area_um2,131236
 gadolinite,excepted_endpoints,0
 gadolinite,exceptions,3
-gadolinite,hold_slack_ns,0.010801
+gadolinite,hold_slack_ns,0.018541
 gadolinite,latency_spread_cycles,0
 gadolinite,period_ns,1
-gadolinite,power_mw,229.429
-gadolinite,setup_slack_ns,0.063712
-gadolinite,synth_cells,8530
-gadolinite,timed_endpoints,23867
-gadolinite,wire_length_um,378425
+gadolinite,power_mw,228.764
+gadolinite,setup_slack_ns,0.063858
+gadolinite,synth_cells,8525
+gadolinite,timed_endpoints,23870
+gadolinite,wire_length_um,398475
 gadolinite_freeze,bench_block_cycles,512
 gadolinite_freeze,bench_latency_cycles,20
 gadolinite_freeze,bench_latency_min_cycles,20
