@@ -724,7 +724,11 @@ port to the far slices' pins, do not reach a register in 350 ps, which needs
 
 The skew holds: 34.5 ps at SS and 22.3 ps at FF between registers that talk,
 and the partitions' registers and the top's within 10 ps of each other by
-their means (run C16). Each clock gate's stage (the gate with its wire to the
+their means (run C16). The four slices' pins, read at their region roots, see
+the clock within 6.6 ps of each other at SS and 6.7 ps at FF, over the 5 ps
+share of the trunk (run C16; 3.5 ps in run C14). The trunk's cells did not
+change between the two runs, slices 0 and 1 moved 4.7 ps later, and the cause
+was not traced. The whole skew stays within 40 ps. Each clock gate's stage (the gate with its wire to the
 leaves) measured 16 to 48 ps at SS (median 31 ps) and 9 to 29 ps at FF in
 run C14. The
 ungated branch's second level stands for it, and the balance sizes both to

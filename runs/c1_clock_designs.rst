@@ -229,7 +229,11 @@ The top's own clock power fell by 0.307 mW, close to the plan's prediction of
 about 0.3 mW (section Clocking), and the insertion and skew stayed within the
 pending row and the budget: 371.7 to 412.1 ps, 34.5 ps at SS and 22.3 ps at
 FF, 45.1 ps of clock pin slew at typical, port registers moving by at most
-9.7 ps. The partitions were not changed and rebuilt to the same bytes. The
+9.7 ps. One share of the skew budget moved the wrong way: the slices' pins,
+read at their region roots, spread over 6.6 ps at SS against the plan's 5 ps
+for the trunk (C14: 3.5 ps), with slices 0 and 1 4.7 ps later than in C14
+behind the same trunk cells. Its cause was not traced. The partitions were
+not changed and rebuilt to the same bytes. The
 top's flow closed with +10.4 ps of setup on its own (C14: +6.4 ps). The FREEZE
 ECO on C16's base top added 19 cells, removed and moved none and rerouted 53
 nets, and sign-off's slack, clocks, electrical and power checks of the FREEZE
