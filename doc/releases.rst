@@ -1,0 +1,158 @@
+Gadolinite-FDE releases
+=======================
+
+Each release of Gadolinite-FDE is one commit, and its release runs built every
+view and figure from a clean clone of that commit with an empty build folder.
+Figures keep the run that made them. The clock insertion at SS has stayed open
+against the specification's 350 ps in every release.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 9c358fd, from which runs R9 and R10 made every view and
+figure; later commits change documents and records only. The RTL, testbench,
+cases and FREEZE patch are Release 1.2's. It keeps Release 1.2's function and
+replaces the clock tree of every level with a structure of the project's own
+design, which cuts the flat insertion at SS from 420.0-466.3 ps to
+371.7-412.1 ps and the clock power of every level and of the whole instance.
+
+Every level is routed to GDS and passes the sign-off command with
+``--release`` (SIGNOFF PASS at ``gadolinite_slice``, ``gadolinite_gradient``
+and the changed top under ``gadolinite_freeze``), and every check of the
+project's own passes. R9 ran ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone with an empty build folder: every level's layout with the designed
+clock trees, the FREEZE ECO on the top, the sign-off command at both
+partitions and at the changed top, and every own check including the hand-off
+views and both model checks. Everything passed in 52 minutes. The sign-off
+command does not release and record in one run, so ``runs/signoff.csv`` was
+written with ``--record`` on the same layouts in the working build before R9,
+and R9 matched that record. The hand-off timing models of both partitions and
+of the top agree with the routed layouts within 5 ps on the optimistic side
+and 20 ps on the pessimistic side, and a second build of the same commit gave
+the same bytes in every layout and view (run R10).
+
+What changed:
+
+* Every level's clock tree is built by the project's own scripts
+  (*Gadolinite-FDE plan*, section Clocking): a trunk of seven placed BUFx24 from the clock pin
+  to the channel under the slices and out to a node at each partition's pin,
+  and in every partition and below the top's own region roots a buffer in
+  front of each clock gate, copies of the gates near their leaves, an ungated
+  branch of two levels that stands for them, and leaf clusters, all sized to
+  one target at SS and FF. The tree builder keeps the tree and adds nothing.
+  Runs C1 to C17, whose record is in ``runs/``, tried six trunks at global
+  route and seventeen routed designs, and C16 is released.
+* The top's cells stop at BUFx12 (BUFx4 for a gate buffer), and an early gate
+  buffer is padded in front of its branch, which brought the top's own clock
+  power under Release 1.2's (run C16).
+* The top's floorplan removes the nets of partition outputs that nothing reads,
+  so the base top has no buffer that drives nothing, and the FREEZE ECO no
+  longer removes 51 of them. Its prediction and goals were counted again.
+* The partitions' timing models give their clock pin 0.7 of its inner wire,
+  which brought ``make boundary-timing`` back within its bounds (run H6).
+* ``make clock-report`` prints the tree's structure by part, judges the skew
+  at SS and FF and the port registers' offset at both, and fails above the
+  figure that the ``clock_insertion`` row states.
+
+================================================  ========================  ========================
+Figure                                            Release 1.2 (run R5)      Release 1.3 (run R9)
+================================================  ========================  ========================
+Insertion at SS, flat                             420.0 to 466.3 ps         371.7 to 412.1 ps
+Insertion at FF, flat                             258.1 to 303.0 ps         230.8 to 270.7 ps
+Skew between registers that talk, SS / FF         30.1 / -28.2 ps           -34.5 / 22.3 ps
+Worst clock pin slew at typical                   42.9 ps                   45.1 ps
+``clock_power_mw``, top                           1.971                     1.918
+``clock_power_mw``, slice / gradient              2.004 / 0.730             1.919 / 0.666
+Instance clock power                              10.717 mW                 10.260 mW
+``power_mw``, slice / gradient / top              39.404 / 18.991 / 229.41  39.213 / 18.975 / 228.77
+Setup at SS, slice / gradient / top               +1.1 / +25.2 / +63.7 ps   +6.9 / +32.1 / +63.9 ps
+Hold at FF, slice / gradient / top                +13.0 / +13.9 / +10.9 ps  +9.4 / +13.1 / +18.5 ps
+Flat setup at SS / hold at FF                     +30.8 / +6.2 ps           +34.1 / +12.6 ps
+Partition models less flat timing                 -15.5 to +4.5 ps          -19.4 to +3.2 ps
+FREEZE ECO, cells added / removed, nets rerouted  19 / 51, 110              19 / 0, 53
+Top's signal wire                                 379,104 um                399,263 um
+================================================  ========================  ========================
+
+The plan predicted the instance's clock power about 0.45 mW under Release
+1.2's, and R9 measures 0.457 mW. The clock insertion stays open at 412.1 ps
+against 350 ps after seventeen recorded designs (``signoff/pending``), so
+Release 1.3, like Release 1.2, passes the sign-off command at every level
+without closing the whole specification. The chip's tree must be balanced again for the
+new insertion (*Gadolinite-FDE integration notes*, section Clock).
+``runs/c16_gadolinite_clock.png`` shows the top's clock nets alone.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 61f1249, from which runs R5 and R6 made every view and
+figure; later commits change documents only. Release 1.1's RTL, testbench and
+scripts are unchanged and still rebuild its top. What changed:
+
+* Register ``FREEZE`` (0x06) stops gradient passes from starting while error
+  blocks are still received (*Gadolinite-FDE interface*, section Freezing
+  adaptation). The RTL, model, cases and unit tests are a patch in ``eco/``
+  that make applies to a copy. The changed top's bench plays three more cases,
+  and its mutants and coverage pass (runs E1 and R5).
+* ``eco/freeze.tcl`` adds the register, its decode and read-back and the gating
+  of the pass start to Release 1.1's routed top with every existing cell
+  locked, reroutes only the touched nets, and removes the 51 buffers that drove
+  nothing on slice 3's unused chain outputs. The plan predicted 19 cells added
+  and 96 nets rerouted; sign-off measured 19 and 110, with no cell moved (run
+  E1, again in R5). The changed top signs off under its own configuration,
+  ``signoff/gadolinite_freeze.toml``, with the top's limits, a ``[frozen]``
+  table from Release 1.1's routed top and these goals.
+* Top setup at SS +63.7 ps and hold at FF +10.9 ps, flat hold +6.2 ps (was
+  +5.5 ps), insertion and skew unchanged at SS (run R5). Both partitions and
+  all their views are the same bytes as Release 1.1's (R5 and R6 against R3).
+  The top's LEF is unchanged, and its netlist, Liberty, SPEF, SDC and GDS are
+  new.
+* A stage is redone when the content of its inputs or scripts changes, not
+  their dates. A fresh checkout over a kept build folder redoes nothing, and a
+  one-line change to a stage's script redoes that stage and the ones after it
+  only (run B1).
+* Two clean builds of the commit gave the same bytes in all 35 files of
+  layouts and views, the changed top's GDS included (runs R5 and R6).
+
+The clock insertion stays open as before (420.0 to 466.3 ps at SS, run R5).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit a9ba2e4, from which runs R3 and R4 made every view and
+figure; later commits change documents and the report reader of ``make
+plan-tables`` only. Its RTL and layouts are those of Release 1.0. What
+changed:
+
+* The hand-off parasitics are extracted as sign-off extracts them, net for net
+  the same; the router's own extraction had given about 11% more wire
+  capacitance.
+* The Liberty models are timed on them. The top's model is timed on the whole
+  hierarchy, so its clock pin carries the partitions' trees, and each input's
+  early capacitance counts half of its inner wire.
+* ``make boundary-timing`` holds every partition pin, and the new ``make
+  top-model`` every port of the top and its insertion, to the layouts within
+  5 ps above and 20 ps below; both pass (-15.5 to +4.5 ps and -11.6 to
+  +1.1 ps).
+* Flat timing, the clock report and the boundary comparison count the
+  coupling capacitance of the nets that cross a partition edge, which the
+  joined parasitics had dropped. Flat timing, insertion and skew are R3's.
+* Every GDS has its dates cleared, and two builds from clean checkouts gave the
+  same bytes in every view (runs R3 and R4), so a rebuilt partition keeps its
+  sign-off.
+* *Gadolinite-FDE integration notes*, section Timing models, says how to load
+  the models at each corner and which derates they leave to the user.
+
+Figures that did not change keep their run (R1). The clock insertion stays
+open as in Release 1.0.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 882c0a4, the design of commit 749c8de with the record of
+run R1, from which run R2 made every figure of the release. ``make handoff``
+builds its views. Every level passes ``signoff run --release``, and every own
+check passes. It is released with one target of the specification open, the
+clock insertion (417.6 to 466.3 ps at SS against 350 ps, as read then), so the
+design is not signed off against its whole specification: the sign-off
+command's own targets all pass, and the chip's clock tree must allow for the
+longer insertion (see *Gadolinite-FDE integration notes*, section Clock).
