@@ -174,9 +174,10 @@ At the first word of an error block (cycle t):
 3. Otherwise it goes into an empty half, the lower-numbered one if both are
    empty, and is discarded if neither is.
 
-Register ``ERRDROP`` counts the blocks discarded in steps 2 and 3. A filling
-half becomes ready when its bin 255 is written, provided that s is still
-later than the current input block; otherwise it becomes empty.
+Register ``ERRDROP`` counts the blocks discarded in steps 2 and 3 (see
+Configuration for its limit and its clear). A filling half becomes ready when
+its bin 255 is written, provided that s is still later than the current input
+block; otherwise it becomes empty.
 
 At bin 0 of input block b:
 
@@ -267,8 +268,9 @@ Address  Name         Bits   Reset    Meaning
 0x03     ``DELAY``    3      2        error-loop delay D; a write below 2
                                       stores 2, above 4 stores 4
 0x04     ``PASSES``   8      0        passes started, wraps, read only
-0x05     ``ERRDROP``  8      0        error blocks discarded, wraps,
-                                      read only
+0x05     ``ERRDROP``  8      0        error blocks discarded, stays at
+                                      255; a write sets 0; changed in
+                                      Release 1.4
 0x06     ``FREEZE``   1      0        1: no pass starts (see Freezing
                                       adaptation); added in Release 1.2
 =======  ===========  =====  =======  =====================================
@@ -280,6 +282,39 @@ for ``FREEZE``). A write to DELAY compares the whole 32-bit value, so 9 stores
 4. A read returns the register zero-extended. Writes to read-only or unknown
 addresses are ignored. A read of an unknown address returns 0. Before Release
 1.2, address 0x06 was unknown.
+
+``ERRDROP`` (Release 1.4) counts discarded error blocks up to 255 and then
+stays at 255. A register write to address 0x05 sets it to 0, whatever the
+value field, and changes no other register, ``PASSES`` included. Before
+Release 1.4 the count wrapped from 255 to 0 and writes to 0x05 were ignored.
+
+A discard acts in the cycle in which its error block's first word is on the
+error port, and the register rule above covers discards as it covers writes.
+A read whose header arrives in cycle t returns ``ERRDROP`` with every discard
+and every write of cycle t - 1 and earlier, and with none of cycle t or later.
+A write and a discard in the same cycle act on the same edge, and the write
+wins. FREEZE leaves the discard rules as they are (see Freezing adaptation),
+and a write while frozen clears the count as at any other time.
+A read and a write never share a cycle, because each is a header.
+
+The table gives the outcome where requests meet on ``ERRDROP``. The count is e
+after every request before cycle t, and "after t" means as read by a header in
+cycle t + 1 or later, before any further request.
+
+==============================  ============================================
+Requests (port cycles)          Outcome
+==============================  ============================================
+write in t, discard in t        0 after t, the discard is not counted
+write in t, discard in t - 1    0 after t, the discard is cleared
+write in t, discard in t + 1    1 after t + 1
+discard in t, e = 254           255 after t
+discard in t, e = 255           255 after t
+read in t, discard in t         the read returns e
+read in t + 1, discard in t     the read returns e + 1, or 255 at e = 255
+read in t + 1, write in t       the read returns 0, and a discard in t + 1 is
+                                first seen by a read in t + 2
+write in t while FREEZE is 1    0 after t, as with FREEZE at 0
+==============================  ============================================
 
 Responses are output words with ``out_kind`` 1. Each is placed in the output
 slot of the request word that caused it, 20 cycles after that word, which is
