@@ -92,7 +92,7 @@ $$($(1)_RESULTS)/3_2_place_iop.odb: $$($(1)_RESULTS)/3_1_place_gp_skip_io.odb
 	$$(call layout_flow,$(1)) do-3_2_place_iop
 
 $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/3_2_place_iop.odb \
-    $(call content,flow/common/placement.tcl flow/common/scan_stitch.tcl)
+    $(call content,flow/common/placement.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl)
 	$$(call layout_flow,$(1)) do-3_3_place_gp
 
 $$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb \
@@ -100,7 +100,7 @@ $$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb \
 	$$(call layout_flow,$(1)) do-3_4_place_resized
 
 $$($(1)_RESULTS)/3_5_place_dp.odb: $$($(1)_RESULTS)/3_4_place_resized.odb \
-    $(call content,flow/common/legalize.tcl flow/common/place_check.tcl)
+    $(call content,flow/common/legalize.tcl flow/common/spare_gates.tcl flow/common/place_check.tcl)
 	$$(call layout_flow,$(1)) do-3_5_place_dp
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_5_place_dp.odb

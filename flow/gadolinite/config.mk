@@ -52,14 +52,25 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_DIR)/placement.tcl
 # Chains 0 to 19 run through the partitions, 20 to 23 through the top's own flops.
 export SCAN_CHAINS = 20 21 22 23
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/spares.tcl
+
+# SPARE CELLS
+# Clusters for metal-only changes on a 25 um grid, which leaves every register within the 30 um reach of a
+# spare, and 16 more 15 um apart around the registers that the changes so far have joined: the configuration
+# unit's packet state and DELAY, the scheduler's flags and ERRDROP (plan, Spare cells).
+export SPARE_PITCH = 25
+export SPARE_REACH = 30
+export SPARE_DENSE_PITCH = 15
+export SPARE_DENSE_CLUSTERS = 16
+export SPARE_DENSE_REGISTERS = u_config_unit.packet_state* u_config_unit.delay* u_pass_scheduler.due* \
+  u_pass_scheduler.overdue* u_pass_scheduler.errdrop*
 
 # in_ready is a register ANDed with rst_n on its way out, and the placer drew the register to the middle
 # of the top region.
 export PIN_REGISTER_PORTS = in_ready
 export PRE_RESIZE_TCL = $(COMMON_DIR)/pin_registers.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/legalize.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_check.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/spare_gates.tcl
 
 # CLOCK TREE AND REPAIR
 # The tree is built by the project's own scripts: a trunk from the port to a node at each partition's pin and

@@ -45,9 +45,15 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_DIR)/placement.tcl
 export SCAN_CHAINS = 0 1 2 3
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/spares.tcl
+
+# SPARE CELLS
+# Clusters for metal-only changes on a 25 um grid over the core, which leaves every register within the
+# 30 um reach of a spare once the points on macros have moved aside (plan, Spare cells).
+export SPARE_PITCH = 25
+export SPARE_REACH = 30
 export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/legalize.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_check.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/spare_gates.tcl
 
 # CLOCK TREE AND REPAIR
 # The tree is built by the project's own scripts from the clock pin, with four region roots. Timing is
