@@ -12,10 +12,12 @@ netlist = $(BUILD)/$(1)/synth/$(1).v
 block_view = $(BUILD)/$(1)/views/$(1)_slow.lib
 
 # THE TOP UNDER SIGN-OFF
-# The top under sign-off is the routed top with the FREEZE register added by a functional ECO, under a
-# sign-off configuration of its own. TOP_VARIANT=base TOP_SIGNOFF=gadolinite checks the top before the ECO.
-TOP_VARIANT ?= freeze
-TOP_SIGNOFF ?= gadolinite_freeze
+# The top under sign-off is the routed top with the FREEZE register added by a functional ECO and the ERRDROP
+# change made on it by a metal-only ECO, each under a sign-off configuration of its own. TOP_VARIANT=freeze
+# TOP_SIGNOFF=gadolinite_freeze checks the top before the metal-only change, and TOP_VARIANT=base
+# TOP_SIGNOFF=gadolinite the top before both.
+TOP_VARIANT ?= errdrop
+TOP_SIGNOFF ?= gadolinite_errdrop
 
 # CONTENT STAMPS
 # Rules depend on a stamp of each committed file instead of the file, because a checkout gives every file a
@@ -78,9 +80,9 @@ clean::
 
 # CONTINUOUS INTEGRATION
 # Model and cases, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at
-# every level and on the FREEZE top from its patched copy, the slice's flow through global placement with its
-# equivalence, floorplan, scan shift and Vt checks, and early sign-off at every level.
-CI_LEVELS := gadolinite gadolinite_slice gadolinite_gradient gadolinite_freeze
+# every level and on the FREEZE and ERRDROP tops from their patched copies, the slice's flow through global
+# placement with its equivalence, floorplan, scan shift and Vt checks, and early sign-off at every level.
+CI_LEVELS := gadolinite gadolinite_slice gadolinite_gradient gadolinite_freeze gadolinite_errdrop
 
 .PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout early
@@ -89,7 +91,7 @@ ci-function:
 	$(PYTHON) -m pytest -q tests
 	$(PYTHON) model/cases.py --check
 	$(MAKE) eco-source
-	cd $(ECO_SOURCE) && $(PYTHON) -m pytest -q tests
+	$(foreach variant,$(ECO_VARIANTS),cd $(call eco_source,$(variant)) && $(PYTHON) -m pytest -q tests && cd $(CURDIR) &&) true
 	$(MAKE) four-state
 	$(MAKE) four-state TOP_VARIANT=base
 	for level in $(CI_LEVELS); do \
@@ -118,12 +120,14 @@ layout:
 SIGNOFF_CHECKS := four-state four-state-final flat-cells $(foreach level,$(LEVELS),scan-$(level) vt-$(level) check-floorplan-$(level)) \
   flat-timing clock-report bus-plan bump-sources-check handoff boundary-timing top-model
 
-# SIGNOFF_FLAGS passes options to every sign-off run, such as --release or --record.
+# SIGNOFF_FLAGS passes options to every sign-off run, such as --release or --record. The FREEZE top is signed
+# off as well as the changed top, since the metal-only change starts from it.
+SIGNOFF_TOPS := gadolinite_freeze $(filter-out gadolinite_freeze,$(TOP_SIGNOFF))
 SIGNOFF_FLAGS ?=
 
 signoff: layout
 	failed=""; \
-	for level in gadolinite_slice gadolinite_gradient $(TOP_SIGNOFF); do \
+	for level in gadolinite_slice gadolinite_gradient $(SIGNOFF_TOPS); do \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \

@@ -1,0 +1,75 @@
+include = ["signoff/gadolinite.limits.toml", "signoff/gadolinite.bumps.toml"]
+design = "designs/gadolinite_errdrop.json"
+
+[files]
+synth = "build/eco/errdrop_synth/gadolinite.v"
+def = "build/gadolinite/results/asap7/gadolinite/errdrop/6_final.def"
+gds = "build/gadolinite/results/asap7/gadolinite/errdrop/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/gadolinite_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gadolinite_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+# The coefficient and error-buffer macros stand inside the partitions.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+# HARDENED PARTITIONS
+[[macro]]
+name = "gadolinite_slice"
+lef = "build/gadolinite_slice/views/gadolinite_slice.lef"
+gds = "build/gadolinite_slice/results/asap7/gadolinite_slice/base/6_final.gds"
+lib = { slow = "build/gadolinite_slice/views/gadolinite_slice_slow.lib", typical = "build/gadolinite_slice/views/gadolinite_slice_typical.lib", fast = "build/gadolinite_slice/views/gadolinite_slice_fast.lib" }
+
+[[macro]]
+name = "gadolinite_gradient"
+lef = "build/gadolinite_gradient/views/gadolinite_gradient.lef"
+gds = "build/gadolinite_gradient/results/asap7/gadolinite_gradient/base/6_final.gds"
+lib = { slow = "build/gadolinite_gradient/views/gadolinite_gradient_slow.lib", typical = "build/gadolinite_gradient/views/gadolinite_gradient_typical.lib", fast = "build/gadolinite_gradient/views/gadolinite_gradient_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's four chains are stitched after the first global placement, and scan_en is low in functional mode"
+
+[power]
+workload = "test=workload,cases=cases"
+
+# CHANGE AGAINST THE FREEZE TOP
+# A metal-only change: the cells stay as they are, and the masks from V4 up are held because the changed nets
+# are routed on M2 to M4 against every other net held as fixed wiring (plan, Spare cells).
+[frozen]
+start = "build/gadolinite/results/asap7/gadolinite/freeze/6_final.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+# ECO TARGETS
+# No cell added, removed or moved, and at most twice the nets that the plan counts from the patch.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 138
