@@ -293,6 +293,180 @@ cases through it on the routed layout of run C5. Bench runs are named by their
        register and gate clock pins, Liberty's 320 ps elsewhere.
      - ``make clock-report``
 
+D1 to D5 come from the review that the Release 1.4 request had before it was
+filed, and their fixes are part of the change as it stands in the plan, the
+specification and the patch. D6 to D13 come from a reviewer who had no part
+in the spare plan or the ERRDROP change and worked concrete cases through the
+specification, the patched copy, the spare scripts and the ECO scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The router reroutes nets that the change never touched. FREEZE's
+       incremental route rerouted 110 nets against 96 unrouted, a clock net
+       and a scan output among them (run E1), and 516 against a goal of 90 in
+       run R7. A signal layer held in the ``[frozen]`` layers would fail.
+     - high
+     - The plan names the held layers and the method that holds them. The
+       changed nets are routed against all other nets held as fixed wiring,
+       M8, M9 and their vias are held at least, and ``nets_rerouted`` is
+       predicted with the tie nets.
+     - frozen check of ``gadolinite_errdrop`` and its ``nets_rerouted`` goal
+   * - D2
+     - A read of ERRDROP against a discard was unspecified, and the model
+       leaves reads within 20 cycles of a change open, so the requested read
+       case could not be generated.
+     - medium
+     - A read rule for ERRDROP by the cycle of the header against the first
+       word or the write. The model's open window is narrowed for ERRDROP
+       alone.
+     - the patched copy's cases, with reads in the same and the next cycle as
+       a discard and a write (``errdrop_reads``, ``errdrop_clear``)
+   * - D3
+     - Twice a change counted in synthesized cells is too few spares. FREEZE
+       is 19 synthesized cells (AND3, AND4, AND5, AO21 and AO22 among them)
+       but about 33 cells of the spare mix and a flop.
+     - medium
+     - The change is counted in cells of the spare mix, by type, and twice
+       that for each type lies within reach.
+     - the plan's spare count table, the ECO's map onto spares
+   * - D4
+     - Spare flops created after scan stitching, or with CLK or SI tied, are
+       on no chain or unclocked, and the scan chain, floorplan and unclocked
+       register checks fail.
+     - medium
+     - Spare flops are created before stitching, with CLK on ``clk`` and SE on
+       ``scan_en``. They are chained and carry no dont_touch.
+     - scan shift simulation through every chain, floorplan check, sign-off
+       timing
+   * - D5
+     - MUX2 is not an ASAP7 cell, so a spare script that asks for it stops.
+     - low
+     - AOI22 with an inverter stands in for it.
+     - the spare script's run
+   * - D6
+     - Release 1.3's layouts can no longer be rebuilt. The change puts the
+       spare clusters into the placement hooks of all three levels, so make
+       now lays out a slice with 4 clusters, a gradient with 6 and a base top
+       with 58 (986 cells). The FREEZE top that ERRDROP starts from is then a
+       new layout, and against Release 1.3's masks ERRDROP changes every base
+       layer of every level, while an ECO must leave the frozen design's RTL
+       and scripts as they are.
+     - high
+     - Release 1.4 is a new base of every level, since spares must stand on
+       the base layers before a metal-only change can use them. Every level is
+       laid out again with its spares and signed off, FREEZE is applied again
+       by its unchanged script, and the metal-only figures are measured
+       against Release 1.4's own FREEZE top, which make rebuilds from this
+       release's scripts.
+     - the Release 1.4 record, runs S2 and M1
+   * - D7
+     - The spare grid takes int(width / 30) columns and int(height / 30)
+       rows, so its step exceeds 30 um, and it drops every point within 3 um
+       of a macro instead of moving it. In the slice (core 128.7 by 118.0 um)
+       the step is 32.2 by 39.3 um, and only the four points of the lowest
+       row, at y = 19.7 um, stay clear of the macros, which gives the plan's
+       4 clusters. A chain register in the side strip beside the macros, at
+       x = 5 um and y = 110 um, is then 101 um from the nearest cluster
+       against a reach of 30 um. At the top no grid column falls in the
+       9.8 um west strip, whose stations are over 100 um from a cluster.
+     - medium
+     - The grid takes as many columns and rows as keep its step within a
+       25 um pitch, a blocked point moves to the nearest free point within a
+       pitch unless a cluster stands within half a pitch of it, and the
+       script reports the farthest register from a cluster and stops above
+       the 30 um reach. The check was seen to stop the slice at 30.7 um and
+       the top at 34.0 um before the pitch and the moving were settled.
+     - the reach report at every level's placement (run S2)
+   * - D8
+     - The held-layer method can still change a held mask. A touched net with
+       wires above M4 gets no layer range, so the scratch route lays it anew
+       on M2 to M7 from a fresh global route, and all of its wires are then
+       copied back. Nothing keeps its M5 to M7 pieces where they were or stops
+       its new branch from leaving an M5 trunk through a new V4, and the
+       plan's own trial saw the router move M4 to M7 wires of nets in its
+       windows. The eight next-value nets and the tie nets lose every wire,
+       whatever its layer. The first check that sees such a change is the
+       sign-off's frozen check after the full rebuild.
+     - medium
+     - The stage compares each touched net's shapes on V4 and above with the
+       FREEZE top and stops on a difference before it writes the database.
+       The reset copy is chosen among those whose wires stay at or below M4.
+       A touched net that keeps wires above M4 gains only a branch, and the
+       comparison holds its old shapes. The check was seen to stop the stage
+       when one such net lost its wires.
+     - that comparison in the ECO stage (run M1), frozen check of
+       ``gadolinite_errdrop``
+   * - D9
+     - Reset ends with ``in_ready`` 1 from cycle r + 272, an error block starts
+       at r + 272 and the first bin 0 comes at r + 300. The specification
+       numbers an error block by the latest bin 0 before its first word,
+       which does not exist, and says neither that the block is ignored nor
+       that it is discarded and counted. The RTL ignores it and leaves ERRDROP
+       at 0, since its first word needs a bin 0 since reset, and the model
+       refuses the stimulus, so no case plays an error block in the first
+       cycle after reset.
+     - low
+     - The specification states that an error block whose first word comes
+       before or with the first bin 0 after reset is ignored with all its
+       words, neither buffered nor counted. The model ignores it, and
+       ``errdrop_clear`` plays three such blocks after a reset, then reads
+       ERRDROP.
+     - ``errdrop_clear``, the model's unit tests
+   * - D10
+     - No case has a configuration word that is not a header but reads as a
+       register write to 0x05 (a data word of a coefficient write, the second
+       word of a coefficient read), counted over all fifteen cases of the
+       patched copy. A clear decoded without the header term passes every
+       case. The patched RTL is right: a scratch case with both data words of
+       a coefficient write and the second word of a coefficient read set to
+       a write of 0x05 while ERRDROP held 5 read 5 after each and passed the
+       bench.
+     - low
+     - ``errdrop_clear`` sends both data words of a coefficient write and the
+       second word of a coefficient read as look-alikes of a write to 0x05
+       while ERRDROP holds 8, and reads 8 after each. The case fails on an RTL
+       that decodes the clear without the header term.
+     - ``errdrop_clear``, mutants on the patched copy
+   * - D11
+     - The plan's cost table for the spares cites run S1, which has no record
+       in ``runs/``, and two of its rows are placeholders
+       (``SPARE_UTILIZATION_ROW``, ``SPARE_LEAKAGE_ROW``). The trial in which
+       the router moved seven untouched nets on M4 to M7 has no record either.
+     - low
+     - Runs S1, S2 and M1 are recorded with the figures that the plan quotes,
+       and the table waits for the release layouts.
+     - records of runs S1, S2 and M1, the table of runs
+   * - D12
+     - The top keeps twice the larger change of each kind within reach only
+       before ERRDROP. ERRDROP takes 24 of the 64 NOR2 of the 16 dense
+       clusters, which leaves 40 in the top under sign-off, against 48 for
+       twice the larger change.
+     - low
+     - The rule is stated for the base top, before any change takes its
+       spares, and the plan gives the margin that ERRDROP leaves in the dense
+       clusters. The clusters of the 25 um grid around them add to it.
+     - the ECO report's spares used against the plan's count table
+   * - D13
+     - The verification document still says that ``freeze_hold`` shows
+       ERRDROP wrapping and lists no run of the ERRDROP top. In the Release
+       1.4 copy ``freeze_hold`` expects 255 where it expected 47 (cycles 4810
+       and 5322), ``malformed`` expects 0 where it expected 1 after its write
+       to 0x05 (cycles 2011 and 4086), and the three new cases are described
+       nowhere.
+     - low
+     - The verification document has a Release 1.4 section with the new
+       cases and the two changed expectations, and the ``freeze_hold`` row no
+       longer speaks of wrapping.
+     - the verification document
+
 Hold at the register-to-register hops between partitions, which have no logic
 between them, was noted without a finding. Hold buffers go in the top's strips
 and channels.

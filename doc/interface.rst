@@ -165,6 +165,10 @@ pass can start at block s = n + D only. The block is buffered in one of two
 halves of the error buffer. Each half is empty, filling, ready (complete, with
 its number n) or being read by a pass. Block numbers are compared modulo 16.
 
+An error block whose first word arrives before the first bin 0 after reset,
+or in the same cycle as that bin 0, has no number. It is ignored with all its
+words, which means it is not buffered and is not counted in ``ERRDROP``.
+
 At the first word of an error block (cycle t):
 
 1. A half that is still filling is abandoned and becomes empty.
