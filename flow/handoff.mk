@@ -175,7 +175,8 @@ clean::
 
 # BOUNDARY TIMING
 # The top timed on the partitions' models is held to flat timing on every path across a partition pin.
-# BOUNDARY_OPTIONS can put a changed model in place of one, as --model gadolinite_slice_slow=FILE.
+# BOUNDARY_OPTIONS can put a changed model in place of one, as --model gadolinite_slice_slow=FILE, or give the
+# top's drivers of the partitions' clock pins another cell in both analyses, as --clock-driver BUFx24_ASAP7_75t_L.
 .PHONY: boundary-timing
 boundary-timing:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views

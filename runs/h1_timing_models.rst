@@ -1,4 +1,4 @@
-H1 to H6: timing models that chip integration can close on
+H1 to H7: timing models that chip integration can close on
 ===========================================================
 
 Release 1.0 handed over Liberty models of both partitions and the top, but
@@ -8,8 +8,8 @@ run R1 the extremes were -47.3 ps of setup at ``u_slice3/result_out_kind`` and
 +36.5 ps of hold on the same pin group. The plan blamed three terms of the
 model writer: derated arcs derated again by the user, early arcs too close to
 the late ones, and lumped loads at the pins. The top's own model was compared
-with nothing. Runs H1 to H5 re-read the layouts of R1 and R2, and H6 those of
-R8 and C16 with the designed clock tree; no layout changed.
+with nothing. Runs H1 to H5 re-read the layouts of R1 and R2, H6 those of
+R8 and C16 with the designed clock tree, and H7 those of R9; no layout changed.
 
 Cause: the flat reference, not the models
 ------------------------------------------
@@ -275,14 +275,120 @@ The layouts' own views, which the top's flow reads, keep the whole wire, so
 the layouts did not change. The top's model loses 0.13 fF on its clock pin and
 ``make top-model`` still passes.
 
+H7: the clock pin's share against its driver
+--------------------------------------------
+
+H6 fitted the clock pin's share of 0.7 on the top's BUFx12 node buffers alone.
+H7 re-read the layouts and views of run R9 to find out whether the share
+follows from the wire's RC and the driver, and whether it holds for other
+drivers. No layout and no view changed.
+
+We first derived the share. The top's wire from each node buffer was joined
+to the partition's inner clock wire, from ``clk`` to its four region roots,
+with the roots' pin capacitance at their nodes. The first three moments of the
+admittance at the buffer's output give a pi model, which came out as the
+timer's own (1.65 fF, 0.771 kOhm and 25.99 fF at ``u_slice0``, SS). The
+effective capacitance was then iterated against the buffer's slew table. The
+buffer drives a ramp with the table's slew at the present value, and the
+effective capacitance draws the same charge as the pi load up to the ramp's
+50% point. The share is that capacitance less the top's wire and the roots'
+pins, over the inner wire. We also read the effective capacitance that the
+timer itself finds in flat timing (``report_dcalc``). Ranges cover the four
+slices and both edges:
+
+=========  ======  ===============  ================  ==============  =====  ===============  ============
+Partition  Corner  Inner wire (fF)  Roots' pins (fF)  Ramp Ceff (fF)  Share  Timer Ceff (fF)  Share
+=========  ======  ===============  ================  ==============  =====  ===============  ============
+slice      SS      23.53            3.63              7.6 to 7.9      0.15   11.6 to 12.3     0.32 to 0.35
+slice      TT      23.53            3.90              5.7 to 5.9      0.06   9.0 to 9.4       0.20 to 0.22
+slice      FF      23.53            4.32              4.9 to 5.1      0.01   7.7 to 8.0       0.12 to 0.13
+gradient   SS      16.54            2.40              7.4             0.28   10.4 to 10.6     0.46 to 0.47
+gradient   TT      16.54            2.55              5.6             0.16   8.2 to 8.3       0.32
+gradient   FF      16.54            2.78              4.7             0.09   7.0 to 7.1       0.23
+=========  ======  ===============  ================  ==============  =====  ===============  ============
+
+Both derivations stay far below 0.7 and fall from SS to FF. The effective
+capacitance sets only the node buffer's delay. In the model the same lumped
+capacitance also sets the slew at the clock pin, at which the model's clock
+arcs are read, and flat timing passes a slower waveform into the inner wire
+than a lumped load of equal delay gives. At ``u_slice1`` (SS, rising edge):
+
+==========================================  =====  ===============
+Term                                        Flat   Model, 0.7 (R9)
+==========================================  =====  ===============
+load at the node buffer (effective, fF)     12.27  18.25
+node buffer delay, A to Y (ps)              36.19  39.29
+slew leaving the node buffer (ps)           41.36  32.26
+==========================================  =====  ===============
+
+The slice model's latest clock tree path grows by 0.22 ps for each ps of slew
+at its pin between 20 and 40 ps. With 0.7 the node buffer is 3.1 ps slow and
+the arcs read about 2 ps early, so the two nearly cancel. With the timer's own
+effective capacitance as the share (0.34 for the slices and 0.46 for the
+gradient at SS, 0.13 and 0.23 at FF), ``scripts/boundary_timing.py`` failed on
+2,886 rows. The slices' clock then arrives early in the model, and hold at
+their inputs reads up to 7.2 ps and setup at their outputs up to 7.3 ps above
+flat timing. The ramp shares are lower still and were not run. One lumped
+capacitance can't match both the delay and the slew, so the share stays a
+calibration and ``scripts/model_loads.py`` keeps 0.7.
+
+Other drivers
+~~~~~~~~~~~~~
+
+The boundary check now takes ``--clock-driver CELL``, which replaces the top's
+driver of every partition clock pin by that cell in both analyses, on the
+routed wires. With the models of R9 unchanged:
+
+=============  ==============  ==============  =============  =============  ============  ===============
+Clock pin      SS setup        SS hold         FF setup       FF hold        Rows outside  Flat slack
+driver                                                                                     moved at SS
+=============  ==============  ==============  =============  =============  ============  ===============
+BUFx4          -15.6 to +6.6   -18.8 to +6.1   -6.1 to +1.6   -7.6 to +2.2   1,345         -31.5 to +28.1
+BUFx6f         -16.0 to +2.5   -19.3 to +3.1   -6.0 to +1.0   -7.7 to +2.2   0             -4.1 to +3.5
+BUFx12 (R9)    -16.0 to +1.3   -19.4 to +3.2   -5.9 to +1.1   -7.6 to +2.2   0             0
+BUFx24         -15.8 to +0.7   -19.3 to +3.2   -5.8 to +1.2   -7.5 to +2.2   0             -3.9 to +3.9
+=============  ==============  ==============  =============  =============  ============  ===============
+
+The figures are the model's slack less flat timing in ps, over every partition
+pin, in the functional mode. The scan shift mode gave the same ranges, and the
+rows outside the bound are counted in both modes. At half and at twice the
+node buffer's size the bound holds at both corners. Flat timing moved by up to
+4.1 ps, and the difference to it by at most 1.8 ps. With BUFx4, a third of the
+node buffer, flat slack moved by up to 31.5 ps at SS and the gradient's model
+fell behind. Hold at its inputs read up to 6.1 ps and setup at its outputs up
+to 6.6 ps above flat timing, so its clock arrives early in the model, and two
+slice scan outputs were just outside as well. Lines from the BUFx4 run::
+
+    func   slow    setup   3548    -15.6     +6.6   -20 to  +5 ps  u_gradient/scan_out[0]
+    func   slow    hold    3548    -18.8     +6.1   -20 to  +5 ps  u_gradient/err_half
+    FAIL: func/slow u_gradient/err_data[2] (input) hold: model 118.8 ps, flat 113.2 ps, difference +5.7 ps outside -20 to +5 ps
+
+A weak driver sees less of the wire behind its resistance, so it would need a
+larger share. The ramp derivation moves the same way but stays far from 0.7,
+with a slice's share at SS rising from 0.15 to 0.24 for a BUFx6f and falling
+to 0.12 for a BUFx24. BUFx4 passed at FF. We keep 0.7 for drivers from BUFx6f
+to BUFx24 at the node buffers' place, 2 um from the pin.
+
+``scripts/boundary_timing.py`` and its Tcl script now take the clock pin
+driver, and the hand-off rules say how to pass it. No model, view or layout
+changed. ``make boundary-timing`` with the BUFx12 node buffers and ``make
+top-model`` were run again on R9's views and gave R9's figures (the ports'
+setup -6.5 to +0.4 ps and hold -9.9 to -0.0 ps at SS).
+
+We did not check the typical corner at the boundary (as before), other
+drivers than these four, a driver farther from the pin than the node buffers'
+2 um, or any reference below the timer's own delay calculation, such as a
+circuit simulation of the node buffer on the extracted wire.
+
 Left open and unchecked
 -----------------------
 
 * The boundary comparison runs at the slow and fast corners only. The typical
   models are written and checked by ``make top-model`` for the top alone.
 * The early capacitance share and the clock pin's share are calibrations on
-  this layout, not derivations. A chip that drives a partition's clock pin
-  through a much longer wire or a much weaker cell than the top's node buffer
-  would see the clock pin's arcs move by a few picoseconds.
+  this layout, not derivations. The clock pin's share holds for drivers from
+  BUFx6f to BUFx24 at the node buffers' place (H7). A chip that drives a
+  partition's clock pin through a much longer wire or a weaker cell would see
+  the clock pin's arcs move by a few picoseconds.
 * The models carry no power and no noise data, and the fakeram timing under
   them is the kit's single typical view (an estimate).

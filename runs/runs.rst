@@ -83,6 +83,7 @@ R9   ``gadolinite_slice``     release    +6.9      0         +9.4       not read
 R9   ``gadolinite_gradient``  release    +32.1     0         +13.1      not read  0         9,039   80.6 x 95.0    r9_release_1_3.rst
 R9   ``gadolinite``           release    +63.9     0         +18.5      not read  0         8,591   572.5 x 229.2  r9_release_1_3.rst
 R10  every level              GDS        not run   not run   not run    not read  not run   34,338  572.5 x 229.2  r9_release_1_3.rst
+H7   every level              hand-off   as R9     0         as R9      not read  not run   34,338  572.5 x 229.2  h1_timing_models.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -121,7 +122,10 @@ structure (``c1_clock_designs.rst``). R7 and R8 were trial sign-offs of C11
 and C14 from clean clones. R9 is the release run of Release 1.3, ``make
 signoff SIGNOFF_FLAGS=--release`` in a clean clone with an empty build folder,
 and R10 built every level and the hand-off views from a second clean clone of
-the same commit, with the same bytes in all 35 files.
+the same commit, with the same bytes in all 35 files. H7 re-read R9's views to
+derive the partitions' clock pin share and to time the boundary with other
+drivers of the partitions' clock pins (run record *H1 to H7: timing models
+that chip integration can close on*).
 
 From P5 on only the top changed, except in P8 and P9, which rebuilt every
 level in a separate build folder to try other partition clock trees and were

@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--model", action="append", default=[],
                         help="LEVEL_CORNER=FILE, a Liberty file that stands in for the hand-off model")
+    parser.add_argument("--clock-driver", help="a buffer cell that stands in for the top's drivers of the partitions' "
+                                               "clock pins, without a change to their wires")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
@@ -128,7 +130,8 @@ def main():
         fail(f"no model to stand in for: {', '.join(overrides)}")
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda session: run_session(session, dict(os.environ), work), sessions))
+        env = dict(os.environ, BOUNDARY_CLOCK_DRIVER=args.clock_driver or "")
+        results = list(pool.map(lambda session: run_session(session, env, work), sessions))
     errors = [f"{session['view']} {session['mode']}/{session['corner']}: {error}"
               for session, _, error in results if error]
     if errors:

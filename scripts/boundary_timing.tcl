@@ -6,6 +6,24 @@ foreach netlist $::env(BOUNDARY_NETLISTS) {
 }
 link_design $::env(BOUNDARY_TOP)
 
+# CLOCK PIN DRIVERS
+# Both analyses can take another size for the cells that drive the partitions' clock pins. The routed wires
+# stay as they are, so the models' clock pin capacitance can be judged against other drivers.
+if { $::env(BOUNDARY_CLOCK_DRIVER) ne "" } {
+  foreach instance $::env(BOUNDARY_INSTANCES) {
+    set net [get_nets -of_objects [get_pins $instance/clk]]
+    set drivers [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if { [llength $drivers] != 1 } {
+      error "[get_full_name $net] at $instance/clk has [llength $drivers] drivers"
+    }
+    replace_cell $drivers $::env(BOUNDARY_CLOCK_DRIVER)
+    if { [get_property $drivers ref_name] ne $::env(BOUNDARY_CLOCK_DRIVER) } {
+      error "[get_full_name $drivers] was not replaced"
+    }
+    puts "clock pin driver [get_full_name $drivers] of $instance: [get_property $drivers ref_name]"
+  }
+}
+
 # The loads that the constraints set on the ports reach the timer only with parasitics read after them.
 read_sdc $::env(BOUNDARY_SDC)
 set_propagated_clock [all_clocks]
