@@ -42,8 +42,8 @@ foreach group [clock_groups $upper $share] {
 
 # TRUNK
 # The port drives two buffers in the channel straight north of it, one for each side. Each of these drives,
-# halfway between the two slices of its side, one buffer for the nodes of those slices (and the gradient's on
-# the east side) and one for the nodes of the top's region roots on that side. Every register of the die is
+# halfway between the two slices of its side, one buffer for the nodes of those slices and one for the nodes
+# of the top's region roots on that side (and the gradient's on the east side). Every register of the die is
 # then eight cells from the port, pads aside.
 set slice_pins [lsort -real -index 1 [lmap iterm $partition_pins {
   if { [[[$iterm getInst] getMaster] getName] ne "gadolinite_slice" } continue
@@ -65,7 +65,9 @@ set port_buffer [clock_cell $::env(CLOCK_TRUNK_CELL) clock_trunk_port $port_x [e
 
 # NODES
 # Each partition's pin gets a node buffer of its own just outside the pin, and the top's region roots are
-# grouped under node buffers at their centres.
+# grouped under node buffers at their centres. The gradient's node hangs on the east side's top buffer, so
+# that each side's slice buffer drives exactly two slice nodes: on the slice buffer it held slice 3 about
+# 4 ps behind slice 2 (run S3).
 set loads [dict create west_slices {} east_slices {} west_top {} east_top {}]
 foreach point [concat $slice_pins [list $gradient_pin]] {
   lassign $point iterm x y
@@ -73,7 +75,12 @@ foreach point [concat $slice_pins [list $gradient_pin]] {
   set y [expr { abs($y - [$box yMin]) < abs($y - [$box yMax]) ? $y - $step : $y + $step }]
   set node [clock_cell $::env(CLOCK_NODE_CELL) clock_node_[[$iterm getInst] getName] $x $y]
   $iterm connect [clock_output $node]
-  dict lappend loads [expr { $x < $port_x ? "west_slices" : "east_slices" }] [clock_pin_point [$node findITerm A]]
+  if { $iterm eq [lindex $gradient_pin 0] } {
+    set group east_top
+  } else {
+    set group [expr { $x < $port_x ? "west_slices" : "east_slices" }]
+  }
+  dict lappend loads $group [clock_pin_point [$node findITerm A]]
 }
 foreach node [clock_level $roots $::env(CLOCK_NODE_FANOUT) $::env(CLOCK_TOP_NODE_CELL) clock_node] {
   dict lappend loads [expr { [lindex $node 1] < $port_x ? "west_top" : "east_top" }] $node

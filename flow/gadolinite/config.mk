@@ -94,7 +94,10 @@ export CLOCK_NODE_FANOUT = 2
 export CLOCK_NODE_CELL = BUFx12_ASAP7_75t_L
 export CLOCK_TOP_NODE_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
-export CLOCK_TRUNK_LAYERS = M5-M7
+# The trunk keeps to M6 and M7. On M5 to M7 its west leg changed track nine times through M5 and M4 in the
+# band under slices 0 and 1, where its double spacing found no free M6 neighbours, and reached the slices'
+# pins up to 6.9 ps after the east leg (runs C16 and S2).
+export CLOCK_TRUNK_LAYERS = M6-M7
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
