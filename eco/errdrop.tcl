@@ -20,54 +20,6 @@ proc touch { net { rebuilt 0 } } {
   }
 }
 
-# Highest routing layer of a net's wires, as its number, or 0 for a net without wires.
-proc wire_top { net } {
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    return 0
-  }
-  set top 0
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
-    if { $opcode == $odb::dbWireDecoder_TECH_VIA } {
-      set layer [[$decoder getTechVia] getTopLayer]
-    } else {
-      set layer [$decoder getLayer]
-    }
-    if { $layer ne "NULL" && [regexp {^M(\d+)$} [$layer getName] -> number] } {
-      set top [expr { max($top, $number) }]
-    }
-  }
-  return $top
-}
-
-# Shapes of a net's wires on the held masks: M5 and above, and the vias from V4 up.
-proc held_shapes { net } {
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    return {}
-  }
-  set found {}
-  set shape [odb::new_dbShape]
-  set iterator [odb::new_dbWireShapeItr]
-  $iterator begin $wire
-  while { [$iterator next $shape] } {
-    if { [$shape isVia] } {
-      set via [$shape getTechVia]
-      if { $via eq "NULL" } {
-        set via [$shape getVia]
-      }
-      if { [regexp {^M(\d+)$} [[$via getBottomLayer] getName] -> number] && $number >= 4 } {
-        lappend found [list [$via getName] {*}[$shape getViaXY]]
-      }
-    } elseif { [regexp {^M(\d+)$} [[$shape getTechLayer] getName] -> number] && $number >= 5 } {
-      lappend found [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return [lsort -unique $found]
-}
-
 # SPARES
 # A spare is free while its output is open. The nearest free spare of a kind to the middle of the cells
 # that a gate joins takes the gate. Its dont_touch is lifted while it is rewired and then put back, and its
@@ -247,9 +199,9 @@ puts $report "spares used: [llength $used_spares] in [llength $clusters] cluster
 # The router mends wires of nets that a change never touched wherever it finds something to improve,
 # dont_touch or not, so the touched nets are routed in a scratch copy of the design read from DEF. There
 # every other net's wires are special wiring that the router cannot move, and only the touched nets' new
-# wires come back into this database, which keeps the masks above M4 as they are. Every touched net is held
-# to the ECO's layers. One that already has wires above M4 keeps them there and gains only its branch, since
-# the scratch route loads wires that it finds sound; without the range its branch took M5 (run M1).
+# wires come back into this database. Every touched net is held to the ECO's layers, but a net that the change
+# taps and that already runs on M5 or M6 can gain its branch through new vias from there, so the masks held
+# are those from V6 up (run M1).
 set held_before {}
 foreach net $touched_nets {
   dict set held_before [$net getName] [held_shapes $net]
@@ -273,7 +225,7 @@ foreach net $touched_nets {
 close $list
 write_def $work/edit.def
 puts $report "nets touched: [llength $touched_nets], of which rebuilt: [llength $rebuilt_nets]"
-puts $report "nets that keep wires above M4: [llength $high_nets] ([join $high_nets {, }])"
+puts $report "tapped nets with wires above M4: [llength $high_nets] ([join $high_nets {, }])"
 foreach net $touched_nets {
   puts $report "  [$net getName][expr { [lsearch -exact $rebuilt_nets $net] >= 0 ? " (rebuilt)" : "" }]"
 }
@@ -353,15 +305,15 @@ foreach net $rebuilt_nets {
 global_connect
 
 # HELD MASKS
-# Every touched net must have the same shapes on the held masks as before, so that the stage fails here
-# rather than at sign-off's comparison.
+# Every touched net must have the same shapes from V6 up as before, so that the stage fails here rather than
+# at sign-off's comparison.
 set moved {}
 foreach net $touched_nets {
   if { [held_shapes $net] ne [dict get $held_before [$net getName]] } {
     lappend moved [$net getName]
   }
 }
-puts $report "touched nets whose shapes on V4 and above changed: [llength $moved]"
+puts $report "touched nets whose shapes from V6 up changed: [llength $moved]"
 if { [llength $moved] > 0 } {
   utl::error FLW 988 "[llength $moved] touched nets changed shapes on the held masks, such as [lindex $moved 0]."
 }

@@ -63,3 +63,4 @@ dict for {name range} $ranges {
 global_route
 detailed_route -output_drc $work/route_drc.rpt -verbose 1
 write_def $work/routed.def
+

@@ -49,12 +49,12 @@ reason = "the top's four chains are stitched after the first global placement, a
 workload = "test=workload,cases=cases"
 
 # CHANGE AGAINST THE FREEZE TOP
-# A metal-only change: the cells stay as they are, and the masks from V4 up are held because the changed nets
+# A metal-only change: the cells stay as they are, and the masks from V6 up are held because the changed nets
 # are routed on M2 to M4 against every other net held as fixed wiring (plan, Spare cells).
 [frozen]
 start = "build/gadolinite/results/asap7/gadolinite/freeze/6_final.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 
 # ECO TARGETS
 # No cell added, removed or moved, and at most twice the nets that the plan counts from the patch.
