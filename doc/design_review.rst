@@ -396,12 +396,14 @@ specification, the patched copy, the spare scripts and the ECO scripts.
        whatever its layer. The first check that sees such a change is the
        sign-off's frozen check after the full rebuild.
      - medium
-     - The stage compares each touched net's shapes on V4 and above with the
-       FREEZE top and stops on a difference before it writes the database.
-       The reset copy is chosen among those whose wires stay at or below M4.
-       A touched net that keeps wires above M4 gains only a branch, and the
-       comparison holds its old shapes. The check was seen to stop the stage
-       when one such net lost its wires.
+     - Every touched net is routed on M2 to M4 and the reset copy is chosen
+       among those whose wires stay at or below M4. A tapped net that already
+       runs on M5 or M6 can still gain its branch through new vias there, as
+       run M1 saw on S4, so the plan and the sign-off configuration hold the
+       masks from V6 up, not from V4. The stage compares each touched net's
+       shapes on the held masks with the FREEZE top and stops on a difference
+       before it writes the database. It was seen to stop on a planted loss
+       of wires and on two real routes.
      - that comparison in the ECO stage (run M1), frozen check of
        ``gadolinite_errdrop``
    * - D9

@@ -76,6 +76,67 @@ H6 and the release run R9). Figures of the pins, port paths and scan chains
 keep the run that made them and were not read again on Release 1.3's
 layouts.
 
+Release 1.4
+-----------
+
+Release 1.4 adds clusters of spare cells to every level and makes the
+``ERRDROP`` change of *Gadolinite-FDE interface*, section Configuration, as a
+metal-only ECO on the FREEZE top. ``ERRDROP`` now stops at 255 and clears on a
+register write to 0x05, so firmware can poll it slowly: read it, and write
+0x05 to restart the count. A write and a discard in the same cycle leave 0.
+Earlier releases wrapped at 256 and ignored the write. What the chip sees:
+
+* Every level was laid out again with its spares, so all views of every
+  level are new: GDS, netlists, Liberty models, SPEF and SDC. The pins,
+  outline, supply straps and macro placement are Release 1.3's, and the LEF
+  abstracts of all three levels are the same bytes as Release 1.3's
+  (run S4's hand-off views against run R9's).
+* The spares are 24 clusters in each slice, 12 in the gradient and 138 in the
+  top's own logic, each 14 gates, a scan flop and two tie cells (*Gadolinite-FDE
+  plan*, section Spare cells). Their flops are on ``clk`` and in the scan
+  chains, so every chain is longer (section Scan).
+* The ERRDROP change alters the top's masks V1, M2, V2, M3, V3 and M4 only,
+  with M1 where a pin is reached. The base layers, V4 to V8 and M5 to M9 are
+  the FREEZE top's, and no cell was added, removed or moved (run M1, and the
+  sign-off's ``[frozen]`` check in the release run). The partitions do not
+  change with it. Of the hand-off views, the top's GDS, netlist, Liberty
+  models, SPEF and SDC change with it, and its LEF does not.
+* A later metal-only fix in a partition would change that partition's GDS
+  and timing views, and the top would be streamed again with them.
+
+Release 1.4's figures, from the layouts of runs S2 (partitions) and S4 (top),
+against Release 1.3's run R9. The power and drop figures are estimates, as
+before.
+
+==================================  ====================  ====================
+Figure                              Release 1.3 (R9)      Release 1.4
+==================================  ====================  ====================
+Insertion at SS                     371.7 to 412.1 ps     372.2 to 408.0 ps
+Insertion at FF                     230.8 to 270.7 ps     233.6 to 270.4 ps
+Skew at SS / FF                     34.5 / 22.3 ps        29.7 / 27.2 ps
+Slices' clock pins apart, SS / FF   6.6 / 6.7 ps          2.1 / 1.5 ps
+Setup at SS: slice, gradient, top   +6.9, +32.1, +63.9    +4.7, +37.7, +61.3
+                                    ps                    ps
+Hold at FF: slice, gradient, top    +9.4, +13.1, +18.5    +5.1, +12.9, +18.2
+                                    ps                    ps
+Flat setup / hold                   +34.1 / +12.6 ps      +33.5 / +12.9 ps
+Power: slice, gradient, top         39.213, 18.975,       39.240, 19.042,
+                                    228.77 mW             229.85 mW
+Clock power: slice, gradient, top   1.919, 0.666, 1.918   1.927, 0.675, 2.555
+                                    mW                    mW
+IR drop: top, slice, gradient       1.46, 0.42, 0.42%     1.46, 0.79, 0.60%
+Partition models against flat       -19.4 to +3.2 ps      -15.1 to +3.3 ps
+Top model against the routed top    -9.9 to +0.4 ps       -10.1 to +0.3 ps
+==================================  ====================  ====================
+
+The top's clock power rose by 0.64 mW because its 138 spare flops need leaves
+of their own across the strips, channels and band (*Gadolinite-FDE plan*,
+section Spare cells). The chip's clock tree sees the same pin. The clock
+report reads the mean arrival at the top's own registers as 385.0 ps at SS
+and 244.7 ps at FF (run S4), 4.4 and 0.8 ps later than Release 1.3's 380.6
+and 243.9 ps, so a chip tree balanced for Release 1.3 should be checked
+against it. The Clock section below keeps Release 1.3's detailed figures.
+
 Pins
 ----
 
@@ -388,23 +449,24 @@ generated on those.
 ASAP7 scan flops have only a QN output, so each flop inverts the bit that it
 passes on. The output polarity of every chain matches the parity of its
 length. The lengths below were traced back from each ``scan_out`` through the
-routed DEFs of run E1 (top) and P4 (partitions), and ``make scan-LEVEL``
-shifted through every chain of the routed netlists of every level in run R5.
-Chain 21 holds the FREEZE register of Release 1.2 right after DELAY's bit 0,
-so it is one flop longer and inverts, unlike in Release 1.1.
+routed DEFs of runs S4 (top) and S2 (partitions), and ``make scan-LEVEL``
+shifted through every chain of the routed netlists of every level on those
+layouts. Every spare cluster's flop is in a chain (Release 1.4), so each
+chain is longer than in Release 1.3 by the spare flops of its stripe. Chain 21
+holds the FREEZE register of Release 1.2 right after DELAY's bit 0, so it is
+one flop longer than its neighbours.
 
 ===============  =====================  ============  =========
 Chains           Flops of               Flops each    Output
 ===============  =====================  ============  =========
-0 to 15          slices, four each      1,018         true
-16, 18           gradient               522           true
-17, 19           gradient               523           inverted
-20, 22           top                    923           inverted
-21               top                    925           inverted
-23               top                    924           true
+0 to 15          slices, four each      1,024         true
+16, 18           gradient               525           inverted
+17, 19           gradient               526           true
+20, 22, 23       top                    958           true
+21               top                    959           inverted
 ===============  =====================  ============  =========
 
-The longest chain sets one load or unload at 1,018 shift cycles, 10.2 us at
+The longest chain sets one load or unload at 1,024 shift cycles, 10.24 us at
 100 MHz.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of every
@@ -656,6 +718,9 @@ the macros are estimates. The early capacitance share of an input's wire is
 calibrated on the top's own drivers of the partitions (BUFx2 to BUFx8); a much
 weaker or stronger driver of a top input sees an early load a few fF off. The
 clock pin's share is calibrated on the top's BUFx12 node 2 um from the pin.
+On the same wires it also holds for a BUFx6f or a BUFx24 there, but not for a
+BUFx4, at which the gradient's model reads up to 6.6 ps of slack above flat
+timing at SS (run H7).
 
 Views and rebuilding them
 -------------------------
@@ -664,16 +729,20 @@ The views are rebuilt from a clean checkout with the tools listed in the
 README, section Tools.
 
 * ``make layout`` builds each level from its RTL through synthesis,
-  placement, clock tree, routing and fill to GDS, partitions first, into
-  ``build/LEVEL/``. Each partition's timing views and abstract go to
-  ``build/LEVEL/views/``. It then applies the FREEZE patch to a copy of the
-  sources (``make eco-source``), synthesizes the patched top (``make
-  eco-synth``) and runs the ECO on the routed top (``make eco-layout``),
-  whose layout is the variant ``build/gadolinite/results/asap7/gadolinite/freeze``.
-  A stage is redone only when the content of its inputs or scripts changes.
-* Every later step reads the top from that variant. ``TOP_VARIANT=base
-  TOP_SIGNOFF=gadolinite`` on make's command line takes the top before the ECO
-  and its sign-off configuration instead.
+  placement with its spare cells, clock tree, routing and fill to GDS,
+  partitions first, into ``build/LEVEL/``. Each partition's timing views and
+  abstract go to ``build/LEVEL/views/``. It then applies the FREEZE patch, and
+  the FREEZE and ERRDROP patches, to copies of the sources (``make
+  eco-source``), synthesizes both patched tops (``make eco-synth``) and runs
+  both ECOs (``make eco-layout``): FREEZE on the routed base top, and ERRDROP
+  on the FREEZE top. Their layouts are the variants ``freeze`` and
+  ``errdrop`` under ``build/gadolinite/results/asap7/gadolinite/``. A stage is
+  redone only when the content of its inputs or scripts changes.
+* Every later step reads the top from the ``errdrop`` variant, which is what
+  the chip receives. ``TOP_VARIANT=freeze TOP_SIGNOFF=gadolinite_freeze`` on
+  make's command line takes the FREEZE top and its sign-off configuration
+  instead, and ``TOP_VARIANT=base TOP_SIGNOFF=gadolinite`` the top before
+  both ECOs.
 * ``make handoff`` builds the hand-off set in ``build/handoff/`` from the
   final layout of each level: the top's GDS, which already holds both
   partitions and all macros and is handed over only once each of them stands

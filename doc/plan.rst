@@ -627,7 +627,10 @@ Trunk
 ~~~~~
 
 Each cell of the trunk is placed at a point that the script finds by query,
-and the trunk's nets are held to M5 to M7.
+and the trunk's nets are held to M6 and M7. On M5 to M7 the west leg changed
+track nine times through M5 and M4 in the band under slices 0 and 1, where its
+double spacing found no free M6 neighbours, and its series resistance rose
+from 1.83 to 2.33 kOhm against the east leg's (runs C16 and S2).
 
 =================  ==========================================  ======================================
 Cell               Placed at                                   Drives
@@ -637,9 +640,9 @@ BUFx24
 centre buffers,    in the channel under the slice row,         on its side, the partitions' buffer
 BUFx24             straight north of the pin, at the           and the top's buffer
                    channel's middle height
-side buffers,      in the channel, halfway between the clock   the nodes of those slices (and the
-BUFx24             pins of the two slices on that side         gradient's node on the east side), or
-                                                               the top's nodes on that side
+side buffers,      in the channel, halfway between the clock   the nodes of those two slices, or the
+BUFx24             pins of the two slices on that side         top's nodes on that side (and the
+                                                               gradient's node on the east side)
 partition nodes,   2 um outside each partition's clock pin     the partition's clock pin
 BUFx12
 top nodes          at the centre of each pair of the top's     two region roots
@@ -716,19 +719,22 @@ and the platform's wire resistance and capacitance, for the loads and lengths
 of this floorplan. It gives 273 ps from the port to a slice's pin and 237 to
 243 ps inside at SS (199 and 163 to 171 ps at FF). The routed tree is 20 to 30%
 faster than this model, because the platform's wire values run high against
-extraction: run C16 measures 202 to 215 ps to the slice pins and 372 to 412 ps
-at the registers. Either way eight cells of 45 to 55 ps, with 312 um from the
-port to the far slices' pins, do not reach a register in 350 ps, which needs
-44 ps a cell. The budget stands, and the item stays open in
-``signoff/pending`` with run C16's figure.
+extraction: run S4 measures 205 to 215 ps to the slice pins and 372 to 408 ps
+at the registers (run C16, 202 to 215 and 372 to 412 ps). Either way eight
+cells of 45 to 55 ps, with 312 um from the port to the far slices' pins, do
+not reach a register in 350 ps, which needs 44 ps a cell. The budget stands,
+and the item stays open in ``signoff/pending`` with run C16's figure, which
+Release 1.4's layouts stay under.
 
-The skew holds: 34.5 ps at SS and 22.3 ps at FF between registers that talk,
+The skew holds: 29.7 ps at SS and 27.2 ps at FF between registers that talk,
 and the partitions' registers and the top's within 10 ps of each other by
-their means (run C16). The four slices' pins, read at their region roots, see
-the clock within 6.6 ps of each other at SS and 6.7 ps at FF, over the 5 ps
-share of the trunk (run C16; 3.5 ps in run C14). The trunk's cells did not
-change between the two runs, slices 0 and 1 moved 4.7 ps later, and the cause
-was not traced. The whole skew stays within 40 ps. Each clock gate's stage (the gate with its wire to the
+their means (run S4). The four slices' pins, read at their region roots, see
+the clock within 2.1 ps of each other at SS and 1.5 ps at FF, inside the 5 ps
+share of the trunk (run S4). Run C16 had 6.6 ps, and run S2 6.9 ps, from two
+causes that we traced on C16's layout: the west leg's detour above, and the
+gradient's node on the east slice buffer, which held slice 3 about 4 ps
+behind slice 2. The gradient's node now hangs on the east top buffer.
+The whole skew stays within 40 ps. Each clock gate's stage (the gate with its wire to the
 leaves) measured 16 to 48 ps at SS (median 31 ps) and 9 to 29 ps at FF in
 run C14. The
 ungated branch's second level stands for it, and the balance sizes both to
@@ -924,6 +930,7 @@ analysis slows the top's driver and hides hold, so each input's early
 capacitance counts only half of its wire (runs H2 to H4). The clock pin's
 inner wire, lumped at the pin, slowed the top's node buffer in front of it by
 5.5 ps, so the clock pin counts 0.7 of its wire, early and late (run H6).
+That share holds for drivers of the pin from BUFx6f to BUFx24 (run H7).
 What remains on the final layouts:
 
 ============  =====  =====================  =====================
@@ -941,7 +948,7 @@ between the two. The largest optimistic figure, +3.2 ps of hold, is on a
 chain hop from slice 2 to slice 3 (``spec_in_data[84]``). The largest
 pessimistic one, -19.4 ps of hold on the hop from slice 0 to slice 1 at
 ``spec_in_update[2]``, was -19.7 ps before the clock pin's change, and its
-cause was not traced. The run record *H1 to H6: timing models that chip
+cause was not traced. The run record *H1 to H7: timing models that chip
 integration can close on* gives the causes of the rest.
 
 The table below is generated by ``make plan-tables`` from run R9 and gives
@@ -1096,15 +1103,195 @@ layout (run R8), and 53 nets on Release 1.3's (run R9).
 The changed top's sign-off holds the ECO to no cell moved and at most twice
 the predicted cells added and nets rerouted.
 
-Metal-only changes
-~~~~~~~~~~~~~~~~~~
+Spare cells
+~~~~~~~~~~~
 
-The layouts hold no spare cells, and ASAP7's fillers and decaps have no logic
-function. A metal-only ECO on these layouts could therefore only rewire
-existing cells: swap connections between existing drivers and loads, remove
-logic from a path by bypassing it, tie an input to a tie cell already placed,
-or reverse a polarity where a spare inverting stage happens to be free. It
-could not add a register or a gate, so FREEZE needed new cells on the base
-layers. A block that must take metal-only fixes would need spare gates and
-scan flops spread over the top region before routing, tied off and kept from
-the optimizer, at the cost of their area and leakage.
+From Release 1.4 every level carries clusters of spare cells, so that a fix
+after tape-out can be made in the metal masks alone. Before that the layouts
+held none, and ASAP7's fillers and decaps have no logic function, so FREEZE
+needed new cells on the base layers.
+
+A cluster holds one cell of each kind that a small change needs, and more of
+the two that the changes so far used most:
+
+================  ======  ====================================================
+Cell              Count   Use
+================  ======  ====================================================
+NOR2x1            4       AND and OR trees on complemented register outputs
+NAND2x1           2       the same in the other polarity
+INVx1             2       polarity, and the mux output with AOI22
+BUFx2             1       a long connection or a fan-out
+AOI21x1, OAI21x1  1 each  an AND-OR term in one cell
+AOI22x1, OAI22x1  1 each  a 2:1 mux with an inverter (the kit has no MUX2)
+XOR2x1            1       compare, parity or a counter bit
+SDFHx1            1       a state bit, on clk and scan_en and in a chain
+TIELOx1           1       holds the cluster's gate inputs and the flop's data
+TIEHIx1           1       a constant 1 for the change
+================  ======  ====================================================
+
+The gates are RVT, whose leakage is the lowest of the flavours in the flow,
+and the flop is LVT as every other flop. A cluster is 17 cells and 1.84 um2.
+
+We sized the mix from the two changes the block has taken, each counted in
+these cells before layout:
+
+==========  =====  =====  ====  =====  =====  ====  =====================
+Change      NOR2   NAND2  INV   AOI21  AOI22  SDFH  Cells
+==========  =====  =====  ====  =====  =====  ====  =====================
+FREEZE      7      11     12    3      1      1     35 (19 synthesized)
+ERRDROP     24     8      1     0      0      0     33
+Twice the   48     22     24    6      2      2
+larger
+==========  =====  =====  ====  =====  =====  ====  =====================
+
+FREEZE's 19 synthesized cells include AND3, AND4, AND5, AO21 and AO22, which
+the mix builds from two or three cells each. ERRDROP's count is the gates of
+its patch: an 8-input AND for the full count, a write decode that reuses
+FREEZE's, one inverter for the reset, and two NOR2 in front of each of the
+eight counter registers.
+
+The top needs twice the larger change of each kind within reach of its
+control logic, which is 12 clusters for the NOR2, 11 for the NAND2 and 12 for
+the inverters. It gets 16 clusters at a 15 um pitch, the grid points nearest
+to the median of the registers that the changes joined (the configuration
+unit's packet state and DELAY, the scheduler's due and overdue flags and
+ERRDROP). This is the rule for the base top, before a change takes spares.
+ERRDROP takes 24 of the dense clusters' 64 NOR2 and leaves 40, and the
+clusters of the normal grid around them hold more. The partitions have taken
+no change yet, so their count follows from the grid alone.
+
+Reach sets the pitch. A spare x1 gate at SS drives about 6.4 ps per fF
+(NOR2x1, rising), and M2 to M4 carry about 0.17 fF per um, so each micron of
+wire between the logic and a spare costs about 1.1 ps. We allow 33 ps for
+each connection, which is 30 um of reach. The changes so far had 250 ps or
+more of setup slack on the paths that they joined, so two such connections
+fit easily. Every level gets clusters on a grid of at most 25 um over its
+core. A grid point that falls on a macro or partition, or within 3 um of one,
+moves to the nearest free point within a pitch, so the strips, channels and
+register channels between macros get clusters too, unless another cluster
+already stands within half a pitch. The script then measures the distance
+from every register to its nearest cluster and stops the flow above 30 um.
+A 30 um grid without the moves left a slice register 101 um from a cluster,
+and with them 30.7 um, so the grid is 25 um.
+
+The clusters are placed in two steps, both by query. After global placement
+the flop and its tie cell of each cluster are created at the grid point, with
+CLK on ``clk``, SE on ``scan_en`` and D on the tie cell. They are left free,
+because the tree builder must take the flop, and the location stitch that
+follows puts every spare flop in a chain, so the chains stay balanced. After
+detailed placement the gates are placed in the free sites nearest to their
+cluster's flop, found by scanning the rows for gaps, with every input on the
+tie cell's net and every output open. The gates, the tie cells and the tie
+nets carry dont_touch, so repair, the optimizer and the hold fixing leave them
+alone.
+
+Cost at each level, from the routed layouts of runs S2 (partitions) and S4
+(top), with utilization of the placed core as the floorplan check reads it
+against Release 1.3's, and power from sign-off's workload run at typical
+(estimates):
+
+========================  =========  =========  =========
+Figure                    Slice      Gradient   Top
+========================  =========  =========  =========
+Clusters                  24         12         138
+Cells                     408        204        2,346
+Area (um2)                44.1       22.0       253.5
+Farthest register (um)    24.2       27.5       26.4
+Utilization               57.8%      58.0%      60.8%
+                          (57.5%)    (57.7%)    (60.6%)
+Spares' leakage (uW)      0.094      0.047      0.542
+Spares' power (uW)        30.6       15.4       174.4
+Clock power of the        1.927      0.675      2.555
+level (mW)                (1.919)    (0.666)    (1.918)
+========================  =========  =========  =========
+
+The spares' own power is almost all their flops' clock pins. At the top the
+138 spare flops spread over the strips, channels and band also need their
+leaves: the top's ungated branch grew from 92 to 178 buffers (0.92 to 1.38
+mW) and its pads from 52 to 121, so the top's clock power rose by 0.64 mW
+(33%). The partitions' rose by under 1.5%, since their clusters stand among
+their registers. The changes so far used one flop between them, so a later
+base could keep spare flops in the dense clusters alone.
+
+A metal-only change maps its gates onto the nearest free spare of each kind
+(``eco/errdrop.tcl``), lifts the spare's dont_touch while it is rewired and
+puts it back, and frees the spare's inputs from the tie net. The detailed
+router alone would also move the wires of nets that the change never
+touched, dont_touch or not, wherever it finds something to improve (seven
+such nets at the top, on M4 to M7, in a trial of run M1). So the touched nets
+are routed in a scratch copy of the design read from DEF, in which every other
+net's wires are special wiring that the router cannot move, and only the
+touched nets' new wires are copied back. Every touched net is held to M2 to
+M4. A net that the change taps keeps its old wires and gains a branch, but one
+that already runs on M5 or M6 can gain it through new vias from there,
+whatever its range or the router's seed (run M1). The method therefore holds
+the masks from V6 up, and the ECO stage compares every touched net's shapes
+on them with the start before it writes its database.
+
+==========  ======================================  ========================
+Level       Masks that a metal-only change alters   Masks held
+==========  ======================================  ========================
+top         V1, M2, V2, M3, V3, M4, and V4 to M6    V6 to V8, M7 to M9, and
+            where a tapped net runs there (M1 only  the base layers
+            where a pin is reached)
+slice,      V1, M2, V2, M3, V3, M4, and V4 to M6    the base layers
+gradient    where a tapped net runs there
+==========  ======================================  ========================
+
+A change inside a partition would alter that partition's GDS and its timing
+views, and the LEF only if a pin moved. The top would then be streamed again
+with the new partition GDS, and its own masks would not change.
+
+Metal-only ECO: ERRDROP (Release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 makes ``ERRDROP`` stop at 255 and clear on a register write, so
+that software can poll it slowly (see the specification, Configuration). The
+patch (``eco/errdrop.patch``, applied after FREEZE's) changes three top
+modules and no partition:
+
+* ``config_unit`` decodes a register write to address 0x05 exactly as it
+  decodes one to FREEZE, in the cycle of the port register.
+* ``pass_scheduler`` clears the count on that strobe and otherwise counts a
+  discard only while the count is below 255.
+* ``gadolinite`` connects the two.
+
+The change adds no register, so it fits the spares. ``eco/errdrop.tcl`` makes
+it on the routed FREEZE top and writes the layout variant ``errdrop``:
+
+* The write decode takes the four low address bits from the input port
+  register's complemented outputs and the rest from the nets of FREEZE's
+  decode, in eight gates.
+* A NAND2 joins the decode with the copy of the top's reset tree nearest to
+  the counter among those whose wires stay at or below M4, through an
+  inverter where that copy is active high, so the counter's next value is
+  forced to 0 on reset or a clear.
+* Seven gates find the full count from the registers' complemented outputs.
+* Each register's old next value passes through two NOR2 gates, which give 1
+  when the count is full and 0 on a clear or reset. No old gate is left
+  without a load, so no input has to be tied.
+* The stage fails if a counter register misses setup or hold at either corner
+  on extracted wires, or on any slew, capacitance or fanout violation, and if
+  a touched net's shapes from V6 up differ from the FREEZE top's.
+
+We counted the change from the patch before laying it out:
+
+================  =========  ==============================================
+Figure            Predicted  Counted from
+================  =========  ==============================================
+cells added       0          every gate is a spare
+cells removed     0          no old gate is left without a load
+cells moved       0          the spares stand where the base placed them
+nets rerouted     69         33 new nets, 18 existing nets that gain a pin
+                             (four address complements, five FREEZE decode
+                             outputs, a reset copy, eight counter
+                             complements), 8 next-value nets that lose their
+                             register, and about 10 tie nets of the clusters
+                             whose spares are used
+================  =========  ==============================================
+
+The changed top's sign-off holds the change to no cell added, removed or moved,
+to at most twice the predicted nets, and to the base layers and the masks from
+V6 to M9 of the FREEZE top (signoff/gadolinite_errdrop.toml). On the release
+layouts it took 32 spares of 11 clusters (the nearest reset copy is active
+low, so no inverter), and 69 nets changed, as predicted.

@@ -84,6 +84,14 @@ R9   ``gadolinite_gradient``  release    +32.1     0         +13.1      not read
 R9   ``gadolinite``           release    +63.9     0         +18.5      not read  0         8,591   572.5 x 229.2  r9_release_1_3.rst
 R10  every level              GDS        not run   not run   not run    not read  not run   34,338  572.5 x 229.2  r9_release_1_3.rst
 H7   every level              hand-off   as R9     0         as R9      not read  not run   34,338  572.5 x 229.2  h1_timing_models.rst
+S1   ``gadolinite_slice``     sign-off   +1.0      0         +3.6       not read  0         16,708  128.5 x 117.5  s1_spare_cells.rst
+S1   ``gadolinite``           GDS        not read  not read  not read   not read  not run   8,530   572.5 x 229.2  s1_spare_cells.rst
+S2   ``gadolinite_slice``     sign-off   +4.7      0         +5.1       not read  0         16,708  128.5 x 117.5  s1_spare_cells.rst
+S2   ``gadolinite_gradient``  sign-off   +37.7     0         +12.9      not read  0         9,039   80.6 x 95.0    s1_spare_cells.rst
+S2   ``gadolinite``           sign-off   not kept  0         not kept   not read  0         8,525   572.5 x 229.2  s1_spare_cells.rst
+S3   ``gadolinite``           GDS        not read  not read  not read   not read  not run   8,525   572.5 x 229.2  s1_spare_cells.rst
+S4   ``gadolinite``           sign-off   +63.7     0         +18.2      not read  0         8,525   572.5 x 229.2  s1_spare_cells.rst
+M1   ``gadolinite``           ECO        as top    0         as top     not read  not run   8,536   572.5 x 229.2  m1_errdrop_eco.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -126,6 +134,14 @@ the same commit, with the same bytes in all 35 files. H7 re-read R9's views to
 derive the partitions' clock pin share and to time the boundary with other
 drivers of the partitions' clock pins (run record *H1 to H7: timing models
 that chip integration can close on*).
+
+S1 to S4 laid out every level with spare cells (S3 and S4 the top alone, from
+the clock tree in S4), and M1 tried three ways to route the metal-only ERRDROP
+change with the masks above M4 held (``s1_spare_cells.rst``,
+``m1_errdrop_eco.rst``). The top lines of S2 and S4 are their FREEZE tops'
+sign-off with ``--record``. S2's figures were not kept, since S4 replaced its
+layout and its log. M1's slack is the changed top's, for which see the
+release record.
 
 From P5 on only the top changed, except in P8 and P9, which rebuilt every
 level in a separate build folder to try other partition clock trees and were
