@@ -111,6 +111,33 @@ cells moved       0          0         0
 nets rerouted     69         69        138
 ================  =========  ========  =====
 
+Timing through the spares
+-------------------------
+
+Every path through the spares ends at one of the eight counter registers. The
+stage timed them on its extracted wires at both corners on S4's release layout
+(``eco.rpt``), and sign-off's slack check passed the whole changed top at
++61.3 ps of setup at SS and +18.2 ps of hold at FF in the record run:
+
+========================================  ===========  ==========
+Counter register D                        Setup at SS  Hold at FF
+========================================  ===========  ==========
+``errdrop[7]`` (worst of both)            +255.4 ps    +45.1 ps
+``errdrop[6]``                            +263.5 ps    +58.3 ps
+``errdrop[3]``                            +324.3 ps    +47.4 ps
+``errdrop[2]``                            +366.5 ps    +49.7 ps
+``errdrop[0]`` (best setup)               +416.4 ps    +59.6 ps
+========================================  ===========  ==========
+
+The worst setup path at SS starts at the scheduler's register
+``error_tag[1]``, runs through the discard decision and the old increment
+logic (18 cells to 874.8 ps), then through ``held_7`` (``spare_15_nor2_1``,
+18.4 ps) and ``data_7`` (``spare_4_nor2_2``, 19.5 ps) and arrives at 912.6 ps
+against 1168.1 ps required. The worst hold path at FF is the counter bit's own
+loop, from ``errdrop[7]`` through its old next-value gate and the same two
+spares, 178.1 ps against 133.0 ps required. We read both with the flow's
+extraction in a session of its own on the release layout.
+
 Checks of the stage
 -------------------
 
