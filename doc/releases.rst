@@ -6,6 +6,75 @@ view and figure from a clean clone of that commit with an empty build folder.
 Figures keep the run that made them. The clock insertion at SS has stayed open
 against the specification's 350 ps in every release.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit f54af09, from which runs R11 and R12 made every
+view and figure; later commits change documents and records only. The RTL,
+the locked testbench, the committed cases and the FREEZE patch are Release
+1.3's. It adds clusters of spare cells to every level's base layout and makes
+``ERRDROP`` stop at 255 and clear on a register write to 0x05, as a
+metal-only ECO on the FREEZE top (*Gadolinite-FDE plan*, sections Spare cells
+and Metal-only ECO: ERRDROP).
+
+What changed:
+
+* Every level carries spare clusters of 14 gates, a scan flop and two tie
+  cells: 24 in each slice, 12 in the gradient and 138 in the top, 16 of them
+  dense around the top's control logic. Every register lies within 30 um of
+  a cluster, the flops are in the scan chains, and the gates are tied off
+  under dont_touch.
+* The ERRDROP change (``eco/errdrop.patch``, after FREEZE's) is wired into
+  32 spares of the FREEZE top by ``eco/errdrop.tcl``. No cell was added,
+  removed or moved, 69 nets changed as predicted, and the masks from V6 up
+  and the base layers are the FREEZE top's. The touched nets are routed in a
+  scratch copy where every other net's wires are special wiring (run M1).
+* The top's clock trunk keeps to M6 and M7, and the gradient's node hangs on
+  the east top buffer, so the slices' clock pins see the clock within 2.1 ps
+  at SS (run S4; 6.6 ps in Release 1.3).
+* The specification gives ERRDROP's limit, its clear, its own read rule and
+  the outcome where a write, a discard and a read meet, and says that an error
+  block starting before the first bin 0 after reset is ignored. Three new
+  cases run on the ERRDROP copy, and two older ones expect new values there.
+* Design review rows D1 to D13 and runs S1 to S4, M1 and H7 are recorded.
+
+R11 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone with an
+empty build folder in 76 minutes. Every level passes the sign-off command with
+``--release``: SIGNOFF PASS at ``gadolinite_slice``, ``gadolinite_gradient``,
+the FREEZE top under ``gadolinite_freeze`` and the ERRDROP top under
+``gadolinite_errdrop``, each matching its record in ``runs/signoff.csv``,
+which the command had written with ``--record`` on the same layouts in the
+working build. Every check of the project's own passes but ``make bus-plan``,
+which finds the error port register's data input 15.4 um on M3 and stands in
+``signoff/pending``, so the target ended with ``failed: bus-plan``. A second
+build of the same commit gave the same bytes in all 36 layouts and views (run
+R12). Against Release 1.3 the LEF abstracts of all three levels are the same
+bytes, and every other view is new.
+
+==================================  ====================  ====================
+Figure                              Release 1.3 (R9)      Release 1.4 (R11)
+==================================  ====================  ====================
+Setup at SS: slice, gradient, top   +6.9, +32.1, +63.9    +4.7, +37.7,
+                                    ps                    +61.3 ps
+Hold at FF: slice, gradient, top    +9.4, +13.1, +18.5    +5.1, +12.9,
+                                    ps                    +18.2 ps
+Flat setup / hold                   +34.1 / +12.6 ps      +33.5 / +12.9 ps
+Insertion at SS                     371.7 to 412.1 ps     372.2 to 408.0 ps
+Skew at SS / FF                     34.5 / 22.3 ps        29.7 / 27.2 ps
+power_mw: slice, gradient, top      39.213, 18.975,       39.240, 19.042,
+                                    228.77                229.85
+clock_power_mw: slice, gradient,    1.919, 0.666, 1.918   1.927, 0.675, 2.555
+top
+Spare clusters: slice, gradient,    none                  24, 12, 138
+top
+Spare area: slice, gradient, top    none                  44.1, 22.0, 253.5 um2
+Utilization placed: slice,          57.5%, 57.7%, 60.6%   57.8%, 58.0%, 60.8%
+gradient, top
+FREEZE ECO added / removed / nets   19 / 0 / 53           19 / 0 / 70
+ERRDROP ECO added / removed /       not made              0 / 0 / 0 / 69
+moved / nets
+==================================  ====================  ====================
+
 Release 1.3
 -----------
 

@@ -92,6 +92,10 @@ S2   ``gadolinite``           sign-off   not kept  0         not kept   not read
 S3   ``gadolinite``           GDS        not read  not read  not read   not read  not run   8,525   572.5 x 229.2  s1_spare_cells.rst
 S4   ``gadolinite``           sign-off   +63.7     0         +18.2      not read  0         8,525   572.5 x 229.2  s1_spare_cells.rst
 M1   ``gadolinite``           ECO        as top    0         as top     not read  not run   8,536   572.5 x 229.2  m1_errdrop_eco.rst
+R11  ``gadolinite_slice``     release    +4.7      0         +5.1       not read  0         16,708  128.5 x 117.5  r11_release_1_4.rst
+R11  ``gadolinite_gradient``  release    +37.7     0         +12.9      not read  0         9,039   80.6 x 95.0    r11_release_1_4.rst
+R11  ``gadolinite``           release    +61.3     0         +18.2      not read  0         8,535   572.5 x 229.2  r11_release_1_4.rst
+R12  every level              GDS        not run   not run   not run    not read  not run   34,282  572.5 x 229.2  r11_release_1_4.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -141,16 +145,18 @@ change with the masks above M4 held (``s1_spare_cells.rst``,
 ``m1_errdrop_eco.rst``). The top lines of S2 and S4 are their FREEZE tops'
 sign-off with ``--record``. S2's figures were not kept, since S4 replaced its
 layout and its log. M1's slack is the changed top's, for which see the
-release record.
+release record. R11 is the release run of Release 1.4 (the ERRDROP top's line
+is the changed top's sign-off), and R12 a second clean build of the same
+commit, with the same bytes in all 36 files.
 
 From P5 on only the top changed, except in P8 and P9, which rebuilt every
 level in a separate build folder to try other partition clock trees and were
 not kept. Their slack was read by sign-off's slack check alone, and their DRC
 was not run. P5 re-read the P4 layout with the bump array as feed points.
 
-Layout pictures of R9 (``make picture-LEVEL``): ``gadolinite.png``,
-``gadolinite_slice.png``, ``gadolinite_gradient.png`` in this folder. The top's
-shows the base top, before the ECO.
+Layout pictures of R12, the same layouts as R11's (``make picture-LEVEL``):
+``gadolinite.png``, ``gadolinite_slice.png``, ``gadolinite_gradient.png`` in
+this folder. The top's shows the base top, before the ECOs.
 
 RTL freeze
 ----------
