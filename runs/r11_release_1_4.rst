@@ -111,6 +111,7 @@ Not run or not met
   therefore ended with ``failed: bus-plan``.
 * The clock insertion stays open at 408.0 ps against 350 ps, within the
   pending row's 412.1 ps.
-* The base top's own configuration (``signoff/gadolinite.toml``) was not run
-  on Release 1.4's layouts, so its rows in ``runs/signoff.csv`` are still
-  Release 1.3's.
+* The base top's own configuration (``signoff/gadolinite.toml``) is not part
+  of ``make signoff``. After R11 it was run with ``--record`` on the same
+  layouts in the working build (SIGNOFF PASS, 29 checks), so its rows in
+  ``runs/signoff.csv`` are Release 1.4's.
