@@ -46,8 +46,20 @@ module sram_256x64 (
   end
 
   // MACRO
-  fakeram_256x64 u_macro (
+  // The macro's model charges its clock pin on every edge, whether or not it is enabled, so its clock
+  // runs only in the cycles of an access.
+  logic macro_clk;
+
+  clock_gate u_macro_gate (
     .clk(clk),
+    .rst_n(rst_n),
+    .enable(request_q),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk(macro_clk),
     .ce_in(request_q),
     .we_in(write_q),
     .addr_in(address_q),
