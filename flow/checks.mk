@@ -178,3 +178,27 @@ bump-sources: scripts/bump_sources.py
 
 bump-sources-check: scripts/bump_sources.py
 	$(PYTHON) scripts/bump_sources.py --def $(BUMP_DEF) --out signoff/gadolinite.bumps.toml --check
+
+# POWER BREAKDOWN
+# A diagnosis of where each level's power goes, on the workload run and on the partition_rotation run. Each is a
+# power run of the sign-off command in a folder of its own, from a copy of the level's configuration with only
+# the workload changed. The script reads back its power table, activity and parasitics, so the figures are
+# sign-off's own. The ERRDROP top's bench leaves partition_rotation to the FREEZE top, which is read for it. The
+# top's power counts each partition with the power of that partition's last full sign-off.
+POWER_WORK := $(abspath $(BUILD))/power
+POWER_JOBS ?= gadolinite_slice:workload gadolinite_slice:partition_rotation gadolinite_gradient:workload \
+  gadolinite_gradient:partition_rotation $(TOP_SIGNOFF):workload gadolinite_freeze:partition_rotation
+POWER_LEFS := $(filter-out %tech_1x_201209.lef,$(LEFS)) \
+  $(foreach block,$(CHECK_BLOCKS_gadolinite),$(abspath $(BUILD))/$(block)/views/$(block).lef)
+
+.PHONY: power-breakdown
+power-breakdown: scripts/power_breakdown.py
+	mkdir -p $(POWER_WORK)
+	for job in $(POWER_JOBS); do \
+	  level=$${job%%:*}; run=$${job#*:}; \
+	  sed 's/^workload = "test=workload/workload = "test='$$run'/' signoff/$$level.toml > $(POWER_WORK)/$$level.toml; \
+	  grep -q '^workload = "test='$$run'[,"]' $(POWER_WORK)/$$level.toml || { echo "error: no workload in signoff/$$level.toml"; exit 1; }; \
+	  $(SIGNOFF) run $(POWER_WORK)/$$level.toml --only power --out $(POWER_WORK)/$$level/$$run || exit 1; \
+	  $(PYTHON) scripts/power_breakdown.py --config signoff/$$level.toml --run $(POWER_WORK)/$$level/$$run \
+	    $(addprefix --lef ,$(POWER_LEFS)) --title "$$level, $$run" --out $(POWER_WORK)/$$level-$$run.txt || exit 1; \
+	done
