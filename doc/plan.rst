@@ -832,6 +832,95 @@ repaired for hold.
 Flops and clock buffers are LVT. SLVT is used only where a path needs it, and
 hold buffers may be RVT.
 
+Power
+-----
+
+Power is read from sign-off's power check on the testbench's workload run at
+typical (``make power-breakdown`` gives the table below for every level, and
+the same for the partition_rotation run). The workload runs four active
+partitions at full rate with a pass in 10 of its 12 blocks, so the lanes'
+gates are open in 94.6% of cycles and idle gating has little left to take.
+Every figure rests on the abstract SRAM models and is an estimate.
+
+Release 1.4 (run B1, on the layouts of run R11), in mW:
+
+==============================  =======  ========  =======
+Group                           Slice    Gradient  Top own
+==============================  =======  ========  =======
+Macros, assumed figure          16.00    8.00      20.00
+Macros, Liberty                 11.40    5.65      22.68
+Clock network                   1.93     0.68      2.56
+Registers                       4.76     2.23      3.83
+Combinational                   5.15     2.49      4.79
+power_mw                        39.24    19.04     229.85
+==============================  =======  ========  =======
+
+The top's power_mw counts the four slices and the gradient with their own
+runs. The Liberty views of the macros charge 1.345 pJ on each edge of the
+clock pin, whether or not the macro is enabled, which is 2.69 mW a macro at
+1 GHz and 74 of the 138 mW that the whole block spends above the assumed
+figures. The wrappers clocked the macros on every cycle, while the workload
+holds a slice's coefficient requests in 55 to 59% of cycles, the error
+buffer's in 28 to 36% and the delay line's in 16 to 47%. Outside the macros
+the largest single users are the lane multipliers (3.26 mW a slice), the
+gradient's multipliers (3.10 mW), the top's bus repeaters and hold buffers
+(3.10 mW) and the lanes' operand and adder-tree registers (1.65 mW a slice).
+
+Measures, with the saving predicted from the breakdown (mW):
+
+================================================  ======  ========  =======
+Measure                                           Slice   Gradient  Top own
+================================================  ======  ========  =======
+Macro clock gated by the registered request       4.72    3.69      16.01
+Write data registers loaded on writes only        0.39    0.08      0.23
+Complex products with three multipliers           0.75    0.50      --
+Operand copy and delay registers removed          0.26    0.24      --
+Downsizing above the margin (below)               0.20    0.10      0.40
+Bus repeaters sized against their slack           --      --        0.30
+Spare flops behind a gate of their own            0.03    0.02      0.50
+Total                                             6.35    4.63      17.44
+================================================  ======  ========  =======
+
+* Macro clock. Each wrapper gates its macro's clock with the registered
+  request, the same signal that drives the macro's enable, so a macro sees an
+  edge only in the cycle of its access. The saving is 2.69 mW for each macro
+  times its idle share, less about 4 uW for each new gate.
+* Write data. The write data registers (128 or 64 flops a macro) were loaded
+  with every request, reads included. They now load on writes, which are 4 to
+  12% of cycles.
+* Three multipliers. A complex product (a + jb)(c + jd) is formed as
+  c(a + b) - b(c + d) and c(a + b) + a(d - c), exact in integer arithmetic.
+  The lanes' multiplier arrays shrink by about 16% in partial products and
+  their product, partial and kind registers by a quarter in count. The
+  gradient's 12 by 8 products shrink likewise.
+* Registers. The lanes keep a second copy of their samples for fanout (128
+  flops, 0.26 mW), which the three-multiplier form no longer needs. The
+  gradient delays the words of slices 2 and 3 by two registers (256 flops,
+  0.24 mW), which a later start of the same products can replace at equal
+  latency.
+* Downsizing. Cells whose setup slack at SS stays above the margin are
+  downsized on the routed database, with hold at FF kept. The margin is the
+  spares' reach budget of two connections, 66 ps at SS (section Spare cells),
+  so a later metal-only change still meets timing. Flops and clock cells stay
+  LVT. The prediction takes a tenth of the combinational power of the cells
+  that can move, which the runs measure.
+* Bus repeaters. At the top 3,940 slew buffers and 7,012 hold buffers on the
+  bus hops take 2.6 mW. The downsizing stage covers them, and the bus plan's
+  placement after each repair stage keeps their count from growing.
+* Spare flops. The top's 138 spare flops added 0.64 mW of clock power in
+  Release 1.4 for their leaves. A gate for each group of clusters stops their
+  clock in functional mode (section Spare cells).
+
+The function at the ports does not change with any of these: every output
+stays the same in every cycle, and the latency stays 20 cycles.
+
+Each level's sign-off configuration holds a power goal of Release 1.4's
+figure less the total predicted for that level: 32.89 mW for the slice, 14.41
+mW for the gradient, and 182.38 mW for the FREEZE and ERRDROP tops, which
+count four slices and the gradient. The predicted savings are 27% of the
+slice's power above the assumed macro figure, 42% of the gradient's and 34% of
+the whole block's.
+
 Budgets
 -------
 

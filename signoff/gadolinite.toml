@@ -47,3 +47,9 @@ reason = "the top's four chains are stitched after the first global placement, a
 
 [power]
 workload = "test=workload"
+
+# POWER GOAL
+# Release 1.4's figure less the savings that the plan's Power section predicts.
+[[goal]]
+figure = "power_mw"
+max = 182.38

@@ -48,6 +48,12 @@ reason = "the top's four chains are stitched after the first global placement, a
 [power]
 workload = "test=workload,cases=cases"
 
+# POWER GOAL
+# Release 1.4's figure less the savings that the plan's Power section predicts.
+[[goal]]
+figure = "power_mw"
+max = 182.38
+
 # CHANGE AGAINST THE FREEZE TOP
 # A metal-only change: the cells stay as they are, and the masks from V6 up are held because the changed nets
 # are routed on M2 to M4 against every other net held as fixed wiring (plan, Spare cells).

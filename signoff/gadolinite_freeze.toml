@@ -48,6 +48,12 @@ reason = "the top's four chains are stitched after the first global placement, a
 [power]
 workload = "test=workload,cases=cases"
 
+# POWER GOAL
+# Release 1.4's figure less the savings that the plan's Power section predicts.
+[[goal]]
+figure = "power_mw"
+max = 182.38
+
 # CHANGE AGAINST THE BASE TOP
 [frozen]
 start = "build/gadolinite/results/asap7/gadolinite/base/6_final.def"

@@ -84,3 +84,9 @@ reason = "the four chains are stitched after the first global placement, and sca
 
 [power]
 workload = "test=workload"
+
+# POWER GOAL
+# Release 1.4's figure less the savings that the plan's Power section predicts.
+[[goal]]
+figure = "power_mw"
+max = 14.41

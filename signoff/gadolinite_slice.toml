@@ -129,6 +129,12 @@ reason = "the four chains are stitched after the first global placement, and sca
 [power]
 workload = "test=workload"
 
+# POWER GOAL
+# Release 1.4's figure less the savings that the plan's Power section predicts.
+[[goal]]
+figure = "power_mw"
+max = 32.89
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
