@@ -8,3 +8,9 @@ SIMULATION_SEED ?= 1
 # unit take the bench's.
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(SIMULATION_SEED) -nospecify --timescale 1ns/1ps \
   $(addprefix +incdir+,$(3)) $(addprefix +define+,$(4)) > $(5) 2>&1 || { tail -25 $(5); exit 1; }
+
+# One case of the testbench with the output monitor beside it as a second top, for the output comparison. The
+# script fills in the fields in braces and reads the bench's verdict from the log, so a failing case does not
+# stop the other runs.
+SIMULATE_CASE = $(SIMULATOR) sim -f {files} --top {bench} --top {monitor} --seed $(SIMULATION_SEED) -nospecify \
+  --timescale 1ns/1ps --threads 1 --build-threads 1 {plusargs}
