@@ -115,6 +115,20 @@ four-state-final: $(CELL_MODELS) $(MACRO_MODELS) tests/four_state_tb.sv
 	grep -E 'unknown control outputs' $(FOUR_STATE_FINAL_WORK)/four_state.log
 	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_FINAL_WORK)/four_state.log
 
+# OUTPUT STREAMS AGAINST A RELEASE
+# Every case of the top and of the FREEZE and ERRDROP copies runs on the RTL of COMPARE_RELEASE and on the
+# working tree's, and every output port must match in every cycle after the first reset. COMPARE_ALTER names a
+# patch for the working tree's copy alone, such as tests/response_bit.patch, which must make the comparison fail.
+COMPARE_RELEASE ?= f54af09
+COMPARE_WORK := $(abspath $(BUILD))/compare
+COMPARE_JOBS ?= 2
+
+.PHONY: compare-outputs
+compare-outputs: scripts/compare_outputs.py tests/output_stream.sv
+	$(PYTHON) scripts/compare_outputs.py --release $(COMPARE_RELEASE) --work $(COMPARE_WORK) --jobs $(COMPARE_JOBS) \
+	  --simulate '$(SIMULATE_CASE)' $(foreach variant,$(ECO_VARIANTS),--eco '$(variant)=$(ECO_PATCHES_$(variant))') \
+	  $(if $(COMPARE_ALTER),--alter $(COMPARE_ALTER))
+
 # FLAT CELL COUNT
 .PHONY: flat-cells
 flat-cells: scripts/flat_cells.py scripts/scan_chains.py scripts/cell_report.py
@@ -122,7 +136,7 @@ flat-cells: scripts/flat_cells.py scripts/scan_chains.py scripts/cell_report.py
 	  --synth $(level)=$(call final_synth,$(level))) $(addprefix --macro-lef ,$(CHECK_MACRO_LEFS))
 
 clean::
-	rm -rf $(dir $(CELL_MODELS)) $(FOUR_STATE_WORK) $(FOUR_STATE_FINAL_WORK) \
+	rm -rf $(dir $(CELL_MODELS)) $(FOUR_STATE_WORK) $(FOUR_STATE_FINAL_WORK) $(COMPARE_WORK) \
 	  $(foreach level,$(CHECK_LEVELS),$(abspath $(BUILD))/$(level)/scan)
 
 # FLAT TIMING AND CLOCK TREE
