@@ -96,6 +96,7 @@ R11  ``gadolinite_slice``     release    +4.7      0         +5.1       not read
 R11  ``gadolinite_gradient``  release    +37.7     0         +12.9      not read  0         9,039   80.6 x 95.0    r11_release_1_4.rst
 R11  ``gadolinite``           release    +61.3     0         +18.2      not read  0         8,535   572.5 x 229.2  r11_release_1_4.rst
 R12  every level              GDS        not run   not run   not run    not read  not run   34,282  572.5 x 229.2  r11_release_1_4.rst
+O1   ``gadolinite``           RTL        not run   not run   not run    not run   not run   as R11  as R11         o1_output_compare.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -148,6 +149,11 @@ layout and its log. M1's slack is the changed top's, for which see the
 release record. R11 is the release run of Release 1.4 (the ERRDROP top's line
 is the changed top's sign-off), and R12 a second clean build of the same
 commit, with the same bytes in all 36 files.
+
+O1 compared the output ports of Release 1.4's RTL and the working tree's in
+every case of the base, FREEZE and ERRDROP tops, cycle by cycle, and once with
+one output bit altered in the working tree's copy (run record *O1: output
+streams against Release 1.4*).
 
 From P5 on only the top changed, except in P8 and P9, which rebuilt every
 level in a separate build folder to try other partition clock trees and were
