@@ -842,7 +842,7 @@ partitions at full rate with a pass in 10 of its 12 blocks, so the lanes'
 gates are open in 94.6% of cycles and idle gating has little left to take.
 Every figure rests on the abstract SRAM models and is an estimate.
 
-Release 1.4 (run B1, on the layouts of run R11), in mW:
+Release 1.4 (run A1, on the layouts of run R11), in mW:
 
 ==============================  =======  ========  =======
 Group                           Slice    Gradient  Top own
@@ -864,7 +864,7 @@ holds a slice's coefficient requests in 55 to 59% of cycles, the error
 buffer's in 28 to 36% and the delay line's in 16 to 47%. Outside the macros
 the largest single users are the lane multipliers (3.26 mW a slice), the
 gradient's multipliers (3.10 mW), the top's bus repeaters and hold buffers
-(3.10 mW) and the lanes' operand and adder-tree registers (1.65 mW a slice).
+(3.12 mW) and the lanes' operand and adder-tree registers (1.65 mW a slice).
 
 Measures, with the saving predicted from the breakdown (mW):
 

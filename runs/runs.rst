@@ -97,6 +97,7 @@ R11  ``gadolinite_gradient``  release    +37.7     0         +12.9      not read
 R11  ``gadolinite``           release    +61.3     0         +18.2      not read  0         8,535   572.5 x 229.2  r11_release_1_4.rst
 R12  every level              GDS        not run   not run   not run    not read  not run   34,282  572.5 x 229.2  r11_release_1_4.rst
 O1   ``gadolinite``           RTL        not run   not run   not run    not run   not run   as R11  as R11         o1_output_compare.rst
+A1   every level              power      as R11    0         as R11     as R11    as R11    as R11  as R11         a1_power_breakdown.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -149,6 +150,10 @@ layout and its log. M1's slack is the changed top's, for which see the
 release record. R11 is the release run of Release 1.4 (the ERRDROP top's line
 is the changed top's sign-off), and R12 a second clean build of the same
 commit, with the same bytes in all 36 files.
+
+A1 read sign-off's power check on R11's layouts, on the workload and the
+partition_rotation runs, into groups, units, cells and clock gates (run record
+*A1: where Release 1.4's power goes*).
 
 O1 compared the output ports of Release 1.4's RTL and the working tree's in
 every case of the base, FREEZE and ERRDROP tops, cycle by cycle, and once with

@@ -250,7 +250,7 @@ def main():
         for _ in range(40):
             following = []
             for inst in layer:
-                for sink in fanout.get(inst, ()):
+                for sink in sorted(fanout.get(inst, ())):
                     if sink not in seen:
                         seen.add(sink)
                         following.append(sink)
