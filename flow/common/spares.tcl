@@ -149,27 +149,59 @@ foreach point [spares::grid $core_box $::env(SPARE_PITCH) $boxes] {
 }
 
 # REACH
-# Every register must have a cluster within the reach that the pitch was derived from.
-set farthest 0
-set farthest_name ""
-foreach inst [$block getInsts] {
-  if { ![regexp {^SDF} [[$inst getMaster] getName]] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [plan::microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
-  set y [plan::microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-  set nearest ""
-  foreach point $points {
-    set span [expr { abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) }]
-    if { $nearest eq "" || $span < $nearest } {
-      set nearest $span
+# Every register must have a cluster within the reach that the pitch was derived from. A grid point that a
+# macro pushed aside can leave a register out of reach, so the farthest register gets a cluster at the free
+# point nearest to it, until every register is within reach.
+proc spares::farthest { block points } {
+  set farthest 0
+  set farthest_inst ""
+  foreach inst [$block getInsts] {
+    if { ![regexp {^SDF} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [plan::microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set y [plan::microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    set nearest ""
+    foreach point $points {
+      set span [expr { abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) }]
+      if { $nearest eq "" || $span < $nearest } {
+        set nearest $span
+      }
+    }
+    if { $nearest > $farthest } {
+      set farthest $nearest
+      set farthest_inst [list [$inst getName] $x $y]
     }
   }
-  if { $nearest > $farthest } {
-    set farthest $nearest
-    set farthest_name [$inst getName]
+  return [list $farthest {*}$farthest_inst]
+}
+
+set added 0
+lassign [spares::farthest $block $points] farthest farthest_name x y
+while { $farthest > $::env(SPARE_REACH) && $added < 20 } {
+  set spot ""
+  for { set range 0 } { $range <= int($::env(SPARE_REACH)) && $spot eq "" } { incr range } {
+    for { set dx -$range } { $dx <= $range && $spot eq "" } { incr dx } {
+      foreach dy [lsort -unique [list [expr { $range - abs($dx) }] [expr { abs($dx) - $range }]]] {
+        set free_x [expr { $x + $dx }]
+        set free_y [expr { $y + $dy }]
+        if { $free_x > [lindex $core_box 0] && $free_x < [lindex $core_box 2] && $free_y > [lindex $core_box 1] \
+            && $free_y < [lindex $core_box 3] && ![spares::blocked $free_x $free_y $boxes] } {
+          set spot [list $free_x $free_y]
+          break
+        }
+      }
+    }
   }
+  if { $spot eq "" } {
+    break
+  }
+  lappend points $spot
+  incr added
+  utl::info FLW 1029 "Spare cluster added at [format {%.1f %.1f} {*}$spot] um for $farthest_name,\
+    [format %.1f $farthest] um from the grid's nearest cluster."
+  lassign [spares::farthest $block $points] farthest farthest_name x y
 }
 utl::info FLW 1027 "Farthest register from a spare cluster: [format %.1f $farthest] um ($farthest_name)."
 if { $farthest > $::env(SPARE_REACH) } {
