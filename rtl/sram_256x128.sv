@@ -28,7 +28,7 @@ module sram_256x128 (
     end
   end
 
-  // The address and data registers sit behind a gate, so the request, which is decided late
+  // The address register sits behind a gate, so the request, which is decided late
   // and far from the macro, drives one gate instead of every register's load enable.
   logic input_clk;
 
@@ -42,6 +42,20 @@ module sram_256x128 (
 
   always_ff @(posedge input_clk) begin
     address_q <= address;
+  end
+
+  // Write data is loaded for writes alone, since reads outnumber writes several times.
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(request && write),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_data_q <= write_data;
   end
 
