@@ -79,7 +79,7 @@ clean::
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth)
 
 # CONTINUOUS INTEGRATION
-# Model and cases, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at
+# Model and cases, the output comparison with Release 1.4's RTL, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at
 # every level and on the FREEZE and ERRDROP tops from their patched copies, the slice's flow through global
 # placement with its equivalence, floorplan, scan shift and Vt checks, and early sign-off at every level.
 CI_LEVELS := gadolinite gadolinite_slice gadolinite_gradient gadolinite_freeze gadolinite_errdrop
@@ -92,6 +92,7 @@ ci-function:
 	$(PYTHON) model/cases.py --check
 	$(MAKE) eco-source
 	$(foreach variant,$(ECO_VARIANTS),cd $(call eco_source,$(variant)) && $(PYTHON) -m pytest -q tests && cd $(CURDIR) &&) true
+	$(MAKE) compare-outputs
 	$(MAKE) four-state
 	$(MAKE) four-state TOP_VARIANT=base
 	for level in $(CI_LEVELS); do \
