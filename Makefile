@@ -79,9 +79,10 @@ clean::
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth)
 
 # CONTINUOUS INTEGRATION
-# Model and cases, the output comparison with Release 1.4's RTL, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at
-# every level and on the FREEZE and ERRDROP tops from their patched copies, the slice's flow through global
-# placement with its equivalence, floorplan, scan shift and Vt checks, and early sign-off at every level.
+# Model and cases, the output comparison with Release 1.4's RTL, the four-state reset check, the sign-off
+# command's lock, design, bench, coverage and mutant checks at every level and on the FREEZE and ERRDROP tops
+# from their patched copies, the slice's flow through global placement with its equivalence, floorplan, scan
+# shift and Vt checks, and early sign-off at every level.
 CI_LEVELS := gadolinite gadolinite_slice gadolinite_gradient gadolinite_freeze gadolinite_errdrop
 
 .PHONY: ci ci-function ci-layout
