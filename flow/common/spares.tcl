@@ -151,8 +151,26 @@ foreach point [spares::grid $core_box $::env(SPARE_PITCH) $boxes] {
 # REACH
 # Every register must have a cluster within the reach that the pitch was derived from. A grid point that a
 # macro pushed aside can leave a register out of reach, so the farthest register gets a cluster at the free
-# point nearest to it, until every register is within reach.
-proc spares::farthest { block points } {
+# point nearest to it, until every register is within reach. Global placement can leave a register over a
+# partition or a macro, and the legalizer will push it to the nearest edge, so it is measured from there.
+proc spares::outside { x y boxes } {
+  foreach pass {1 2 3} {
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if { !($x > $x0 && $x < $x1 && $y > $y0 && $y < $y1) } {
+        continue
+      }
+      set edges [lsort -real -index 0 [list [list [expr { $x - $x0 }] x [expr { $x0 - 0.5 }]] \
+        [list [expr { $x1 - $x }] x [expr { $x1 + 0.5 }]] [list [expr { $y - $y0 }] y [expr { $y0 - 0.5 }]] \
+        [list [expr { $y1 - $y }] y [expr { $y1 + 0.5 }]]]]
+      lassign [lindex $edges 0] span axis value
+      set $axis $value
+    }
+  }
+  return [list $x $y]
+}
+
+proc spares::farthest { block points boxes } {
   set farthest 0
   set farthest_inst ""
   foreach inst [$block getInsts] {
@@ -160,8 +178,8 @@ proc spares::farthest { block points } {
       continue
     }
     set box [$inst getBBox]
-    set x [plan::microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
-    set y [plan::microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    lassign [spares::outside [plan::microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+      [plan::microns [expr { ([$box yMin] + [$box yMax]) / 2 }]] $boxes] x y
     set nearest ""
     foreach point $points {
       set span [expr { abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) }]
@@ -178,7 +196,7 @@ proc spares::farthest { block points } {
 }
 
 set added 0
-lassign [spares::farthest $block $points] farthest farthest_name x y
+lassign [spares::farthest $block $points $boxes] farthest farthest_name x y
 while { $farthest > $::env(SPARE_REACH) && $added < 20 } {
   set spot ""
   for { set range 0 } { $range <= int($::env(SPARE_REACH)) && $spot eq "" } { incr range } {
@@ -201,9 +219,10 @@ while { $farthest > $::env(SPARE_REACH) && $added < 20 } {
   incr added
   utl::info FLW 1029 "Spare cluster added at [format {%.1f %.1f} {*}$spot] um for $farthest_name,\
     [format %.1f $farthest] um from the grid's nearest cluster."
-  lassign [spares::farthest $block $points] farthest farthest_name x y
+  lassign [spares::farthest $block $points $boxes] farthest farthest_name x y
 }
-utl::info FLW 1027 "Farthest register from a spare cluster: [format %.1f $farthest] um ($farthest_name)."
+utl::info FLW 1027 "Farthest register from a spare cluster: [format %.1f $farthest] um ($farthest_name at\
+  [format {%.1f %.1f} $x $y] um)."
 if { $farthest > $::env(SPARE_REACH) } {
   utl::error FLW 1028 "A register lies [format %.1f $farthest] um from the nearest spare cluster, beyond the\
     reach of $::env(SPARE_REACH) um."
