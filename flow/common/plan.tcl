@@ -8,6 +8,15 @@ namespace eval plan {
   variable margin 1.08            ;# die edge to core edge, four rows
   variable band_rows 5.4          ;# rows above and below the upright error-buffer macros
 
+  # The cores that 56% gave at RTL freeze (run P4), which fix the die's outline. Later RTL changes keep them,
+  # so the utilization moves instead.
+  variable frozen_core
+  array set frozen_core {
+    gadolinite_slice    {128.466 117.450}
+    gadolinite_gradient {80.568 95.040}
+  }
+  variable utilization_range {0.55 0.60}
+
   # A facing pair of macros shares one register channel. Its rows must stay at 14 um or more after the
   # 2 um halos, because shorter rows beside a macro get no tap cell.
   variable pair_channel 18.9
@@ -89,6 +98,22 @@ proc plan::band_height { } {
 }
 
 # Sets DIE_AREA and CORE_AREA for a partition whose core is core_width by core_height.
+# Keeps a partition's frozen core, and stops when its cells and macros no longer fit the plan's utilization.
+proc plan::frozen_partition_area { design area } {
+  variable frozen_core
+  variable utilization_range
+  lassign $frozen_core($design) core_width core_height
+  set share [expr { $area / ($core_width * $core_height) }]
+  utl::info FLW 903 [format "Frozen core %.3f x %.3f um holds the cells and macros at %.1f%%." $core_width \
+    $core_height [expr { 100 * $share }]]
+  lassign $utilization_range low high
+  if { $share < $low || $share > $high } {
+    utl::error FLW 904 [format "The cells and macros fill %.1f%% of the frozen core, outside %.0f to %.0f%%." \
+      [expr { 100 * $share }] [expr { 100 * $low }] [expr { 100 * $high }]]
+  }
+  set_partition_area $core_width $core_height
+}
+
 proc plan::set_partition_area { core_width core_height } {
   variable margin
   set core_width [snap_up $core_width 0.054]

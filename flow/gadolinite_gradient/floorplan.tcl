@@ -1,7 +1,8 @@
 source $::env(PROJECT_DIR)/flow/common/plan.tcl
 
 # GRADIENT SIZE
-# The gradient fills the height of the south band, so its width follows from its area.
+# The gradient fills the height of the south band, so its width follows from its area. That sized the core at
+# RTL freeze, and the frozen core is kept since.
 set area [plan::design_area]
 set core_area [expr { $area / $plan::utilization }]
 set core_height [expr { [plan::band_height] - 2 * $plan::margin }]
@@ -16,4 +17,4 @@ if { $core_width < $macro_pair + 20 } {
   utl::warn FLW 914 "Gradient core of $core_width um leaves under 20 um west of its macros."
 }
 
-plan::set_partition_area $core_width $core_height
+plan::frozen_partition_area gadolinite_gradient $area

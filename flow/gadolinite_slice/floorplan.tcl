@@ -3,6 +3,7 @@ source $::env(PROJECT_DIR)/flow/common/plan.tcl
 # SLICE SIZE
 # Four slices in a row with five channels, over the channel, the south band and the top's north and south
 # margins, must make a die of the plan's aspect. With core width w and core area A, that is a quadratic in w.
+# It sized the core at RTL freeze, and the frozen core is kept since.
 set area [plan::design_area]
 set core_area [expr { $area / $plan::utilization }]
 set margin $plan::margin
@@ -22,4 +23,4 @@ if { $core_width < $macro_row + 10 } {
   utl::warn FLW 911 "Slice core of $core_width um is narrow for its macro row of $macro_row um."
 }
 
-plan::set_partition_area $core_width $core_height
+plan::frozen_partition_area gadolinite_slice $area
