@@ -109,6 +109,71 @@ free because bins are at least two cycles apart. The specification's section
 Coefficient access and the update pass lists the cases in which a configuration
 access wins and the update is dropped.
 
+Lanes
+~~~~~
+
+Each lane forms one complex product W X of a 10-bit coefficient (wr, wi) and
+an 8-bit sample (xr, xi) with three real multipliers instead of four. The
+lane's common product xr (wr + wi) enters both parts: the real part is the
+common product less wi (xr + xi), and the imaginary part is the common product
+plus wr (xi - xr). The arithmetic is exact, so every sum and output bin is the
+same as with four multipliers.
+
+A three-product form needs a pre-addition on both operands, one on one side
+and two on the other. The two go on the sample side, where they sit ahead of
+the operand registers and cost no cycle. The one on the coefficient side is an
+11-bit adder between the coefficient select and the multiplier, in the product
+stage. The operand registers then hold three different fields of each sample,
+each driving one multiplier, and the duplicate copy of the samples is gone.
+On the routed slice at SS (the router's parasitics, without OCV), the product
+registers keep 36 ps and the sum and difference registers 106 ps, so the
+sample-side adders stay ahead of the operand registers.
+
+=====================  ====  =======================  ====================================
+Value                  Bits  Range                    Stage
+=====================  ====  =======================  ====================================
+xr + xi                9     -256 to 254              ahead of the operand register
+xi - xr                9     -255 to 255              ahead of the operand register
+wr + wi                11    -1024 to 1022            product stage, ahead of the multiplier
+xr (wr + wi)           19    -130,816 to 131,072      product register
+wi (xr + xi)           19    -130,816 to 131,072      product register
+wr (xi - xr)           18    -130,560 to 130,560      product register
+partial sum, 3 lanes   20    up to 393,216            partial register
+kind sum, 8 lanes      22    up to 1,048,576          kind register
+=====================  ====  =======================  ====================================
+
+The two 19-bit products reach 2^17 only when both of their operands are at
+their negative ends, and the kind sums of those two kinds reach 2^20 in the
+same case.
+
+Gradient products
+~~~~~~~~~~~~~~~~~
+
+The gradient forms E conj(X) for four inputs in each cycle of a pass, with a
+12-bit error (er, ei) and an 8-bit spectrum sample (xr, xi), in the same
+three-product form. The common product is xr (er + ei). The increment's real
+part is the common product plus ei (xi - xr), and its imaginary part is the
+common product less er (xr + xi). The spectrum hold is the pin register of
+``feed_data``, so nothing can stand ahead of it, and all three pre-additions
+are in the product stage: xr + xi and xi - xr (9 bits) after the spectrum hold,
+and er + ei (13 bits) after the channel select. On the routed gradient at SS,
+the product registers keep 25 ps, against 33 ps with four multipliers.
+
+=====================  ====  =======================
+Value                  Bits  Range
+=====================  ====  =======================
+er + ei                13    -4096 to 4094
+xr (er + ei)           21    -524,032 to 524,288
+er (xr + xi)           21    -524,032 to 524,288
+ei (xi - xr)           20    -522,240 to 522,240
+real, imaginary sum    21    unchanged
+=====================  ====  =======================
+
+The words for slices 2 and 3 are held for two cycles in two 128-bit registers.
+They cannot be computed two cycles later instead, because the product unit is
+busy in every cycle of a pass, and at a pass boundary the first bin for slices
+0 and 1 follows the last bin for slices 2 and 3 by two cycles.
+
 Pipeline and latency
 --------------------
 

@@ -1,34 +1,28 @@
-// Registered partial products of one complex lane.
+// Registered products of one complex lane, three real multipliers.
 module complex_multiplier (
   input  logic               clk,
-  input  logic [19:0]        coefficient,   // Q in [19:10], I in [9:0]
-  input  logic [15:0]        sample_real,   // copy for the wr products: Q in [15:8], I in [7:0]
-  input  logic [15:0]        sample_imag,   // copy for the wi products
-  output logic signed [17:0] wr_xr,
-  output logic signed [17:0] wi_xi,
-  output logic signed [17:0] wr_xi,
-  output logic signed [17:0] wi_xr
+  input  logic [19:0]        coefficient,        // Q in [19:10], I in [9:0]
+  input  logic signed [7:0]  sample_real,        // xr
+  input  logic signed [8:0]  sample_sum,         // xr + xi
+  input  logic signed [8:0]  sample_difference,  // xi - xr
+  output logic signed [18:0] common,             // xr (wr + wi)
+  output logic signed [18:0] real_term,          // wi (xr + xi), real part is common - real_term
+  output logic signed [17:0] imag_term           // wr (xi - xr), imaginary part is common + imag_term
 );
 
-  logic signed [9:0] wr;
-  logic signed [9:0] wi;
-  logic signed [7:0] xr_for_wr;
-  logic signed [7:0] xi_for_wr;
-  logic signed [7:0] xr_for_wi;
-  logic signed [7:0] xi_for_wi;
+  logic signed [9:0]  wr;
+  logic signed [9:0]  wi;
+  logic signed [10:0] weight_sum;
 
   assign wr = coefficient[9:0];
   assign wi = coefficient[19:10];
-  assign xr_for_wr = sample_real[7:0];
-  assign xi_for_wr = sample_real[15:8];
-  assign xr_for_wi = sample_imag[7:0];
-  assign xi_for_wi = sample_imag[15:8];
+  assign weight_sum = 11'(wr) + 11'(wi);
 
+  // common and real_term reach 2^17 at -128 (-1024) and -512 (-256), so they need 19 bits.
   always_ff @(posedge clk) begin
-    wr_xr <= 18'(wr) * 18'(xr_for_wr);
-    wi_xi <= 18'(wi) * 18'(xi_for_wi);
-    wr_xi <= 18'(wr) * 18'(xi_for_wr);
-    wi_xr <= 18'(wi) * 18'(xr_for_wi);
+    common <= 19'(sample_real) * 19'(weight_sum);
+    real_term <= 19'(wi) * 19'(sample_sum);
+    imag_term <= 18'(wr) * 18'(sample_difference);
   end
 
 endmodule

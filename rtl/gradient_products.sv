@@ -14,8 +14,9 @@ module gradient_products
 );
 
   localparam int INPUTS = IN_WIDTH / (2 * X_BITS);
-  localparam int PRODUCT_BITS = Y_BITS + X_BITS;
-  localparam int SUM_BITS = PRODUCT_BITS + 1;
+  localparam int COMMON_BITS = Y_BITS + X_BITS + 1;   // xr (er + ei) and er (xr + xi) reach 2^19
+  localparam int TERM_BITS = Y_BITS + X_BITS;         // ei (xi - xr)
+  localparam int SUM_BITS = Y_BITS + X_BITS + 1;
   localparam logic [W_BITS-1:0] INCREMENT_MAX = {1'b0, {(W_BITS - 1){1'b1}}};
   localparam logic [W_BITS-1:0] INCREMENT_MIN = {1'b1, {(W_BITS - 1){1'b0}}};
 
@@ -89,13 +90,10 @@ module gradient_products
 
   assign round = (SUM_BITS'(1) << step_round) >> 1;
 
-  // Exact 12x8 product
-  function automatic logic signed [PRODUCT_BITS-1:0] multiply(
-    input logic signed [Y_BITS-1:0] e,
-    input logic signed [X_BITS-1:0] x
-  );
-    return PRODUCT_BITS'(e) * PRODUCT_BITS'(x);
-  endfunction
+  // ERROR PRE-ADDITION
+  logic signed [Y_BITS:0] error_sum;
+
+  assign error_sum = (Y_BITS + 1)'(error_real) + (Y_BITS + 1)'(error_imag);
 
   // Step shift and saturation
   function automatic logic [W_BITS-1:0] scale(
@@ -111,31 +109,35 @@ module gradient_products
   endfunction
 
   // MULTIPLIERS
+  // E conj(X) with three real products: the real part is common + imag_term and the imaginary part
+  // common - real_term. Both parts fit SUM_BITS exactly.
   for (genvar i = 0; i < INPUTS; i++) begin : g_input
-    logic signed [X_BITS-1:0]       x_real;
-    logic signed [X_BITS-1:0]       x_imag;
-    logic signed [PRODUCT_BITS-1:0] er_xr;
-    logic signed [PRODUCT_BITS-1:0] ei_xi;
-    logic signed [PRODUCT_BITS-1:0] ei_xr;
-    logic signed [PRODUCT_BITS-1:0] er_xi;
-    logic signed [SUM_BITS-1:0]     real_sum;
-    logic signed [SUM_BITS-1:0]     imag_sum;
-    logic [W_BITS-1:0]              increment_real;
-    logic [W_BITS-1:0]              increment_imag;
+    logic signed [X_BITS-1:0]      x_real;
+    logic signed [X_BITS-1:0]      x_imag;
+    logic signed [X_BITS:0]        x_sum;         // xr + xi
+    logic signed [X_BITS:0]        x_difference;  // xi - xr
+    logic signed [COMMON_BITS-1:0] common;        // xr (er + ei)
+    logic signed [COMMON_BITS-1:0] real_term;     // er (xr + xi)
+    logic signed [TERM_BITS-1:0]   imag_term;     // ei (xi - xr)
+    logic signed [SUM_BITS-1:0]    real_sum;
+    logic signed [SUM_BITS-1:0]    imag_sum;
+    logic [W_BITS-1:0]             increment_real;
+    logic [W_BITS-1:0]             increment_imag;
 
     assign x_real = spectrum[2*X_BITS*i +: X_BITS];
     assign x_imag = spectrum[2*X_BITS*i + X_BITS +: X_BITS];
+    assign x_sum = (X_BITS + 1)'(x_real) + (X_BITS + 1)'(x_imag);
+    assign x_difference = (X_BITS + 1)'(x_imag) - (X_BITS + 1)'(x_real);
 
     always_ff @(posedge product_clk) begin
-      er_xr <= multiply(error_real, x_real);
-      ei_xi <= multiply(error_imag, x_imag);
-      ei_xr <= multiply(error_imag, x_real);
-      er_xi <= multiply(error_real, x_imag);
+      common <= COMMON_BITS'(x_real) * COMMON_BITS'(error_sum);
+      real_term <= COMMON_BITS'(error_real) * COMMON_BITS'(x_sum);
+      imag_term <= TERM_BITS'(error_imag) * TERM_BITS'(x_difference);
     end
 
     always_ff @(posedge sum_clk) begin
-      real_sum <= SUM_BITS'(er_xr) + SUM_BITS'(ei_xi) + round;
-      imag_sum <= SUM_BITS'(ei_xr) - SUM_BITS'(er_xi) + round;
+      real_sum <= SUM_BITS'(common) + SUM_BITS'(imag_term) + round;
+      imag_sum <= SUM_BITS'(common) - SUM_BITS'(real_term) + round;
     end
 
     always_ff @(posedge word_clk) begin

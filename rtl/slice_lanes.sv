@@ -17,7 +17,7 @@ module slice_lanes
   output logic [23:0]      channel_data     // Q in [23:12], I in [11:0]
 );
 
-  localparam int KINDS = 4;                 // wr*xr, wi*xi, wr*xi, wi*xr
+  localparam int KINDS = 3;                 // xr (wr + wi), wi (xr + xi), wr (xi - xr)
 
   // BIN PIPELINE
   logic [12:6]      valid;
@@ -57,15 +57,22 @@ module slice_lanes
   // LANE OPERANDS
   // Partitions at or above the active count get zero samples and a zero coefficient, so stale
   // read data and unused spectra never reach the sum. Each lane has its own select flops to
-  // keep the coefficient multiplexer off a high-fanout net, and each sample is held twice so
-  // that one copy drives two of the four multipliers.
+  // keep the coefficient multiplexer off a high-fanout net. The sample side of the three-multiplier
+  // product is added here, ahead of the operand registers, so each operand bit drives one multiplier.
   logic                   operand_clk;
-  logic [3:0]             loading;        // partitions whose words feed the lanes next
-  logic [127:0]           sample;         // for the real coefficient parts
-  logic [127:0]           sample_copy;    // the same, for the imaginary parts
-  logic [LANES-1:0][1:0]  select;         // phase B word, phase A word
+  logic [3:0]             loading;                    // partitions whose words feed the lanes next
+  logic [LANES-1:0][15:0] lane_sample;                // Q in [15:8], I in [7:0]
+  logic signed [7:0]      sample_real [LANES];        // xr
+  logic signed [8:0]      sample_sum [LANES];         // xr + xi
+  logic signed [8:0]      sample_difference [LANES];  // xi - xr
+  logic [LANES-1:0][1:0]  select;                     // phase B word, phase A word
 
   assign loading = valid[8] ? {active[8] == 2'd3, active[8][1], 2'b00} : {2'b00, active[7] != 2'd0, 1'b1};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_sample
+    assign lane_sample[lane] = staged[64*(lane / 4) + 16*(lane % 4) +: 16]
+                             & {16{loading[lane / 4] || loading[lane / 4 + 2]}};
+  end
 
   clock_gate u_operand_gate (
     .clk(clk),
@@ -76,18 +83,17 @@ module slice_lanes
   );
 
   always_ff @(posedge operand_clk) begin
-    sample[63:0] <= staged[63:0] & {64{loading[0] || loading[2]}};
-    sample[127:64] <= staged[127:64] & {64{loading[1] || loading[3]}};
-    sample_copy[63:0] <= staged[63:0] & {64{loading[0] || loading[2]}};
-    sample_copy[127:64] <= staged[127:64] & {64{loading[1] || loading[3]}};
     for (int lane = 0; lane < LANES; lane++) begin
+      sample_real[lane] <= lane_sample[lane][7:0];
+      sample_sum[lane] <= 9'($signed(lane_sample[lane][7:0])) + 9'($signed(lane_sample[lane][15:8]));
+      sample_difference[lane] <= 9'($signed(lane_sample[lane][15:8])) - 9'($signed(lane_sample[lane][7:0]));
       select[lane] <= {loading[lane / 4 + 2], loading[lane / 4]};
     end
   end
 
   // PRODUCTS
   logic                     product_clk;
-  logic signed [17:0]       product [KINDS][LANES];
+  logic signed [18:0]       product [KINDS][LANES];
 
   clock_gate u_product_gate (
     .clk(clk),
@@ -109,19 +115,22 @@ module slice_lanes
     complex_multiplier u_multiplier (
       .clk(product_clk),
       .coefficient(weight),
-      .sample_real(sample[64*GROUP + 16*INPUT +: 16]),
-      .sample_imag(sample_copy[64*GROUP + 16*INPUT +: 16]),
-      .wr_xr(product[0][lane]),
-      .wi_xi(product[1][lane]),
-      .wr_xi(product[2][lane]),
-      .wi_xr(product[3][lane])
+      .sample_real(sample_real[lane]),
+      .sample_sum(sample_sum[lane]),
+      .sample_difference(sample_difference[lane]),
+      .common(product[0][lane]),
+      .real_term(product[1][lane]),
+      .imag_term(product[2][lane][17:0])
     );
+
+    assign product[2][lane][18] = product[2][lane][17];
   end
 
   // PARTIAL SUMS
-  // Three-input adds only: lanes 0 to 2, 3 to 5 and 6 to 7 of each product kind.
+  // Three-input adds only: lanes 0 to 2, 3 to 5 and 6 to 7 of each product kind. A product lies in
+  // [-130816, 131072], so 20 bits hold each partial exactly.
   logic                     partial_clk;
-  logic signed [18:0]       partial [KINDS][3];
+  logic signed [19:0]       partial [KINDS][3];
 
   clock_gate u_partial_gate (
     .clk(clk),
@@ -133,15 +142,16 @@ module slice_lanes
 
   always_ff @(posedge partial_clk) begin
     for (int k = 0; k < KINDS; k++) begin
-      partial[k][0] <= 19'(product[k][0]) + 19'(product[k][1]) + 19'(product[k][2]);
-      partial[k][1] <= 19'(product[k][3]) + 19'(product[k][4]) + 19'(product[k][5]);
-      partial[k][2] <= 19'(product[k][6]) + 19'(product[k][7]);
+      partial[k][0] <= 20'(product[k][0]) + 20'(product[k][1]) + 20'(product[k][2]);
+      partial[k][1] <= 20'(product[k][3]) + 20'(product[k][4]) + 20'(product[k][5]);
+      partial[k][2] <= 20'(product[k][6]) + 20'(product[k][7]);
     end
   end
 
   // KIND SUMS
+  // Eight lanes of the first two kinds reach 2^20, so each kind sum has 22 bits.
   logic                     kind_clk;
-  logic signed [20:0]       kind_sum [KINDS];
+  logic signed [21:0]       kind_sum [KINDS];
 
   clock_gate u_kind_gate (
     .clk(clk),
@@ -153,7 +163,7 @@ module slice_lanes
 
   always_ff @(posedge kind_clk) begin
     for (int k = 0; k < KINDS; k++) begin
-      kind_sum[k] <= 21'(partial[k][0]) + 21'(partial[k][1]) + 21'(partial[k][2]);
+      kind_sum[k] <= 22'(partial[k][0]) + 22'(partial[k][1]) + 22'(partial[k][2]);
     end
   end
 
@@ -164,8 +174,8 @@ module slice_lanes
 
   always_ff @(posedge clk) begin
     if (valid[11]) begin
-      phase_a_real <= 22'(kind_sum[0]) - 22'(kind_sum[1]) + 22'sd32;
-      phase_a_imag <= 22'(kind_sum[2]) + 22'(kind_sum[3]) + 22'sd32;
+      phase_a_real <= kind_sum[0] - kind_sum[1] + 22'sd32;
+      phase_a_imag <= kind_sum[0] + kind_sum[2] + 22'sd32;
     end
   end
 
@@ -181,7 +191,7 @@ module slice_lanes
   logic signed [16:0] scaled_imag;
 
   assign scaled_real = 17'((23'(kind_sum[0]) - 23'(kind_sum[1]) + 23'(phase_a_real)) >>> 6);
-  assign scaled_imag = 17'((23'(kind_sum[2]) + 23'(kind_sum[3]) + 23'(phase_a_imag)) >>> 6);
+  assign scaled_imag = 17'((23'(kind_sum[0]) + 23'(kind_sum[2]) + 23'(phase_a_imag)) >>> 6);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
