@@ -986,6 +986,54 @@ count four slices and the gradient. The predicted savings are 27% of the
 slice's power above the assumed macro figure, 42% of the gradient's and 34% of
 the whole block's.
 
+Downsizing
+~~~~~~~~~~
+
+After routing, every level goes through a downsizing stage
+(``flow/common/downsize.tcl``) before its final report. A logic cell whose
+worst setup slack at SS stays above a margin takes a higher threshold, and it
+can also take a smaller drive of its own function. The margin keeps room for a
+later metal-only change. The spare plan (section Spare cells) allows 33 ps at
+SS for each connection from the logic to a spare, and a change joins a path
+through at most two such connections, so a path needs 66 ps to take one. The
+ERRDROP change spends about 38 ps in its two spares on its worst path (run
+M1), which fits. The margin is therefore 66 ps at SS, and a swap is kept only
+while every path through the cell keeps it.
+
+The stage leaves these cells as they are:
+
+* flops, clock gates and every cell of the clock network, which stay LVT
+* spare cells, dont_touch cells and tie cells
+* the cells between a port, a macro pin or a partition pin and the nearest
+  register, which carry the port budgets, the stations and the timing views
+
+A swap is checked at SS with every other swap in place. The cell's own paths
+must keep the margin, every driver of its inputs and every cell that it drives
+must keep its slack or the margin, whichever is lower, and no slew,
+capacitance or fanout limit may break. The timer takes the worst slew of a
+cell's inputs to its output, so a swap can still slow a critical path that
+merges downstream. Each endpoint under the margin must therefore keep its
+slack before the stage, and every other endpoint the margin, and the swaps in
+the fan-in of an endpoint that breaks this rule go back. Cells with a hold
+slack under 20 ps at FF, and the cells that they drive, are left alone.
+
+Each corner is timed in a session of its own, because two corners in one
+session mix their clock latencies. The stage fails if the worst setup slack at
+SS falls, if an endpoint breaks the rule above (both read at the report's 0.1
+ps), if the worst hold slack at FF falls, or if a hold slack at FF turns
+negative or falls where it was negative before. The last case is there for the
+top, where the flow's own port constraints leave the path from ``rst_n`` to
+``in_ready`` at about -15 ps of hold (sign-off times the ports by their
+budgets and passes them).
+
+A new threshold keeps the cell's footprint and pins, so the routing stays as it
+is. A smaller drive moves the pins, and the nets of those cells must be routed
+again. On the slice that route took up to 1.8 ps from port paths under the
+margin whose own cells had not changed, which the rule above does not allow,
+and resizing saved no more power than the threshold swaps alone (run D1). The stage therefore swaps
+thresholds only (``DOWNSIZE_SIZES = 0`` in ``flow/layout.mk``), and resizing
+with its incremental route is kept as an option.
+
 Budgets
 -------
 

@@ -28,6 +28,15 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Partitions whose views the top places.
 LAYOUT_BLOCKS_gadolinite := gadolinite_slice gadolinite_gradient
 
+# DOWNSIZING SETTINGS
+# Cells that keep more setup slack at SS than the margin for a later metal-only change take a higher
+# threshold on the routed database. DOWNSIZE_SIZES=1 also lets them take a smaller drive, whose nets are then
+# routed again (plan, section Downsizing).
+DOWNSIZE_MARGIN := 66
+DOWNSIZE_ROUTE_GUARD := 5
+DOWNSIZE_HOLD_GUARD := 20
+DOWNSIZE_SIZES ?= 0
+
 # LEVEL RULES
 # Each stage writes its database under build/LEVEL and is redone when its input or the content of one of its
 # own scripts changes, so a change restarts the flow from the stage that it affects.
@@ -133,11 +142,18 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_2_route.odb
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb
 	$$(call layout_flow,$(1)) do-5_route do-5_route.sdc
 
+# DOWNSIZING
+# The stage writes the database that the final stage reads, in place of the flow's fill step, which this kit
+# does not use.
+$$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_RESULTS)/5_route.odb \
+    $(call content,flow/common/downsize.tcl flow/common/downsize_corner.tcl)
+	$$(call layout_flow,$(1)) do-6_1_fill.sdc do-6_final.sdc
+	$$(call layout_flow,$(1)) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/common/downsize.tcl RUN_LOG_NAME_STEM=6_0_downsize \
+	  DOWNSIZE_MARGIN=$$(DOWNSIZE_MARGIN) DOWNSIZE_ROUTE_GUARD=$$(DOWNSIZE_ROUTE_GUARD) \
+	  DOWNSIZE_HOLD_GUARD=$$(DOWNSIZE_HOLD_GUARD) DOWNSIZE_SIZES=$$(DOWNSIZE_SIZES) run
+
 # FINAL
 # The final report writes the database, DEF, netlist and parasitics, and the GDS is streamed from that DEF.
-$$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_RESULTS)/5_route.odb
-	$$(call layout_flow,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/6_1_fill.odb $(call content,flow/common/final_rc.tcl)
 	$$(call layout_flow,$(1)) do-6_report
 
