@@ -33,6 +33,11 @@ for result in results:
         continue
     print(f"{result['mode']:6s} {result['corner']:7s} {result['setup_slack']:>11s} {result['setup_tns']:>9s} "
           f"{result['hold_slack']:>10s} {result['hold_tns']:>9s}")
+    if int(result["unannotated_loaded"]):
+        listing = pathlib.Path(result["dir"]) / "unannotated.tsv"
+        loaded = [line.split("\t")[1] for line in listing.read_text().splitlines() if line.startswith("loaded\t")]
+        failures.append(f"{name}: {len(loaded)} drivers with loads have no parasitics, such as {loaded[0]}, "
+                        f"see {listing}")
     if int(result["partial_drivers"]):
         failures.append(f"{name}: {result['partial_drivers']} drivers reach loads outside their parasitics, "
                         f"see {result['dir']}/annotation.rpt")
@@ -44,7 +49,9 @@ for result in results:
 print()
 for result in results:
     if not result["errors"]:
-        print(f"{result['mode']}/{result['corner']}: {result['unannotated_drivers']} drivers without parasitics, "
+        print(f"{result['mode']}/{result['corner']}: {result['unannotated_drivers']} drivers without parasitics "
+              f"({result['unannotated_spare']} open spare outputs, {result['unannotated_open']} open outputs of "
+              f"other cells, {result['unannotated_loaded']} with loads), "
               f"{result['partial_drivers']} with loads past a partition pin")
         print(f"{result['mode']}/{result['corner']}: worst setup {result['setup_start']} -> {result['setup_end']}, "
               f"worst hold {result['hold_start']} -> {result['hold_end']}; paths in {result['dir']}")
