@@ -996,9 +996,11 @@ can also take a smaller drive of its own function. The margin keeps room for a
 later metal-only change. The spare plan (section Spare cells) allows 33 ps at
 SS for each connection from the logic to a spare, and a change joins a path
 through at most two such connections, so a path needs 66 ps to take one. The
-ERRDROP change spends about 38 ps in its two spares on its worst path (run
-M1), which fits. The margin is therefore 66 ps at SS, and a swap is kept only
-while every path through the cell keeps it.
+margin is therefore 66 ps at SS, and a swap is kept only while every path
+through the cell keeps it. Note that this is a floor. With the final report's
+parasitics, ERRDROP's two spares and their wires take 111 ps on its worst
+path on the downsized top and 140 ps on Release 1.4's, which still met with
++60.2 and +39.7 ps (run D1).
 
 The stage leaves these cells as they are:
 

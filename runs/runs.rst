@@ -98,6 +98,9 @@ R11  ``gadolinite``           release    +61.3     0         +18.2      not read
 R12  every level              GDS        not run   not run   not run    not read  not run   34,282  572.5 x 229.2  r11_release_1_4.rst
 O1   ``gadolinite``           RTL        not run   not run   not run    not run   not run   as R11  as R11         o1_output_compare.rst
 A1   every level              power      as R11    0         as R11     as R11    as R11    as R11  as R11         a1_power_breakdown.rst
+D1   ``gadolinite_slice``     downsize   +4.7      0         +5.1       not read  0         16,708  128.5 x 117.5  d1_downsizing.rst
+D1   ``gadolinite_gradient``  downsize   +38.3     0         +12.9      not read  0         9,039   80.6 x 95.0    d1_downsizing.rst
+D1   ``gadolinite``           downsize   not run   not run   not run    not read  not run   8,535   572.5 x 229.2  d1_downsizing.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -159,6 +162,11 @@ O1 compared the output ports of Release 1.4's RTL and the working tree's in
 every case of the base, FREEZE and ERRDROP tops, cycle by cycle, and once with
 one output bit altered in the working tree's copy (run record *O1: output
 streams against Release 1.4*).
+
+D1 added the downsizing stage after routing on the Release 1.4 build
+(``d1_downsizing.rst``). Its partition lines are sign-off's slack, electrical
+and DRC checks alone. Its top was laid out again on the partitions' new views,
+with both ECOs, and was not signed off.
 
 From P5 on only the top changed, except in P8 and P9, which rebuilt every
 level in a separate build folder to try other partition clock trees and were
