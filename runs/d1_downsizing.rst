@@ -123,6 +123,30 @@ spare plan is therefore well under what a spare NOR2 costs with its wires at
 SS, and the 66 ps margin does not by itself leave room for a change like
 ERRDROP.
 
+Checks of the stage
+-------------------
+
+* ``FLW-1141`` (setup) stopped the first trials and the resizing trial above.
+* ``FLW-1142`` (hold) stopped the first build of the top, whose flow
+  constraints already gave ``in_ready`` -14.7 ps of hold at FF before the
+  stage. The rule now allows a hold miss that stood before at the same slack.
+* ``FLW-1143`` (electrical) stopped a run on a scratch copy of the slice whose
+  constraints had a 40 ps slew limit added: 62 new violations were left after
+  261 swaps went back, because a slower slew can also break the limit one cell
+  further on.
+* ``FLW-1140`` (routing violations after the reroute) was not seen to fail.
+
+Flat timing now lists every driver read without parasitics and fails on one
+with a load. With one net's block deleted from a scratch copy of the slice's
+SPEF it failed at every mode and corner::
+
+    FAIL: func/slow: 4 drivers with loads have no parasitics, such as u_slice0/_12320_/Y
+
+On the downsized layouts it read 3,995 such drivers, 3,658 open outputs of
+spare cells and 337 open outputs of other cells (223 slice output buffers
+whose top nets were taken out, unused full-adder and SRAM outputs), and none
+with a load.
+
 Not checked
 -----------
 
