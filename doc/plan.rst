@@ -1032,9 +1032,10 @@ A new threshold keeps the cell's footprint and pins, so the routing stays as it
 is. A smaller drive moves the pins, and the nets of those cells must be routed
 again. On the slice that route took up to 1.8 ps from port paths under the
 margin whose own cells had not changed, which the rule above does not allow,
-and resizing saved no more power than the threshold swaps alone (run D1). The stage therefore swaps
-thresholds only (``DOWNSIZE_SIZES = 0`` in ``flow/layout.mk``), and resizing
-with its incremental route is kept as an option.
+and resizing saved no more power than the threshold swaps alone (run D1).
+The stage therefore swaps thresholds only (``DOWNSIZE_SIZES = 0`` in
+``flow/layout.mk``), and resizing with its incremental route is kept as an
+option.
 
 Budgets
 -------
