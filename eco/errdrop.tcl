@@ -321,7 +321,10 @@ if { [llength $moved] > 0 } {
 # TIMING OF THE CHANGE
 # The counter's registers are timed on extracted wires at both corners, and the stage fails on a miss or
 # on any slew, capacitance or fanout violation rather than repairing cells that the change did not touch.
+# The timer sees the extracted wires only once they are written and read back.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file rootname $::env(ECO_REPORT)].spef
+read_spef [file rootname $::env(ECO_REPORT)].spef
 set_propagated_clock [all_clocks]
 set endpoints {}
 foreach register $counter {
