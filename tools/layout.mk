@@ -20,6 +20,8 @@ LAYOUT_FLOW_OPTIONS += 'CTS_ARGS=-keep_tree'
 LAYOUT_TOOL_CTS_HOOK := $(LAYOUT_ROOT)/tools/cts_settings.tcl
 LAYOUT_TOOL_ROUTE_HOOK := $(LAYOUT_ROOT)/tools/routed_repair.tcl
 LAYOUT_FLOW_OPTIONS += LAYOUT_TOOL_CTS_HOOK=$(LAYOUT_TOOL_CTS_HOOK) POST_DETAIL_ROUTE_TCL=$(LAYOUT_TOOL_ROUTE_HOOK)
+# A level whose own hook follows the repair sources it through this name.
+LAYOUT_FLOW_OPTIONS += LAYOUT_TOOL_ROUTE_HOOK=$(LAYOUT_TOOL_ROUTE_HOOK)
 
 # The clock trunk is held to its layers by the router's own per-net setting, from the tree on.
 LAYOUT_TOOL_CLOCK_HOOK := $(LAYOUT_ROOT)/tools/clock_layers.tcl
