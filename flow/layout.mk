@@ -22,7 +22,7 @@ final_results = $(call layout_work,$(1))/results/asap7/$(1)/$(if $(filter gadoli
 # constraints as they stand.
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(call layout_work,$(1)) \
-  LAYOUT_BUILD=$(abspath $(BUILD)) $(LAYOUT_FLOW_OPTIONS) NUM_CORES=$(call layout_threads,$(1)) \
+  LAYOUT_BUILD=$(abspath $(BUILD)) $(LAYOUT_FLOW_OPTIONS) $(LAYOUT_LEVEL_OPTIONS_$(1)) NUM_CORES=$(call layout_threads,$(1)) \
   -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc
 
 # Partitions whose views the top places.
@@ -36,6 +36,9 @@ DOWNSIZE_MARGIN := 66
 DOWNSIZE_ROUTE_GUARD := 5
 DOWNSIZE_HOLD_GUARD := 20
 DOWNSIZE_SIZES ?= 0
+
+# The top places its bus cells again after the repair on extracted wires, which comes with detailed routing.
+LAYOUT_LEVEL_OPTIONS_gadolinite := POST_DETAIL_ROUTE_TCL=$(LAYOUT_ROOT)/flow/gadolinite/detail_route.tcl
 
 # LEVEL RULES
 # Each stage writes its database under build/LEVEL and is redone when its input or the content of one of its
@@ -75,8 +78,7 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_
 # FLOORPLAN
 $$($(1)_RESULTS)/2_1_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_LEVEL_SCRIPTS) \
     $(call content,flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/common/pins.tcl flow/common/scan_swap.tcl \
-    flow/common/route_layers.tcl $(wildcard flow/$(1)/route_layers.tcl flow/$(1)/bus_routes.tcl) \
-    $(if $(wildcard flow/$(1)/bus_routes.tcl),$(LAYOUT_TOOL_BUS_HOOK)))
+    flow/common/route_layers.tcl)
 	$$(call layout_flow,$(1)) do-2_1_floorplan
 
 $$($(1)_RESULTS)/2_2_floorplan_macro.odb: $$($(1)_RESULTS)/2_1_floorplan.odb \
@@ -105,11 +107,13 @@ $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/3_2_place_iop.odb \
 	$$(call layout_flow,$(1)) do-3_3_place_gp
 
 $$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb \
-    $(call content,flow/common/pin_registers.tcl)
+    $(call content,flow/common/pin_registers.tcl $(wildcard flow/$(1)/resize.tcl flow/$(1)/bus_cells.tcl \
+    flow/$(1)/bus_routes.tcl) $(if $(wildcard flow/$(1)/bus_routes.tcl),$(LAYOUT_TOOL_BUS_HOOK)))
 	$$(call layout_flow,$(1)) do-3_4_place_resized
 
 $$($(1)_RESULTS)/3_5_place_dp.odb: $$($(1)_RESULTS)/3_4_place_resized.odb \
-    $(call content,flow/common/legalize.tcl flow/common/spare_gates.tcl flow/common/place_check.tcl)
+    $(call content,flow/common/legalize.tcl flow/common/spare_gates.tcl flow/common/place_check.tcl \
+    $(wildcard flow/$(1)/detail_place.tcl))
 	$$(call layout_flow,$(1)) do-3_5_place_dp
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_5_place_dp.odb
@@ -130,10 +134,11 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/4_1_cts.odb
 # Global routing stops the flow on overflow, and its closing hook stops it where setup is far from met, so
 # detailed routing starts only on a route that can close.
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb \
-    $(call content,flow/common/route_layers.tcl flow/common/route_gate.tcl)
+    $(call content,flow/common/route_layers.tcl flow/common/route_gate.tcl $(wildcard flow/$(1)/global_route.tcl))
 	$$(call layout_flow,$(1)) do-5_1_grt
 
-$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $(call content,$(LAYOUT_TOOL_ROUTE_HOOK))
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb \
+    $(call content,$(LAYOUT_TOOL_ROUTE_HOOK) $(wildcard flow/$(1)/detail_route.tcl))
 	$$(call layout_flow,$(1)) do-5_2_route
 
 $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_2_route.odb

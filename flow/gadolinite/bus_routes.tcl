@@ -6,7 +6,7 @@
 namespace eval bus_routes {
   variable table {
     {spectra M5-M7 {
-      {source {^u_delay_line\.spec_(valid|first|bin|update|part|leak|active|data)(\[|$)}}
+      {source {^u_delay_line\.spec_(valid|first|bin|update|part|leak|active|data)(\[|\$|$)}}
       {station {^u_west_spec_(control|data)\.data_out}}
       {pin {^u_slice[0-3]$} {^spec_(in|out)_}}}}
     {result M6-M7 {
@@ -15,18 +15,18 @@ namespace eval bus_routes {
       {station {^u_output_port\.out_(valid|kind|first|data)}}
       {port {^out_}}}}
     {configuration M4-M5 {
-      {source {^u_config_unit\.beat_(valid|hop|op|part|bin)(\[|$)}}
+      {source {^u_config_unit\.beat_(valid|hop|op|part|bin)(\[|\$|$)}}
       {source {^u_word_pipeline\.data_edge3}}
       {station {^u_west_cfg_(control|data)\.data_out}}
       {pin {^u_slice[0-3]$} {^cfg_(in|out)_}}}}
     {feed M5-M6 {
-      {source {^u_pass_scheduler\.feed_(valid|bin|half|pair|step)(\[|$)}}
+      {source {^u_pass_scheduler\.feed_(valid|bin|half|pair|step)(\[|\$|$)}}
       {source {^u_delay_line\.feed_data}}
       {station {^u_feed_(control|data)_station\.data_out}}
       {pin {^u_gradient$} {^feed_}}}}
     {error M4-M5 {
       {port {^err_}}
-      {station {^u_input_port\.error_(valid|first|data)(\[|$)}}
+      {station {^u_input_port\.error_(valid|first|data)(\[|\$|$)}}
       {station {^u_error_(control|data)_station\.data_out}}
       {pin {^u_gradient$} {^err_}}}}
     {increment0 M6-M7 {

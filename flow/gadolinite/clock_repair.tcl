@@ -13,3 +13,7 @@ foreach chain $::env(SCAN_CHAINS) {
 }
 global_connect
 detailed_placement
+
+# BUS CELLS
+source $::env(PROJECT_DIR)/flow/gadolinite/bus_cells.tcl
+bus_cells::stage clock_tree

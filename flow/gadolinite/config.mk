@@ -69,8 +69,21 @@ export SPARE_DENSE_REGISTERS = u_config_unit.packet_state* u_config_unit.delay* 
 # of the top region.
 export PIN_REGISTER_PORTS = in_ready
 export PRE_RESIZE_TCL = $(COMMON_DIR)/pin_registers.tcl
+export POST_RESIZE_TCL = $(LEVEL_DIR)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/legalize.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/spare_gates.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/detail_place.tcl
+
+# BUS CELLS
+# After each stage that adds or moves cells, a repeater of a bus stands within BUS_CELL_BESIDE of the station
+# register, partition pin or port that ends its hop, unless it stands BUS_CELL_HAUL or more along the hop. A
+# net between such a cell and its end then stays under the 7.3 um that a piece may run off the bus's layers
+# near a pin (plan, Bus plan), while the router takes a haul of 20 um or more up to the bus's layers. The
+# last three are the bus plan check's own allowances.
+export BUS_CELL_BESIDE = 6
+export BUS_CELL_HAUL = 20
+export BUS_WIRE_ALLOWANCE = 7.3
+export BUS_PIN_BAND = 2.0
+export BUS_PORT_BAND = 3.08
 
 # CLOCK TREE AND REPAIR
 # The tree is built by the project's own scripts: a trunk from the port to a node at each partition's pin and
@@ -109,8 +122,8 @@ export ROUTED_SETUP_MARGIN = 0
 
 # GLOBAL ROUTING
 # Detailed routing starts only from a global route within 30 ps of setup.
-export FASTROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_gate.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 export ROUTE_SETUP_FLOOR = 30
 
 # FINISHING
