@@ -27,6 +27,7 @@ LAYOUT_FLOW_OPTIONS += LAYOUT_TOOL_ROUTE_HOOK=$(LAYOUT_TOOL_ROUTE_HOOK)
 LAYOUT_TOOL_CLOCK_HOOK := $(LAYOUT_ROOT)/tools/clock_layers.tcl
 LAYOUT_FLOW_OPTIONS += LAYOUT_TOOL_CLOCK_HOOK=$(LAYOUT_TOOL_CLOCK_HOOK)
 
-# The plan's buses are held to their layers by the router's own per-net setting, from the floorplan on.
+# The plan's buses are held to their layers by the router's own per-net setting, from the repair after
+# placement on.
 LAYOUT_TOOL_BUS_HOOK := $(LAYOUT_ROOT)/tools/bus_layers.tcl
 LAYOUT_FLOW_OPTIONS += LAYOUT_TOOL_BUS_HOOK=$(LAYOUT_TOOL_BUS_HOOK)
