@@ -464,8 +464,26 @@ with the track counts from the top's floorplan:
   anyway. The result chain turns in the 12 um east strip, from the slice's
   pin heights to the output pins, on M7.
 
-Each bus is given its layer range in the layout from the floorplan on, so that
-repair buffers on it keep the range (``flow/gadolinite/bus_routes.tcl``).
+Each bus is given its layer range in the layout once global placement is
+done, since ranges held from the floorplan on steer the placer
+(``flow/gadolinite/bus_routes.tcl`` finds the nets). After every stage that
+adds or moves cells (the repair after placement, detailed placement, the
+repair after the clock tree, the repair at global routing and the repair on
+extracted wires after detailed routing) the flow finds the bus nets again and
+gives new ones their range. It then moves every repeater of a bus that stands
+between 6 and 20 um from the station register, partition pin or port that
+ends its hop to that end, and legalizes the moved cells with all others held.
+A cell that finds no free site near its end is moved once more, with its
+neighbours free to give way (``flow/gadolinite/bus_cells.tcl``). A net of 6 um or less cannot hold a piece
+over the allowance below, and a haul of 20 um or more is routed on the bus's
+layers. Hold buffers on a bus within 20 um of the register that they pad are
+therefore placed beside it. The flow stops at the first stage where a repeater
+is still off its place, and after detailed routing also where a piece of bus
+wire breaks the allowance below. Port registers are left where placement puts
+them: drawn to their pins, the output port registers took the result logic's
+nets through the corner between slice 3 and the gradient, and the top did not
+route (run B2).
+
 ``make bus-plan`` reads the routed top and fails on any piece of a bus's wire
 longer than 7.3 um on another layer. Shorter pieces are pin access: the top's
 M5 and M6 supply straps and their via stacks block the layers below them at a
