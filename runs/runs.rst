@@ -101,7 +101,7 @@ A1   every level              power      as R11    0         as R11     as R11  
 D1   ``gadolinite_slice``     downsize   +4.7      0         +5.1       not read  0         16,708  128.5 x 117.5  d1_downsizing.rst
 D1   ``gadolinite_gradient``  downsize   +38.3     0         +12.9      not read  0         9,039   80.6 x 95.0    d1_downsizing.rst
 D1   ``gadolinite``           downsize   not run   not run   not run    not read  not run   8,535   572.5 x 229.2  d1_downsizing.rst
-B2   ``gadolinite``           GDS        not run   not run   not run    not read  not run   8,535   572.5 x 229.2  b1_bus_plan.rst
+B2   ``gadolinite``           GDS        not run   not run   not run    not read  not run   8,535   572.5 x 229.2  b2_bus_plan.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -171,7 +171,7 @@ with both ECOs, and was not signed off.
 
 B2 laid out the top again with its bus cells placed after every repair, on
 Release 1.4's partitions, and passed ``make bus-plan`` on the base, FREEZE
-and ERRDROP tops (``b1_bus_plan.rst``). Its slack was read from the flow's
+and ERRDROP tops (``b2_bus_plan.rst``). Its slack was read from the flow's
 final report and flat timing, not from sign-off.
 
 From P5 on only the top changed, except in P8 and P9, which rebuilt every
