@@ -72,18 +72,23 @@ proc connect_pin { inst pin net } {
   touch $net
 }
 
-# Maps one gate of the change onto a spare and returns its output net, named after the gate.
-proc spare_gate { kind name pins } {
+# Maps one gate of the change onto a spare and returns its output net, named after the gate. The spare is
+# the nearest free one to its inputs' drivers, unless one was reserved for it.
+proc spare_gate { kind name pins { reserved {} } } {
   global report
   set block [ord::get_db_block]
-  set anchors {}
-  foreach {pin net} $pins {
-    set source [driver $net]
-    if { $source ne "NULL" } {
-      lappend anchors [$source getInst]
+  if { [llength $reserved] > 0 } {
+    lassign $reserved inst span
+  } else {
+    set anchors {}
+    foreach {pin net} $pins {
+      set source [driver $net]
+      if { $source ne "NULL" } {
+        lappend anchors [$source getInst]
+      }
     }
+    lassign [take_spare $kind $anchors] inst span
   }
-  lassign [take_spare $kind $anchors] inst span
   $inst setDoNotTouch 0
   set output [odb::dbNet_create $block eco_errdrop_$name]
   foreach {pin net} $pins {
@@ -95,6 +100,21 @@ proc spare_gate { kind name pins } {
   puts $report [format "%-14s %-26s at %7.3f %7.3f, %5.1f um from its inputs' drivers" $name [$inst getName] \
     [expr { [lindex $location 0] / 1000.0 }] [expr { [lindex $location 1] / 1000.0 }] $span]
   return $output
+}
+
+# SPARES ON THE LATE PATH
+# The old next value of each counter bit comes from the discard decision, the latest signal of the change,
+# and passes two of its gates to the register. Their spares are therefore taken first, nearest to the
+# register, before the early decode, reset and saturation gates take theirs.
+set counter {}
+for { set bit 0 } { $bit < 8 } { incr bit } {
+  lappend counter [register u_pass_scheduler.errdrop\[$bit\]]
+}
+set late_spares {}
+for { set bit 0 } { $bit < 8 } { incr bit } {
+  set register [lindex $counter $bit]
+  set next_driver [[driver [pin_net $register D]] getInst]
+  lappend late_spares [take_spare nor2 [list $next_driver $register]] [take_spare nor2 [list $register]]
 }
 
 # WRITE DECODE
@@ -126,10 +146,6 @@ set clear_complement [spare_gate nand2 clear_complement [list A $first_half B $s
 # RESET
 # The counter's next value is forced to 0 on reset or a clear. The reset comes from the copy of the top's
 # reset tree nearest to the counter, in whichever polarity that copy has.
-set counter {}
-for { set bit 0 } { $bit < 8 } { incr bit } {
-  lappend counter [register u_pass_scheduler.errdrop\[$bit\]]
-}
 set middle [center [lindex $counter 0]]
 set reset_register [register u_reset_pipeline.top_rst_n]
 set reset_nets [list [list [pin_net $reset_register QN] 1]]
@@ -178,8 +194,8 @@ set full [spare_gate nor2 full [list A $low_half B $high_half]]
 for { set bit 0 } { $bit < 8 } { incr bit } {
   set register [lindex $counter $bit]
   set next [pin_net $register D]
-  set held [spare_gate nor2 held_$bit [list A $full B $next]]
-  set data [spare_gate nor2 data_$bit [list A $kill B $held]]
+  set held [spare_gate nor2 held_$bit [list A $full B $next] [lindex $late_spares [expr { 2 * $bit }]]]
+  set data [spare_gate nor2 data_$bit [list A $kill B $held] [lindex $late_spares [expr { 2 * $bit + 1 }]]]
   connect_pin $register D $data
 }
 puts $report "dead logic: none, since every old next value still feeds its register through the new gates"
@@ -341,6 +357,8 @@ foreach delay {max min} {
   }
 }
 sta::redirect_string_begin
+report_checks -path_delay max -to $endpoints -group_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -to $endpoints -group_path_count 1 -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [sta::redirect_string_end]
 puts $report $electrical
