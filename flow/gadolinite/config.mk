@@ -56,11 +56,12 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/spares.tcl
 
 # SPARE CELLS
 # Clusters for metal-only changes on a 25 um grid, which leaves every register within the 30 um reach of a
-# spare, and 16 more 15 um apart around the registers that the changes so far have joined: the configuration
-# unit's packet state and DELAY, the scheduler's flags and ERRDROP (plan, Spare cells).
+# spare, and 16 more 6 um apart around the registers that the changes so far have joined: the configuration
+# unit's packet state and DELAY, the scheduler's flags and ERRDROP (plan, Spare cells). At 15 um apart the
+# ERRDROP counter's late path reached its spares over 14 to 19 um of wire and missed setup by 55 ps.
 export SPARE_PITCH = 25
 export SPARE_REACH = 30
-export SPARE_DENSE_PITCH = 15
+export SPARE_DENSE_PITCH = 6
 export SPARE_DENSE_CLUSTERS = 16
 export SPARE_DENSE_REGISTERS = u_config_unit.packet_state* u_config_unit.delay* u_pass_scheduler.due* \
   u_pass_scheduler.overdue* u_pass_scheduler.errdrop*
