@@ -15,7 +15,9 @@ namespace eval plan {
     gadolinite_slice    {128.466 117.450}
     gadolinite_gradient {80.568 95.040}
   }
-  variable utilization_range {0.55 0.60}
+  # The placed design must fill 55 to 60% of its core. Repair, the tree and the spares add about 2 points
+  # after synthesis (56.0 to 57.8% in the slice of run S2), so the synthesized share must stay within 53 to 58%.
+  variable utilization_range {0.53 0.58}
 
   # A facing pair of macros shares one register channel. Its rows must stay at 14 um or more after the
   # 2 um halos, because shorter rows beside a macro get no tap cell.
@@ -97,7 +99,6 @@ proc plan::band_height { } {
   return [expr { $core_height + 2 * $margin }]
 }
 
-# Sets DIE_AREA and CORE_AREA for a partition whose core is core_width by core_height.
 # Keeps a partition's frozen core, and stops when its cells and macros no longer fit the plan's utilization.
 proc plan::frozen_partition_area { design area } {
   variable frozen_core
@@ -108,12 +109,13 @@ proc plan::frozen_partition_area { design area } {
     $core_height [expr { 100 * $share }]]
   lassign $utilization_range low high
   if { $share < $low || $share > $high } {
-    utl::error FLW 904 [format "The cells and macros fill %.1f%% of the frozen core, outside %.0f to %.0f%%." \
-      [expr { 100 * $share }] [expr { 100 * $low }] [expr { 100 * $high }]]
+    utl::error FLW 904 [format "The synthesized cells and macros fill %.1f%% of the frozen core, outside %.0f\
+      to %.0f%%." [expr { 100 * $share }] [expr { 100 * $low }] [expr { 100 * $high }]]
   }
   set_partition_area $core_width $core_height
 }
 
+# Sets DIE_AREA and CORE_AREA for a partition whose core is core_width by core_height.
 proc plan::set_partition_area { core_width core_height } {
   variable margin
   set core_width [snap_up $core_width 0.054]
