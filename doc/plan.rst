@@ -625,6 +625,15 @@ core of 128.7 by 118.0 um, a gradient core of 80.6 by 95.0 um and a die of
 573.4 by 229.8 um (2.495 to 1), with the slice at 57.5% and the gradient at
 57.7% after placement.
 
+The outline was frozen with the RTL at run P4, so the partitions now keep P4's
+cores whatever later synthesis gives: 128.466 by 117.450 um for a slice and
+80.568 by 95.040 um for the gradient, in a die of 572.5 by 229.2 um. Repair,
+the tree and the spares add about two points of utilization after synthesis,
+so the floorplan stops when the synthesized cells and macros fill a frozen
+core outside 53 to 58%, which keeps the placed design within the 55 to 60%
+that the floorplan check allows. Release 1.5's RTL fills 55.2% of the slice's
+core and 55.3% of the gradient's at the floorplan.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 50 28
@@ -988,8 +997,10 @@ Total                                             6.35    4.63      17.44
   LVT. The prediction takes a tenth of the combinational power of the cells
   that can move, which the runs measure.
 * Bus repeaters. At the top 3,940 slew buffers and 7,012 hold buffers on the
-  bus hops take 2.6 mW. The downsizing stage covers them, and the bus plan's
-  placement after each repair stage keeps their count from growing.
+  bus hops take 2.6 mW. The prediction took them into the downsizing stage,
+  but that stage holds every cell between a pin and its register, which
+  includes every bus repeater and hold buffer, so this share was not taken
+  (below).
 * Spare flops. The top's 138 spare flops added 0.64 mW of clock power in
   Release 1.4 for their leaves. A gate for each group of clusters stops their
   clock in functional mode (section Spare cells).
@@ -1375,20 +1386,30 @@ eight counter registers.
 
 The top needs twice the larger change of each kind within reach of its
 control logic, which is 12 clusters for the NOR2, 11 for the NAND2 and 12 for
-the inverters. It gets 16 clusters at a 15 um pitch, the grid points nearest
+the inverters. It gets 16 clusters at a 6 um pitch, the grid points nearest
 to the median of the registers that the changes joined (the configuration
 unit's packet state and DELAY, the scheduler's due and overdue flags and
 ERRDROP). This is the rule for the base top, before a change takes spares.
 ERRDROP takes 24 of the dense clusters' 64 NOR2 and leaves 40, and the
 clusters of the normal grid around them hold more. The partitions have taken
-no change yet, so their count follows from the grid alone.
+no change yet, so their count follows from the grid alone. Up to Release 1.4
+the dense clusters stood 15 um apart. On Release 1.5's base top that left
+ERRDROP's late-path spares 14 to 26 um from the counter, and with the wires
+read back its two high bits missed setup by 66.5 and 31.6 ps (run I1); at a
+6 um pitch all 16 clusters lie within about 12 um of the median.
 
 Reach sets the pitch. A spare x1 gate at SS drives about 6.4 ps per fF
 (NOR2x1, rising), and M2 to M4 carry about 0.17 fF per um, so each micron of
 wire between the logic and a spare costs about 1.1 ps. We allow 33 ps for
-each connection, which is 30 um of reach. The changes so far had 250 ps or
-more of setup slack on the paths that they joined, so two such connections
-fit easily. Every level gets clusters on a grid of at most 25 um over its
+each connection, which is 30 um of reach. That estimate leaves out the spare's
+own delay into the register's pin and the wire's resistance. Timed on
+extracted wires, one NOR2x1 spare with its wire costs 37 to 68 ps at SS and
+ERRDROP's two 111 ps on run D1's top (140 ps on Release 1.4's), against the
+66 ps that two connections allow. Release 1.4's ERRDROP check had timed the
+change without its wires and read about 38 ps. A change on a path with less
+slack than that must therefore take spares within a few microns of the
+path's end, which is what the dense clusters and ERRDROP's reservation of its
+late-path spares give. Every level gets clusters on a grid of at most 25 um over its
 core. A grid point that falls on a macro or partition, or within 3 um of one,
 moves to the nearest free point within a pitch, so the strips, channels and
 register channels between macros get clusters too, unless another cluster
@@ -1437,7 +1458,11 @@ their registers. The changes so far used one flop between them, so a later
 base could keep spare flops in the dense clusters alone.
 
 A metal-only change maps its gates onto the nearest free spare of each kind
-(``eco/errdrop.tcl``), lifts the spare's dont_touch while it is rewired and
+(``eco/errdrop.tcl``). ERRDROP reserves the two NOR2 spares of each counter
+bit first, nearest to the register, because the old next value from the
+discard decision is the latest signal of the change, and its decode, reset and
+saturation gates, whose inputs are early, take the spares left. It
+lifts the spare's dont_touch while it is rewired and
 puts it back, and frees the spare's inputs from the tie net. The detailed
 router alone would also move the wires of nets that the change never
 touched, dont_touch or not, wherever it finds something to improve (seven
