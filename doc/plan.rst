@@ -1457,6 +1457,29 @@ mW) and its pads from 52 to 121, so the top's clock power rose by 0.64 mW
 their registers. The changes so far used one flop between them, so a later
 base could keep spare flops in the dense clusters alone.
 
+The spare flops stay on the clock in ``func`` mode. Runs G1 and G2 put the
+flops of the clusters within 80 um of each other (a gate copy's span) behind a
+clock gate of their own, 4 in a slice, 1 in the gradient and 29 at the top,
+and took 0.29 mW of the 0.64 mW back at the top, while the partitions gained
+at most 8 uW. A gated base must keep to three rules that they found:
+
+* ENA takes ``scan_en`` and SE the other enable. OpenSTA takes a constant ENA
+  for a gate that is shut in every mode, whatever SE does, so with ENA tied
+  the flow leaves the spare flops unclocked even with ``scan_en`` free.
+* The gate is open while reset is asserted, as every clock gate of the design
+  is. With SE tied low a spare flop's next state is its own value, and the
+  sign-off command's equivalence check cannot decide it.
+* A metal-only change that uses a spare flop opens its group's gate by moving
+  the gate's SE to a TIEHIx1, so the enable net (``spare_gate_N_enable``) is
+  one of the nets that the change reroutes.
+
+With those rules the partitions passed timing, scan and equivalence, but
+their new timing views moved the top's placement. In G1 the ERRDROP counter
+split and the ERRDROP top missed flat setup by 180.2 ps, and in G2 a station
+register fell beyond the spares' 30 um reach. The gates therefore wait for a
+top whose spare grid and ERRDROP change hold when the partitions' views
+change.
+
 A metal-only change maps its gates onto the nearest free spare of each kind
 (``eco/errdrop.tcl``). ERRDROP reserves the two NOR2 spares of each counter
 bit first, nearest to the register, because the old next value from the

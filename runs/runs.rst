@@ -102,6 +102,12 @@ D1   ``gadolinite_slice``     downsize   +4.7      0         +5.1       not read
 D1   ``gadolinite_gradient``  downsize   +38.3     0         +12.9      not read  0         9,039   80.6 x 95.0    d1_downsizing.rst
 D1   ``gadolinite``           downsize   not run   not run   not run    not read  not run   8,535   572.5 x 229.2  d1_downsizing.rst
 B2   ``gadolinite``           GDS        not run   not run   not run    not read  not run   8,535   572.5 x 229.2  b2_bus_plan.rst
+G1   ``gadolinite_slice``     GDS        -2.1      -2.1      +5.5       not read  not run   16,708  128.5 x 117.5  g1_spare_clock_gate.rst
+G1   ``gadolinite_gradient``  GDS        +38.4     0         +13.2      not read  not run   9,039   80.6 x 95.0    g1_spare_clock_gate.rst
+G1   ``gadolinite``           ECO        not run   not run   not run    not read  not run   8,535   572.5 x 229.2  g1_spare_clock_gate.rst
+G2   ``gadolinite_slice``     GDS        +3.1      0         +9.8       not read  not run   16,708  128.5 x 117.5  g1_spare_clock_gate.rst
+G2   ``gadolinite_gradient``  GDS        +2.7      0         +13.1      not read  not run   9,039   80.6 x 95.0    g1_spare_clock_gate.rst
+G2   ``gadolinite``           routing    not run   not run   not run    not read  not run   8,535   572.5 x 229.2  g1_spare_clock_gate.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -173,6 +179,14 @@ B2 laid out the top again with its bus cells placed after every repair, on
 Release 1.4's partitions, and passed ``make bus-plan`` on the base, FREEZE
 and ERRDROP tops (``b2_bus_plan.rst``). Its slack was read from the flow's
 final report and flat timing, not from sign-off.
+
+G1 and G2 put the spare flops of each group of clusters behind a clock gate
+that is shut in functional mode, G1 with its SE tied low and G2 with SE on the
+reset, and laid out every level again from global placement
+(``g1_spare_clock_gate.rst``). Their partition lines are sign-off's timing
+check alone. G1's top was read by the project's flat timing only, which
+missed setup by 180.2 ps on the ERRDROP counter, and G2's top did not finish
+its detailed route. Neither was kept.
 
 From P5 on only the top changed, except in P8 and P9, which rebuilt every
 level in a separate build folder to try other partition clock trees and were
