@@ -141,3 +141,22 @@ configurations, gate simulation, IR drop, DRC and LVS, ``make bus-plan``,
 boundary timing, the top model and the hand-off views. The working build now
 holds G2's partitions and no finished top, so it has to be rebuilt before it
 serves as the base again.
+
+G3: the gates on Release 1.5's base
+-----------------------------------
+
+G3 put G2's gates (ENA on ``scan_en``, SE from the reset) on the Release 1.5
+base of run I2, with the spare step that adds a cluster beside a register out
+of reach and measures a register over a block from the block's edge. The
+spare placement passed at every level: 4 gates over 26 spare flops in the
+slice (two clusters added), 1 over 12 in the gradient and 30 over 143 at the
+top (farthest register 29.0 um). Every level routed and FREEZE was made, but
+ERRDROP's own check stopped the top::
+
+    max slack   -44.8 ps at u_pass_scheduler.errdrop[7]$_SDFFE_PP0P_/D
+    [ERROR FLW-0982] The change misses timing at 1 endpoints or breaks an electrical limit
+
+The partitions' new views moved the pass scheduler, and ``errdrop[7]``'s two
+spares stood 22 um from its drivers, with 612.8 ps of slew at the last one's
+input. The spare flops' gates therefore stay out of Release 1.5, and the
+plan's Power section counts their saving as not taken.

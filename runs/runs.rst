@@ -108,6 +108,7 @@ G1   ``gadolinite``           ECO        not run   not run   not run    not read
 G2   ``gadolinite_slice``     GDS        +3.1      0         +9.8       not read  not run   16,708  128.5 x 117.5  g1_spare_clock_gate.rst
 G2   ``gadolinite_gradient``  GDS        +2.7      0         +13.1      not read  not run   9,039   80.6 x 95.0    g1_spare_clock_gate.rst
 G2   ``gadolinite``           routing    not run   not run   not run    not read  not run   8,535   572.5 x 229.2  g1_spare_clock_gate.rst
+G3   ``gadolinite``           ECO        not run   not run   not run    not read  not run   as I2   572.5 x 229.2  g1_spare_clock_gate.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -186,7 +187,8 @@ reset, and laid out every level again from global placement
 (``g1_spare_clock_gate.rst``). Their partition lines are sign-off's timing
 check alone. G1's top was read by the project's flat timing only, which
 missed setup by 180.2 ps on the ERRDROP counter, and G2's top did not finish
-its detailed route. Neither was kept.
+its detailed route. Neither was kept. G3 put G2's gates on the Release 1.5
+base, where ERRDROP's own check stopped the top at -44.8 ps.
 
 From P5 on only the top changed, except in P8 and P9, which rebuilt every
 level in a separate build folder to try other partition clock trees and were
