@@ -472,3 +472,161 @@ specification, the patched copy, the spare scripts and the ECO scripts.
 Hold at the register-to-register hops between partitions, which have no logic
 between them, was noted without a finding. Hold buffers go in the top's strips
 and channels.
+
+W1 to W5 come from the review that the Release 1.5 request had before it was
+filed, and each row says whether its fix landed. W6 to W10 come from a
+reviewer who had no part in the power changes and worked concrete cases
+through the RTL, the flow and ECO scripts and the run records of the release.
+Where a row's fix followed the review, the last columns say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - A flat 10% goal rests on idle logic that the RTL already gates. The
+       workload runs four active partitions with a pass in 10 of its 12
+       blocks, and the lanes' gates are open in 94.6% of its cycles.
+     - high
+     - Landed. Release 1.4's power is broken down by group, unit, cell and
+       gate on the workload and partition_rotation runs, each measure has a
+       predicted saving, and each level's goal is Release 1.4's figure less
+       that prediction (32.89 mW slice, 14.41 mW gradient, 182.38 mW for the
+       tops). The goals are missed, see W6.
+     - run A1, plan, section Power, the power goal of each level's sign-off
+       configuration
+   * - W2
+     - A clock gate at every spare cluster adds power and skew.
+     - medium
+     - Not landed. Runs G1 to G3 built one gate for each group of clusters
+       (ENA on ``scan_en``, SE from the reset, since OpenSTA reads a tied ENA
+       as a gate shut in every mode) and took 0.29 mW back at the top, but
+       each moved the top's placement so that ERRDROP missed setup (G3:
+       -44.8 ps at ``errdrop[7]``). The spare flops stay on ``clk``, the
+       plan's Spare cells section gives the rules a gated base must keep and
+       the enable net, and the Power section counts the saving as not taken.
+     - runs G1 to G3
+   * - W3
+     - Size recovery uses up the slack that metal-only changes need. The
+       spare plan allows 33 ps a connection and two a path, and ERRDROP spends
+       37.8 ps.
+     - medium
+     - Landed as filed, but it does not hold. The downsizing stage keeps
+       66 ps at SS on every path through a swapped cell, and flops, clock
+       gates and clock cells stay LVT. ERRDROP's worst path, recounted with
+       the final report's parasitics, spends 111 ps in its two spares on the
+       downsized top and 140 ps on Release 1.4's. A path that the stage leaves
+       at 70 ps would miss by about 40 ps with a change like ERRDROP. The
+       margin must follow from the measured cost (W7).
+     - run D1, ERRDROP's check on extracted wires; no check ties the margin
+       to the measured cost
+   * - W4
+     - Input port registers placed before repair miss the bus plan failures
+       of runs S2 and S3 (a repair buffer 8 um on M2) and R11 (15.4 um on
+       M3).
+     - medium
+     - Landed, with one change. After each stage that adds or moves cells the
+       top finds its bus nets again, gives new ones their layers, moves each
+       repeater that stands 6 to 20 um from the end of its hop to that end,
+       and stops from detailed placement on (FLW-994, FLW-996). Hold repair
+       is not kept off the bus nets. Its buffers stay on them and are moved
+       beside the register that they pad (819 in B2).
+     - run B2, ``make bus-plan`` on the base, FREEZE and ERRDROP tops; not
+       run on Release 1.5's partitions or with sign-off on the tops
+   * - W5
+     - Gating the registers that the ECOs rewire breaks both changes.
+     - medium
+     - Landed. The release gates only the SRAM wrappers' macro clock and
+       write data, which neither change touches, and the output comparison
+       runs every case of the base, FREEZE and ERRDROP tops in CI. Run O1
+       predates the write data gate and the three-multiplier products, and
+       its note that the RTL was still Release 1.4's is wrong for its commit,
+       which already gates the macros. On commit 60f001c the comparison
+       passed all 36 cases, which no record shows yet.
+     - ``make compare-outputs`` in CI on every landing, run O1 on an earlier
+       tree, and the comparison of run I2's commit
+   * - W6
+     - The power goals are missed at every level, and the pending list does
+       not say so. The goals count savings that the release does not take:
+       the spare flops' gate (0.03, 0.02 and 0.50 mW), the gradient's delay
+       registers (0.24 mW, which the plan's Gradient products section says
+       cannot go), and downsizing and bus repeaters at the top (0.40 and
+       0.30 mW, never measured). After runs L1 to L4 the slice reads 33.154
+       mW against 32.89 and the gradient 14.928 against 14.41. Four such
+       slices, the gradient and L2's top own 37.404 mW give about 184.95 mW
+       against 182.38. Against the 10% aim, the gradient's logic and clock
+       save at most 0.46 of 5.40 mW and the top's at most 0.49 of 11.18 mW.
+     - high
+     - The goals stay as written before layout. Each miss stands in
+       ``signoff/pending`` with its figure and the measures that did not
+       ship, and the Power section's Measured table gives every measure's
+       prediction and outcome.
+     - the power goal of each level's sign-off configuration; runs L1 to L4
+       and I2
+   * - W7
+     - The plan's Spare cells section still derives a 30 um reach from 33 ps
+       a connection (1.1 ps a micron) and places the 16 dense clusters at a
+       15 um pitch. At 15 um ERRDROP's late-path spares stood 14 to 26 um
+       from the counter, and ``errdrop[6]`` and ``errdrop[7]`` missed setup by
+       66.5 and 31.6 ps. Reserved first, they stood 14 to 19 um away and still
+       missed by 55 ps, so the flow now places the clusters 6 um apart. Run D1
+       reads 36.7 and 68.4 ps for single spare NOR2 with their wires. The
+       reservation is not described either.
+     - medium
+     - Fixed in the plan: the Spare cells section gives the measured cost of
+       a spare connection on extracted wires, the 6 um dense pitch and why,
+       and the Metal-only ECO section the reservation. The 66 ps margin is
+       not raised, since a change with so little slack needs spares within a
+       few microns, which the dense clusters give.
+     - ERRDROP's own check on extracted wires (FLW-0982), run I2
+   * - W8
+     - The plan's Power section says the downsizing stage covers the top's
+       3,940 slew buffers and 7,012 hold buffers on the bus hops (0.30 mW,
+       with 0.40 mW more for downsizing at the top). The stage holds every
+       cell between a port, a macro pin or a partition pin and the nearest
+       register, which includes every bus repeater and hold buffer. Run D1
+       found 446 candidates at the top against 13,367 held cells.
+     - medium
+     - Fixed in the plan: the Power section says that the stage holds the
+       bus repeaters, and its Measured table counts their 0.30 mW and the
+       top's 0.40 mW of downsizing as not taken. A sizing step of their own,
+       timed against the port budgets, is left to a later release.
+     - plan, section Power
+   * - W9
+     - FLW-904 holds the synthesized cells and macros to 55 to 60% of the
+       frozen core, while the floorplan check holds the placed design to the
+       same range, and placement with repair and spares added 1.8 points to
+       the slice in run S2 (56.0 to 57.8%). A slice change to 59% passes the
+       floorplan and fails the check after placement at about 60.8%.
+       Removing the gradient's 256 delay registers (93 um2 of SDFHx1, 1.2
+       points), which the Power section still counts, takes it from 55.3 to
+       54.1% and stops the floorplan, although it would place at about 56%.
+       The plan's Sizes section does not give the frozen cores.
+     - low
+     - Fixed: FLW-904 holds the synthesized share to 53 to 58%, two points
+       under the placed range, and the Sizes section gives the frozen cores
+       and the range.
+     - the floorplan stage of every partition, ``make check-floorplan``
+   * - W10
+     - The Power section predicts 0.26 mW from removing the lanes' second
+       sample copy (128 flops). The three-product operands take 8, 9 and 9
+       bits a lane, so 208 operand flops replace 256 and only 48 go. This is
+       most of the gap between the slice's 1.01 mW predicted and 0.79 mW
+       measured in run L3.
+     - low
+     - The Power section's Measured table gives 48 flops and the measured
+       0.105 mW.
+     - runs L3 and I2
+
+The new clock gates of the SRAM wrappers were worked through reset, scan
+shift, a request in the first cycle after reset, a write followed by a read,
+and back-to-back writes, and the three-multiplier products through operands
+at both ends of their ranges (a lane's 2,401 corner cases in simulation, with
+-512, -512 and -128 giving 131,072 in 19 bits), without a finding. ERRDROP's
+reservation takes 16 of the 64 NOR2 of the dense clusters and 24 in all, and
+no later gate of the change was seen to run short.

@@ -1015,6 +1015,50 @@ count four slices and the gradient. The predicted savings are 27% of the
 slice's power above the assumed macro figure, 42% of the gradient's and 34% of
 the whole block's.
 
+Measured
+~~~~~~~~
+
+Each measure was laid out on its own before the next (runs L1 to L4) and the
+whole release was then signed off (run I2). In mW:
+
+=============================================  =====  =====  =====  =====  ======  ======
+Measure                                        Slice         Gradient      Top own
+---------------------------------------------  ------------  ------------  --------------
+\                                              Pred.  Meas.  Pred.  Meas.  Pred.   Meas.
+=============================================  =====  =====  =====  =====  ======  ======
+Macro clock gated by the registered request    4.72   4.67   3.69   3.64   16.01   15.96
+Write data registers loaded on writes only     0.39   0.54   0.08   0.14   0.23    0.49
+Three multipliers and the operand copy         1.01   0.79   0.50   0.32   --      --
+Gradient's delay registers for slices 2, 3     --     --     0.24   0      --      --
+Downsizing above the margin                    0.20   0.08   0.10   0.00   0.40    0
+Bus repeaters sized against their slack        --     --     --     --     0.30    0
+Spare flops behind a gate of their own         0.03   0      0.02   0      0.50    0
+=============================================  =====  =====  =====  =====  ======  ======
+
+* The macros' gates saved what the breakdown predicted. The write data gates
+  saved more, because the macros' write data pins also stop switching on
+  reads.
+* The operand copy was removed inside the three-multiplier change, but the
+  three products take 8, 9 and 9 bits a lane, so 208 operand flops replace
+  256 and only 48 go (0.105 mW, against 0.26 predicted).
+* The gradient's delay registers stay. Its product unit is busy in every
+  cycle of a pass, and at each pass boundary the first bin of slices 0 and 1
+  follows the last bin of slices 2 and 3 by two cycles, so the later words
+  cannot be computed later (section Gradient products).
+* Downsizing takes only threshold swaps (section Downsizing), and most of the
+  logic's power is switching, which a threshold does not change. At the top
+  it holds every cell between a pin and its register, so neither the top's
+  0.40 mW nor the bus repeaters' 0.30 mW was taken.
+* The spare flops' gates moved the top's placement so that ERRDROP missed
+  setup (runs G1 to G3), so they stay out (section Spare cells).
+
+The goals are therefore missed, and each miss stands in ``signoff/pending``
+with its figure. Above the assumed macro figures the slice spends 17.15 mW
+against Release 1.4's 23.24 (26% less) and the gradient 6.93 against 11.04
+(37% less). Outside the macros' Liberty power as well, the slice's logic and
+clock fell from 11.84 to 10.44 mW (12%) and the gradient's from 5.39 to 4.95
+mW (8%).
+
 Downsizing
 ~~~~~~~~~~
 
