@@ -48,11 +48,11 @@
     ],
     "plusargs": [
       "+test=workload +cases=build/eco/errdrop/tests/cases",
-      "+test=error_phase +cases=build/eco/errdrop/tests/cases",
+      "+test=adapt_d4 +cases=build/eco/errdrop/tests/cases",
       "+test=config_pass +cases=build/eco/errdrop/tests/cases",
       "+test=reset_mid +cases=build/eco/errdrop/tests/cases",
       "+test=malformed +cases=build/eco/errdrop/tests/cases",
-      "+test=continuous_errors +cases=build/eco/errdrop/tests/cases",
+      "+test=partition_rotation +cases=build/eco/errdrop/tests/cases",
       "+test=freeze_boundary +cases=build/eco/errdrop/tests/cases",
       "+test=freeze_hold +cases=build/eco/errdrop/tests/cases",
       "+test=freeze_release +cases=build/eco/errdrop/tests/cases",

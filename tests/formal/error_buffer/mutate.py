@@ -17,6 +17,7 @@ def lower_read_gate(port, value):
 
 MUTANTS = {
     "macro_open": lambda: lower_gate("u_macro_gate", "rst_n", "1'b0"),
+    "macro_reset": lambda: lower_gate("u_macro_gate", "rst_n", "1'b1"),
     "write_open": lambda: lower_gate("u_write_gate", "rst_n", "1'b0"),
     "macro_closed": lambda: lower_gate("u_macro_gate", "enable", "1'b0"),
     "read_test": lambda: lower_read_gate("test_enable", "1'b1"),
