@@ -76,6 +76,33 @@ H6 and the release run R9). Figures of the pins, port paths and scan chains
 keep the run that made them and were not read again on Release 1.3's
 layouts.
 
+Release 1.5 (on main, not yet released)
+---------------------------------------
+
+Release 1.5 cuts the block's power at the same function: every output port
+carries the same value in every cycle as in Release 1.4 (``make
+compare-outputs``, every case of the base, FREEZE and ERRDROP tops), the
+latency stays 20 cycles, and the pins, outline, supply straps and macro
+placement are Release 1.4's. What the chip sees:
+
+* Power falls from 229.84 to 184.94 mW for the FREEZE top with its four
+  slices and gradient, and from 39.24 to 33.15 mW a slice and 19.04 to 14.93
+  mW for the gradient (run I2, sign-off's power check on the workload at
+  typical). All are estimates: they include 92 mW assumed for the 26 macros
+  and the macros' abstract Liberty power, which the release cuts most (the
+  macros are now clocked only in the cycles of an access).
+* The ports do nothing new. Each SRAM wrapper now gates its macro's clock and
+  its write data register, the lanes and the gradient form complex products
+  with three multipliers, and logic cells with more than 66 ps of setup slack
+  at SS take a higher threshold. None of this shows at a pin.
+* The spare cells stay as in Release 1.4, with the spare flops on ``clk``
+  (their clock gates of runs G1 to G3 are not in the release). The top's 16
+  clusters around the control registers now stand 6 um apart instead of 15.
+* Every level was laid out again, so every hand-off view is new except the
+  LEF abstracts, whose pins and outline are unchanged. FREEZE was re-applied
+  by its script (19 cells added, 60 nets) and ERRDROP made again as a
+  metal-only change on the new top's spares.
+
 Release 1.4
 -----------
 

@@ -1054,8 +1054,9 @@ Spare flops behind a gate of their own         0.03   0      0.02   0      0.50 
 
 The goals are therefore missed, and each miss stands in ``signoff/pending``
 with its figure. Above the assumed macro figures the slice spends 17.15 mW
-against Release 1.4's 23.24 (26% less) and the gradient 6.93 against 11.04
-(37% less). Outside the macros' Liberty power as well, the slice's logic and
+against Release 1.4's 23.24 (26% less), the gradient 6.93 against 11.04 (37%
+less) and the whole block 92.94 against 137.84 (33% less; the FREEZE top reads
+184.94 mW against 229.84). Outside the macros' Liberty power as well, the slice's logic and
 clock fell from 11.84 to 10.44 mW (12%) and the gradient's from 5.39 to 4.95
 mW (8%).
 

@@ -109,6 +109,17 @@ G2   ``gadolinite_slice``     GDS        +3.1      0         +9.8       not read
 G2   ``gadolinite_gradient``  GDS        +2.7      0         +13.1      not read  not run   9,039   80.6 x 95.0    g1_spare_clock_gate.rst
 G2   ``gadolinite``           routing    not run   not run   not run    not read  not run   8,535   572.5 x 229.2  g1_spare_clock_gate.rst
 G3   ``gadolinite``           ECO        not run   not run   not run    not read  not run   as I2   572.5 x 229.2  g1_spare_clock_gate.rst
+L1   ``gadolinite_slice``     power      +1.2      0         +4.4       not read  not run   --      128.5 x 117.5  l1_power_measures.rst
+L1   ``gadolinite``           power      not run   not run   not run    not read  not run   --      572.5 x 229.2  l1_power_measures.rst
+L2   every level              power      not run   not run   not run    not read  not run   --      572.5 x 229.2  l1_power_measures.rst
+L3   ``gadolinite_slice``     power      +4.5      0         +9.7       not read  not run   --      128.5 x 117.5  l1_power_measures.rst
+L3   ``gadolinite_gradient``  power      +28.8     0         +13.3      not read  not run   --      80.6 x 95.0    l1_power_measures.rst
+L4   ``gadolinite_slice``     power      +4.5      0         +9.7       not read  not run   --      128.5 x 117.5  l1_power_measures.rst
+L4   ``gadolinite_gradient``  power      +28.8     0         +13.3      not read  not run   --      80.6 x 95.0    l1_power_measures.rst
+I1   ``gadolinite``           ECO        not run   not run   not run    not read  not run   --      572.5 x 229.2  i2_release_1_5_base.rst
+I2   ``gadolinite_slice``     sign-off   +4.5      0         +9.7       not read  0         16,400  128.5 x 117.5  i2_release_1_5_base.rst
+I2   ``gadolinite_gradient``  sign-off   +28.8     0         +13.3      not read  0         8,791   80.6 x 95.0    i2_release_1_5_base.rst
+I2   ``gadolinite``           sign-off   +57.9     0         +14.6      not read  0         8,557   572.5 x 229.2  i2_release_1_5_base.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -161,6 +172,11 @@ layout and its log. M1's slack is the changed top's, for which see the
 release record. R11 is the release run of Release 1.4 (the ERRDROP top's line
 is the changed top's sign-off), and R12 a second clean build of the same
 commit, with the same bytes in all 36 files.
+
+L1 to L4 laid out each power measure on its own and read sign-off's power
+check alone (``l1_power_measures.rst``). I1 and I2 built the whole release;
+I2 is ``make signoff`` without ``--release`` in the working build, and its top
+line is the ERRDROP top's sign-off (``i2_release_1_5_base.rst``).
 
 A1 read sign-off's power check on R11's layouts, on the workload and the
 partition_rotation runs, into groups, units, cells and clock gates (run record
