@@ -84,6 +84,30 @@ slice and nothing measurable in the gradient, with the slack unchanged. Most
 of the logic's power is switching, which a threshold does not change, and
 smaller drives saved no more (run D1).
 
+The release's breakdown
+-----------------------
+
+``make power-breakdown`` on run I2's layouts (the ERRDROP top on the workload,
+the FREEZE top on partition_rotation), against run A1 on Release 1.4's, in
+mW:
+
+===========================  =============  =============  =============
+Group, workload (rotation)   Slice          Gradient       Top own
+===========================  =============  =============  =============
+Macros, Liberty              6.72 (6.13)    1.98 (1.82)    6.70 (6.32)
+Clock network                1.93 (1.90)    0.63 (0.61)    2.54 (2.53)
+Registers                    3.95 (3.94)    2.06 (1.99)    3.63 (3.53)
+Combinational                4.57 (4.63)    2.26 (2.19)    4.52 (4.39)
+power_mw                     33.15 (32.61)  14.93 (14.61)  184.94 (184.31)
+Release 1.4's power_mw       39.24 (39.23)  19.04 (18.87)  229.85 (229.53)
+===========================  =============  =============  =============
+
+With the macros clocked only on an access, partition_rotation now reads 0.55
+mW under the workload in a slice, where Release 1.4 read the same for both: a
+partition above the active count is no longer read, and its macro no longer
+clocked. Registers behind a clock gate are 86.0% in a slice, 90.9% in the
+gradient and 67.4% at the top.
+
 Not taken
 ---------
 
