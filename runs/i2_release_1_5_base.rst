@@ -65,11 +65,26 @@ on the ERRDROP top, bump sources, the hand-off views and the top model pass.
     FAIL: func/slow u_slice0/result_out_data[83] (output) setup: model 600.2 ps, flat 622.8 ps, difference -22.6 ps outside -20 to +5 ps
 
 The slices' new gates (four macro clock gates and four write data gates in
-the coefficient wrappers) put 512 write data registers and four macros
-behind gated branches that the tree's balance left up to 17 ps late at SS,
-and the slices' mean arrival moved by 12.8 ps at SS and 16.4 ps at FF against
-their port registers. Both stand in ``signoff/pending`` as regressions from
-Release 1.4 to be balanced again before the release.
+the coefficient wrappers) changed their trees. Against R11, a slice's tree
+has 342 buffers instead of 249 and 37 gates instead of 31, and every group
+of its registers moved about 16 ps later at SS, not only the gated ones:
+
+==================  ===============  ===============
+``u_slice0`` at SS  R11 (ps)         I2 (ps)
+==================  ===============  ===============
+clock pin           206.7 to 214.3   214.7 to 224.2
+macros              394.0 to 397.5   415.4 to 418.7
+write data          378.4 to 400.6   397.7 to 425.8
+port registers      382.8 to 406.5   397.9 to 418.8
+lanes               376.5 to 402.4   396.1 to 416.4
+==================  ===============  ===============
+
+About 8 ps of it is the top delivering the clock later at the slices' pins
+and about 8 ps lies inside. The macros, whose branch now runs through a gate,
+stay the latest group and set the balance's target. The slices' mean moved
+by 12.8 ps at SS and 16.4 ps at FF against their port registers. Both stand
+in ``signoff/pending`` as regressions from Release 1.4 to be balanced again
+before the release.
 
 Before and after
 ----------------
