@@ -80,8 +80,13 @@ lanes               376.5 to 402.4   396.1 to 416.4
 ==================  ===============  ===============
 
 About 8 ps of it is the top delivering the clock later at the slices' pins
-and about 8 ps lies inside. The macros, whose branch now runs through a gate,
-stay the latest group and set the balance's target. The slices' mean moved
+and about 8 ps lies inside. The slice's tree step reads its region roots'
+loads at a target of 152.8 ps against R11's 129.7 ps: the roots now drive
+the gate buffers of six more gates, four of them beside the macros on the
+north edge. Two trials on the slice alone, read at the tree step, did not
+help: a macro gate driving its macro's pin without a leaf buffer left the
+targets within 1 ps, and six region roots instead of four put the roots'
+target at 171.1 ps, since the clock pin then drives more roots. The slices' mean moved
 by 12.8 ps at SS and 16.4 ps at FF against their port registers. Both stand
 in ``signoff/pending`` as regressions from Release 1.4 to be balanced again
 before the release.
