@@ -36,3 +36,9 @@ export CLOCK_PAD_THRESHOLD = 10
 export CLOCK_PAD_LEVELS = leaves
 export CLOCK_SIZE_TOLERANCE = 2
 export CLOCK_GROUP_THRESHOLD = 10
+
+# Where a partition's region roots stand, as a share of the way from its clock pin to the centre of their
+# loads, and whether a gate in front of one SRAM's clock pin stands in for the pin's leaf buffer. The levels
+# that change them say why.
+export CLOCK_ROOT_REACH = 1
+export CLOCK_MACRO_LEAF = 0

@@ -13,6 +13,18 @@ proc clock_cells_named { pattern } {
 
 set block [ord::get_db_block]
 set gates [lmap inst [$block getInsts] { if { [string match ICG* [[$inst getMaster] getName]] } { set inst } else continue }]
+# A gate that drives an SRAM's clock pin itself stands in for the pin's leaf buffer and is sized with the
+# leaves (CLOCK_MACRO_LEAF).
+proc clock_drives_macro { gate } {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [string match fakeram* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+set leaf_gates [lmap gate $gates { expr { [clock_drives_macro $gate] ? $gate : [continue] } }]
+set gates [lmap gate $gates { expr { [clock_drives_macro $gate] ? [continue] : $gate } }]
 # The trunk and the partitions' nodes keep their cells: a partition's constraints name its node's cell as the
 # driver of its clock pin. The top's own nodes are sized with the levels below.
 set levels [list \
@@ -20,7 +32,7 @@ set levels [list \
   roots [clock_cells_named clock_root_*] \
   upper [concat [clock_cells_named clock_gate_buffer_*] [clock_cells_named clock_free_branch1_*]] \
   lower [concat $gates [clock_cells_named clock_free_branch0_*]] \
-  leaves [clock_cells_named clock_*_leaf_*]]
+  leaves [concat [clock_cells_named clock_*_leaf_*] $leaf_gates]]
 set ::clock_pad_count 0
 foreach {level cells} $levels {
   if { [llength $cells] == 0 } continue
@@ -47,8 +59,8 @@ foreach round [expr { "leaves" in $::env(CLOCK_PAD_LEVELS) ? {1 2} : {} }] {
   detailed_placement
   estimate_parasitics -placement
 }
-lassign [clock_balance [clock_cells_named clock_*_leaf_*] $::env(CLOCK_SLEW_AIM)] target earliest latest target_fast \
-  earliest_fast latest_fast
+lassign [clock_balance [concat [clock_cells_named clock_*_leaf_*] $leaf_gates] $::env(CLOCK_SLEW_AIM)] target earliest \
+  latest target_fast earliest_fast latest_fast
 utl::info FLW 1006 [format "Clock leaves after %d pads: target %.1f ps, loads at %.1f to %.1f ps; fast %.1f ps,\
   %.1f to %.1f ps." $padded $target $earliest $latest $target_fast $earliest_fast $latest_fast]
 

@@ -167,6 +167,7 @@ proc clock_branch { net prefix } {
   }
 
   set upper {}
+  set macro_gates {}
   foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set gated {}
@@ -176,6 +177,26 @@ proc clock_branch { net prefix } {
         utl::error FLW 1003 "Clock gate [$gate getName] drives another gate, which the tree does not plan for."
       }
       lappend gated $iterm
+    }
+
+    # With CLOCK_MACRO_LEAF set, a gate in front of one SRAM's clock pin stands in for that pin's leaf buffer:
+    # it sits beside the pin, drives it alone and hangs on the ungated branch's lowest buffers with the leaves.
+    # The SRAM keeps the registers' number of stages, and its far pin no longer pulls a region root towards it.
+    if { $::env(CLOCK_MACRO_LEAF) && [llength $gated] == 1 \
+      && [string match fakeram* [[[[lindex $gated 0] getInst] getMaster] getName]] } {
+      lassign [clock_pin_point [lindex $gated 0]] - x y
+      lassign [clock_clear_spot $x $y] x y
+      $gate swapMaster [[ord::get_db] findMaster [lindex $::env(CLOCK_GATE_CELLS) 0]]
+      set master [$gate getMaster]
+      $gate setLocation [expr { round($x - [$master getWidth] / 2.0) }] [expr { round($y - [$master getHeight] / 2.0) }]
+      $gate setPlacementStatus PLACED
+      set clock_pin [$gate findITerm CLK]
+      if { [$clock_pin getNet] ne "NULL" } {
+        $clock_pin disconnect
+      }
+      incr clock_gate_count
+      lappend macro_gates [clock_pin_point $clock_pin]
+      continue
     }
 
     # A gate's registers spread over most of the partition, so the gate is copied, one copy for each group of
@@ -224,8 +245,8 @@ proc clock_branch { net prefix } {
     }
   }
 
-  if { [llength $ungated] > 0 } {
-    set loads [clock_leaves $ungated ${prefix}_free]
+  if { [llength $ungated] > 0 || [llength $macro_gates] > 0 } {
+    set loads [concat [clock_leaves $ungated ${prefix}_free] $macro_gates]
     for { set level 0 } { $level < $::env(CLOCK_FREE_LEVELS) } { incr level } {
       set loads [clock_level $loads $::env(CLOCK_BRANCH_FANOUT) $::env(CLOCK_BRANCH_CELL) ${prefix}_free_branch${level} \
         $::env(CLOCK_BRANCH_SPAN)]

@@ -61,6 +61,13 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/spare_gates.tcl
 # partition reads worse in flat timing than alone.
 include $(COMMON_DIR)/clock.mk
 export CLOCK_REGIONS = 4
+# The slice's macro clock gates sit at the SRAMs' clock pins on the north edge, 118 um from the clock pin on the
+# south edge. As loads of the region roots they pulled two roots north, the clock pin's load in the slice's
+# timing view rose from 27.9 to 35.4 fF, and every register came about 16 ps later (runs R11 and I2). As leaves,
+# with the roots 0.8 of the way to their loads' centre, the pin's wire reads 21.3 fF at the tree step instead
+# of 28.3, and the latest register 19.5 ps earlier (run K1).
+export CLOCK_ROOT_REACH = 0.8
+export CLOCK_MACRO_LEAF = 1
 export PRE_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
