@@ -74,6 +74,10 @@ $(call eco_results,$(1))/6_final.odb: $(call eco_results,$(1))/6_1_fill.odb $(ca
 $(call eco_results,$(1))/6_final.def $(call eco_results,$(1))/6_final.v $(call eco_results,$(1))/6_final.spef: \
   $(call eco_results,$(1))/6_final.odb ;
 
+# The constraints come with the change's first step. Without this rule the ERRDROP step, which starts from the
+# FREEZE top's, found no rule for them under make -j on a clean build (run R13).
+$(call eco_results,$(1))/6_final.sdc: $(call eco_results,$(1))/6_1_fill.odb ;
+
 $(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_final.def $(gadolinite_BLOCK_GDS) \
     $(call content,scripts/gds_stamps.py)
 	$$(call eco_flow,$(1)) do-gds
