@@ -105,15 +105,38 @@ if { [llength $groups] > 0 } {
     for { set round 0 } { $round < 3 } { incr round } {
       set lead [expr { $latest - [clock_group_mean $group] }]
       if { $lead <= $::env(CLOCK_GROUP_THRESHOLD) } break
+      set pads {}
       foreach input [clock_group_inputs $group] {
         lassign [clock_pin_point $input] - x y
         set pad [clock_cell $::env(CLOCK_PAD_CELL) clock_pad_$::clock_pad_count $x $y]
         incr ::clock_pad_count
-        [$pad findITerm A] connect [$input getNet]
+        set net [$input getNet]
+        [$pad findITerm A] connect $net
         clock_connect $input [clock_output $pad]
+        lappend pads [list $pad $input $net]
       }
       detailed_placement
       estimate_parasitics -placement
+
+      # A pad that does not bring the group closer, or leaves it behind the latest group by more than half the
+      # threshold, is taken out again: a group behind the latest adds to the insertion, and one pad is about 19 ps
+      # at SS, so that two slices 10.3 ps ahead ended 9.6 ps behind and set the insertion (run I3).
+      set padded_lead [expr { $latest - [clock_group_mean $group] }]
+      if { abs($padded_lead) >= abs($lead) || $padded_lead < -$::env(CLOCK_GROUP_THRESHOLD) / 2.0 } {
+        foreach entry $pads {
+          lassign $entry pad input net
+          set pad_net [clock_output $pad]
+          clock_connect $input $net
+          [$pad findITerm A] disconnect
+          odb::dbInst_destroy $pad
+          odb::dbNet_destroy $pad_net
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        utl::info FLW 1011 [format "Clock %s: a pad would leave its registers %.1f ps behind the latest group, against %.1f\
+          ps ahead without it, so it is taken out again." $group [expr { -$padded_lead }] $lead]
+        break
+      }
     }
     utl::info FLW 1006 [format "Clock %s: registers %.1f ps ahead of the latest group at the slow corner after %d\
       pads." $group [expr { $latest - [clock_group_mean $group] }] $round]
