@@ -760,7 +760,8 @@ Level              Design
 =================  ===========================================================
 region roots       four in a partition and up to twelve at the top (eleven
                    in run C16), each at the centre of its share of the loads
-                   below
+                   below, except that a slice's stand 0.8 of the way from
+                   its clock pin to that centre (run K1)
 gate buffers       one beside each clock-gate copy, so that every gate's
                    input is driven by a buffer of its own
 clock gates        each gate is copied once for every twelve leaf clusters
@@ -769,7 +770,8 @@ clock gates        each gate is copied once for every twelve leaf clusters
 ungated branch     two buffer levels, fanout four within 80 um, standing for
                    the gate buffer and the gate
 leaf clusters      at most 48 registers within 50 um under one buffer, and a
-                   leaf of its own for each SRAM's clock pin
+                   leaf of its own for each SRAM's clock pin (in a slice,
+                   the SRAM's clock gate stands in for that leaf)
 =================  ===========================================================
 
 A gated and an ungated register therefore both sit four cells below the
@@ -793,7 +795,20 @@ insertion that its timing view gives (the middle of its shortest and longest
 clock tree paths, read for the slew at the pin). The top's own registers, each
 slice and the gradient are compared by their mean arrival at SS, and a group
 more than 10 ps ahead of the latest gets pads in front of its node (or of the
-top's side buffers).
+top's side buffers). A pad that does not bring the group closer, or leaves it
+more than 5 ps behind the latest, is taken out again: one pad is about 19 ps
+at SS, and in run I3 it moved slices 2 and 3 from 10.3 ps ahead to 9.6 ps
+behind, which set the insertion (runs I3 and K2).
+
+Release 1.5 put a clock gate in front of each coefficient SRAM. As a gate
+under the region roots, with its own gate buffer at the SRAM's clock pin on
+the slice's north edge, 118 um from the clock pin, it pulled two of the four
+roots north, the pin's own wire grew, and every register of the slice came
+about 16 ps later (run I2). In a slice the SRAM's gate therefore takes the
+place of the pin's leaf buffer under the ungated branches, so the SRAM keeps
+four stages from the pin, and the roots stand 0.8 of the way from the pin to
+their loads' centre, which keeps the pin's wire at 21 fF at the tree step.
+The gradient and the top keep the layout of their gates (run K1).
 
 Budget
 ~~~~~~
