@@ -164,6 +164,9 @@ $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/6_1_fill.odb $(call content,flow/
 
 $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.spef: $$($(1)_RESULTS)/6_final.odb ;
 
+# The constraints come with the downsizing stage, and the ECO steps need a rule for them under make -j.
+$$($(1)_RESULTS)/6_final.sdc: $$($(1)_RESULTS)/6_1_fill.odb ;
+
 # The stream writer stamps every library and cell with the time of the run. The stamps are cleared, so that
 # a rebuild from the same commit gives the same bytes and a partition's sign-off holds for its rebuilt GDS.
 # The top takes a partition's GDS through its hash, so that a partition streamed again to the same bytes
