@@ -76,7 +76,7 @@ $(call eco_results,$(1))/6_final.def $(call eco_results,$(1))/6_final.v $(call e
 
 # The constraints come with the change's first step. Without this rule the ERRDROP step, which starts from the
 # FREEZE top's, found no rule for them under make -j on a clean build (run R13).
-$(call eco_results,$(1))/6_final.sdc: $(call eco_results,$(1))/6_1_fill.odb ;
+$(call eco_results,$(1))/6_final.sdc: $(call eco_results,$(1))/6_1_fill.odb ; +@:
 
 $(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_final.def $(gadolinite_BLOCK_GDS) \
     $(call content,scripts/gds_stamps.py)

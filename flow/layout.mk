@@ -164,8 +164,9 @@ $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/6_1_fill.odb $(call content,flow/
 
 $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.spef: $$($(1)_RESULTS)/6_final.odb ;
 
-# The constraints come with the downsizing stage, and the ECO steps need a rule for them under make -j.
-$$($(1)_RESULTS)/6_final.sdc: $$($(1)_RESULTS)/6_1_fill.odb ;
+# The constraints come with the downsizing stage, and the ECO steps need a rule for them under make -j. The
+# no-op is marked recursive, so that make -n reads their date again instead of taking them as renewed.
+$$($(1)_RESULTS)/6_final.sdc: $$($(1)_RESULTS)/6_1_fill.odb ; +@:
 
 # The stream writer stamps every library and cell with the time of the run. The stamps are cleared, so that
 # a rebuild from the same commit gives the same bytes and a partition's sign-off holds for its rebuilt GDS.
