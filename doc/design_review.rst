@@ -630,3 +630,74 @@ at both ends of their ranges (a lane's 2,401 corner cases in simulation, with
 -512, -512 and -128 giving 131,072 in 19 bits), without a finding. ERRDROP's
 reservation takes 16 of the 64 NOR2 of the dense clusters and 24 in all, and
 no later gate of the change was seen to run short.
+
+K-W1 to K-W6 come from a reviewer who had no part in the clock tree changes
+that followed run I2 (runs K1, I3 and K2). The reviewer read the commits, the
+scripts and the records and tried the two make cases on scratch makefiles,
+but ran no layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K-W1
+     - The top's own group is padded in front of its two side buffers, and
+       the east one also drives the gradient's node. The top comes last in
+       the group loop and the removal test reads only the top's mean, so a
+       top pad would move the gradient about 19 ps later unseen. With I3's
+       gradient at 404.4 ps this would reach about 423 ps.
+     - medium
+     - Not fixed. The top is the latest group in every run since R11 (0.2
+       ps ahead in I4) and takes no pad. Padding the top at its own nodes,
+       or reading every group again after each pad, is the fix if that
+       changes.
+     - ``make clock-report`` through the insertion limit only
+   * - K-W2
+     - One pad is about 19 ps, so the rule leaves a group up to about 14 ps
+       ahead of the latest or 5 ps behind it. The plan shares 10 ps between
+       the groups, and I4 leaves slices 2 and 3 10.3 and 10.4 ps ahead at
+       the tree step. No check reads the groups' means.
+     - medium
+     - Not fixed. The flat skew at SS is 27.8 ps against 40 ps (run I4). A
+       smaller pad cell, or a group share derived from the pad's step, is
+       the fix.
+     - ``make clock-report`` through the 40 ps skew only
+   * - K-W3
+     - A slice's SRAM gates are sized with the leaves but never padded,
+       because the pad step takes leaf buffers and pads pin A.
+     - low
+     - Not fixed. In I4 the SRAMs' clock pins lie -6.2 to +4.4 ps from the
+       slice's mean at SS, inside the 10 ps at which a leaf is padded.
+     - ``make clock-report`` (port registers and skew)
+   * - K-W4
+     - The new rule for an ECO variant's constraints has a plain empty
+       recipe. The base top's constraints had no rule either, so ``make -j2
+       eco-layout`` on a clean build would still stop at the FREEZE step.
+     - low
+     - The base levels' constraints got a rule too (commit 7e32ea4). On
+       the kept build ``make -n eco-layout`` lists no stage with either
+       rule.
+     - runs R13 and R14 (``make -j2 layout`` from a clean clone)
+   * - K-W5
+     - K2 kept B partly for ERRDROP's +123.0 ps against A's +16.8 ps, while
+       I3, whose top differs from B only in two slice pads, read +16.7 ps.
+       The record did not name the reading, and two figures disagreed
+       (299.3 and 298.3 ps, and 1.9 for 1.8 ps).
+     - low
+     - The record names the reading (the ERRDROP step's own check on its
+       extracted wires) and the spares that differ, rests the choice on the
+       skew first, and gives the two quantities apart.
+     - run I4 (sign-off of the ERRDROP top)
+   * - K-W6
+     - The pending rows, ``runs/runs.rst`` and the records still gave I2's
+       clock figures, R13 had no record, and commit 6cb5238's 1.2 ps was in
+       no file.
+     - low
+     - The rows, the table and the Release 1.5 record were brought up to
+       date with run I4.
+     - this document's commit

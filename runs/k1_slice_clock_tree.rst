@@ -96,8 +96,10 @@ Kept
 
 ``flow/gadolinite_slice/config.mk`` sets ``CLOCK_ROOT_REACH = 0.8`` and
 ``CLOCK_MACRO_LEAF = 1`` (commit 33eaad7). At the tree step the latest
-register comes 19.5 ps earlier than with I2's tree and 1.9 ps later than with
-Release 1.4's (R11: leaves after 76 pads at 271.9 / 277.0 ps).
+leaf load comes at 278.8 ps, 20.5 ps earlier than with I2's tree (299.3 ps)
+and 1.8 ps later than with Release 1.4's (R11: leaves after 76 pads at 271.9
+/ 277.0 ps). The temporary report read the latest register clock pin at
+298.3 ps with I2's tree and 278.8 ps with the kept one.
 
 I3: every level routed with K1's slice tree
 --------------------------------------------
@@ -160,9 +162,16 @@ The pad rule: a pad that does not bring the group closer, or leaves it more
 than half the threshold behind the latest group, is taken out again
 (``FLW-1011``). Slices 2 and 3 then stay 10.3 and 10.4 ps ahead. A also
 made the top's own macro gates leaves, which brought the top's registers 8.6
-ps earlier at its tree step, but it raised the skew by 6 ps and left the
-ERRDROP change 16.8 ps of slack against B's 123.0 ps, so B was kept (commit
-6cb5238). Neither changes the boundary hold at SS, which follows the
+ps earlier at its tree step, but it raised the skew by 6 ps, so B was kept
+(commit 6cb5238). The ERRDROP row is the ERRDROP step's own check, on the
+wires that it extracts and reads back, for the counter's last bit. A and B
+wire the change into the same 32 spares but two: B takes ``spare_81_nor2_0``
+for ``second_half`` and a NOR2 of clusters 1 and 4 that stands 0.5 um
+nearer, and its ``clear_complement`` gate stands 18.2 um from its drivers
+against 30.6 um in A. I3 read +16.7 ps, and its spares were not recorded.
+In B the four slices' clock pins see the clock within 1.2 ps of each other
+at SS (208.3 to 213.7, 209.4 to 214.9, 209.1 to 214.5 and 208.7 to 214.1
+ps). Neither changes the boundary hold at SS, which follows the
 slice's own clock pin model (*Gadolinite-FDE integration notes*, the 0.7
 share of the pin's wire) and stands in ``signoff/pending``. The port
 registers' move is within 0.1 ps of its 10 ps limit in both.

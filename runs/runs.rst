@@ -120,6 +120,13 @@ I1   ``gadolinite``           ECO        not run   not run   not run    not read
 I2   ``gadolinite_slice``     sign-off   +4.5      0         +9.7       not read  0         16,400  128.5 x 117.5  i2_release_1_5_base.rst
 I2   ``gadolinite_gradient``  sign-off   +28.8     0         +13.3      not read  0         8,791   80.6 x 95.0    i2_release_1_5_base.rst
 I2   ``gadolinite``           sign-off   +57.9     0         +14.6      not read  0         8,557   572.5 x 229.2  i2_release_1_5_base.rst
+K1   ``gadolinite_slice``     clock      not run   not run   not run    not read  not run   --      128.5 x 117.5  k1_slice_clock_tree.rst
+I3   every level              GDS        not run   not run   not run    not read  not run   --      572.5 x 229.2  k1_slice_clock_tree.rst
+K2   ``gadolinite``           GDS        not run   not run   not run    not read  not run   --      572.5 x 229.2  k1_slice_clock_tree.rst
+I4   ``gadolinite_slice``     sign-off   +4.9      0         +5.4       not read  0         16,393  128.5 x 117.5  r15_release_1_5.rst
+I4   ``gadolinite_gradient``  sign-off   +28.8     0         +13.3      not read  0         8,786   80.6 x 95.0    r15_release_1_5.rst
+I4   ``gadolinite``           sign-off   +63.7     0         +18.2      not read  0         8,552   572.5 x 229.2  r15_release_1_5.rst
+B3   ``gadolinite``           GDS        not run   not run   not run    not read  not run   --      572.5 x 229.2  r15_release_1_5.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
