@@ -54,19 +54,19 @@ same at FF, over the 330 registers named ``result_*_q``, ``spec_*_q`` and
 reads from the flat layout); I2's tree gave -15.3 ps here where the flat
 check read +14.2 ps with the opposite sign convention.
 
-==============================  ========  ========  ==============  ====  ============  ============  ===========
-Tree                            Pin wire  Roots'    Leaves after    Pads  Mean SS / FF  Worst port    Ports over
-                                (fF)      target    pads: target /        (ps)          change (ps)   10 ps
+==============================  ========  ========  ==============  ====  ==============  ============  ===========
+Tree                            Pin wire  Roots'    Leaves after    Pads  Mean SS / FF    Worst port    Ports over
+                                (fF)      target    pads: target /        (ps)            change (ps)   10 ps
                                           (ps)      latest (ps)
-==============================  ========  ========  ==============  ====  ============  ============  ===========
-I2's tree                       28.3      152.8     292.0 / 299.3   138   282.1 / 132.7 -15.3         25
-Macro gates as leaves           26.9      147.0     290.5 / 296.1   127   279.3 / 131.2 -8.7          0
-... and roots at 0.35 of        9.3       114.0     273.9 / 278.5   192   256.8 / 126.3 -15.5         not read
+==============================  ========  ========  ==============  ====  ==============  ============  ===========
+I2's tree                       28.3      152.8     292.0 / 299.3   138   282.1 / 132.7   -15.3         25
+Macro gates as leaves           26.9      147.0     290.5 / 296.1   127   279.3 / 131.2   -8.7          0
+... and roots at 0.35 of        9.3       114.0     273.9 / 278.5   192   256.8 / 126.3   -15.5         not read
 the way
-... roots at 0.5                14.7      121.9     273.5 / 276.9   189   263.6 / 126.5 -10.2         22
-... roots at 0.65               17.9      128.2     274.1 / 276.4   161   264.3 / 125.3 -11.1         1
-**... roots at 0.8 (kept)**     21.3      135.6     276.7 / 278.8   118   264.7 / 124.3 -8.6          0
-==============================  ========  ========  ==============  ====  ============  ============  ===========
+... roots at 0.5                14.7      121.9     273.5 / 276.9   189   263.6 / 126.5   -10.2         22
+... roots at 0.65               17.9      128.2     274.1 / 276.4   161   264.3 / 125.3   -11.1         1
+**... roots at 0.8 (kept)**     21.3      135.6     276.7 / 278.8   118   264.7 / 124.3   -8.6          0
+==============================  ========  ========  ==============  ====  ==============  ============  ===========
 
 "Macro gates as leaves": a gate in front of one SRAM stands in for that
 pin's leaf buffer. It sits beside the pin, drives it alone and hangs on the

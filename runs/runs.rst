@@ -127,6 +127,13 @@ I4   ``gadolinite_slice``     sign-off   +4.9      0         +5.4       not read
 I4   ``gadolinite_gradient``  sign-off   +28.8     0         +13.3      not read  0         8,786   80.6 x 95.0    r15_release_1_5.rst
 I4   ``gadolinite``           sign-off   +63.7     0         +18.2      not read  0         8,552   572.5 x 229.2  r15_release_1_5.rst
 B3   ``gadolinite``           GDS        not run   not run   not run    not read  not run   --      572.5 x 229.2  r15_release_1_5.rst
+I5   ``gadolinite``           stopped    not run   not run   not run    not read  not run   --      572.5 x 229.2  r15_release_1_5.rst
+R13  every level              stopped    not run   not run   not run    not read  not run   --      572.5 x 229.2  r15_release_1_5.rst
+R14  every level              rebuild    not run   not run   not run    not read  not run   --      572.5 x 229.2  r15_release_1_5.rst
+R15  ``gadolinite_slice``     release    +4.9      0         +5.4       not read  0         16,393  128.5 x 117.5  r15_release_1_5.rst
+R15  ``gadolinite_gradient``  release    +28.8     0         +13.3      not read  0         8,786   80.6 x 95.0    r15_release_1_5.rst
+R15  ``gadolinite``           release    +63.7     0         +18.2      not read  0         8,552   572.5 x 229.2  r15_release_1_5.rst
+R16  every level              rebuild    as R15    0         as R15     not read  not run   --      572.5 x 229.2  r15_release_1_5.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -185,6 +192,16 @@ check alone (``l1_power_measures.rst``). I1 and I2 built the whole release;
 I2 is ``make signoff`` without ``--release`` in the working build, and its top
 line is the ERRDROP top's sign-off (``i2_release_1_5_base.rst``).
 
+K1 tried designs of the slice's clock tree at its tree step, I3 built every
+level with the kept one, and K2 laid out the top again on I3's partitions
+with two designs of its group pads (``k1_slice_clock_tree.rst``). I4 is
+``make signoff SIGNOFF_FLAGS=--record`` in the working build, whose top line
+is the ERRDROP top's sign-off. B3 put the error flags' registers into the
+flow's bus table in a scratch build, and I5's sign-off on it was stopped when
+its clock report failed. R13 and R14 were clean builds under ``make -j2``,
+R15 is the release run of Release 1.5 and R16 a second clean build of the
+same commit (``r15_release_1_5.rst``).
+
 A1 read sign-off's power check on R11's layouts, on the workload and the
 partition_rotation runs, into groups, units, cells and clock gates (run record
 *A1: where Release 1.4's power goes*).
@@ -218,7 +235,8 @@ level in a separate build folder to try other partition clock trees and were
 not kept. Their slack was read by sign-off's slack check alone, and their DRC
 was not run. P5 re-read the P4 layout with the bump array as feed points.
 
-Layout pictures of R12, the same layouts as R11's (``make picture-LEVEL``):
+Layout pictures of R15, the layouts of Release 1.5 (``make picture-LEVEL``),
+the same bytes as R16's:
 ``gadolinite.png``, ``gadolinite_slice.png``, ``gadolinite_gradient.png`` in
 this folder. The top's shows the base top, before the ECOs.
 
