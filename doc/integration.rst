@@ -76,8 +76,8 @@ H6 and the release run R9). Figures of the pins, port paths and scan chains
 keep the run that made them and were not read again on Release 1.3's
 layouts.
 
-Release 1.5 (on main, not yet released)
----------------------------------------
+Release 1.5
+-----------
 
 Release 1.5 cuts the block's power at the same function: every output port
 carries the same value in every cycle as in Release 1.4 (``make
@@ -85,9 +85,9 @@ compare-outputs``, every case of the base, FREEZE and ERRDROP tops), the
 latency stays 20 cycles, and the pins, outline, supply straps and macro
 placement are Release 1.4's. What the chip sees:
 
-* Power falls from 229.84 to 184.94 mW for the FREEZE top with its four
-  slices and gradient, and from 39.24 to 33.15 mW a slice and 19.04 to 14.93
-  mW for the gradient (run I2, sign-off's power check on the workload at
+* Power falls from 229.84 to 184.56 mW for the FREEZE top with its four
+  slices and gradient, and from 39.24 to 33.06 mW a slice and 19.04 to 14.93
+  mW for the gradient (run R15, sign-off's power check on the workload at
   typical). All are estimates: they include 92 mW assumed for the 26 macros
   and the macros' abstract Liberty power, which the release cuts most (the
   macros are now clocked only in the cycles of an access).
@@ -100,8 +100,18 @@ placement are Release 1.4's. What the chip sees:
   clusters around the control registers now stand 6 um apart instead of 15.
 * Every level was laid out again, so every hand-off view is new except the
   LEF abstracts, whose pins and outline are unchanged. FREEZE was re-applied
-  by its script (19 cells added, 60 nets) and ERRDROP made again as a
-  metal-only change on the new top's spares.
+  by its script (19 cells added, 51 nets) and ERRDROP made again as a
+  metal-only change on the new top's spares (0 cells added, 69 nets).
+* The clock: insertion at SS is 374.7 to 410.4 ps (Release 1.4: 372.2 to
+  408.0 ps) and 236.5 to 277.7 ps at FF, with 27.8 ps of skew at SS and 30.6
+  ps at FF between registers that talk (run R15). A slice's timing view now
+  gives its clock pin 27.6 fF at SS, and its shortest and longest rising clock
+  tree paths are 163.7 and 203.5 ps at the fastest slew of its tables. The figures of the Clock
+  section below are Release 1.3's, and the chip's tree should be balanced
+  again against Release 1.5's views.
+* The models' hold at SS on the slices' result chain hops reads up to 21.0
+  ps less slack than flat timing, 1.0 ps beyond the 20 ps that the models
+  are held to elsewhere, on paths with 126 ps of hold slack or more.
 
 Release 1.4
 -----------

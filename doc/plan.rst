@@ -1068,12 +1068,13 @@ Spare flops behind a gate of their own         0.03   0      0.02   0      0.50 
   setup (runs G1 to G3), so they stay out (section Spare cells).
 
 The goals are therefore missed, and each miss stands in ``signoff/pending``
-with its figure. Above the assumed macro figures the slice spends 17.15 mW
-against Release 1.4's 23.24 (26% less), the gradient 6.93 against 11.04 (37%
-less) and the whole block 92.94 against 137.84 (33% less; the FREEZE top reads
-184.94 mW against 229.84). Outside the macros' Liberty power as well, the slice's logic and
-clock fell from 11.84 to 10.44 mW (12%) and the gradient's from 5.39 to 4.95
-mW (8%).
+with its figure. In Release 1.5, whose slice tree was balanced again after I2
+(section Clocking), the slice spends 17.06 mW above the assumed macro figures
+against Release 1.4's 23.24 (27% less), the gradient 6.93 against 11.04 (37%
+less) and the whole block 92.56 against 137.84 (33% less; the FREEZE top reads
+184.56 mW against 229.84, run R15). Outside the macros' Liberty power as well,
+the slice's logic and clock fell from 11.84 to 10.34 mW (13%) and the
+gradient's from 5.39 to 4.95 mW (8%, run I4's breakdown).
 
 Downsizing
 ~~~~~~~~~~

@@ -6,6 +6,82 @@ view and figure from a clean clone of that commit with an empty build folder.
 Figures keep the run that made them. The clock insertion at SS has stayed open
 against the specification's 350 ps in every release.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit dc0fde6, from which runs R15 and R16 made every view and
+figure; later commits change documents and records only. It cuts the block's
+power at Release 1.4's function. Every output port carries the same value in
+every cycle as in Release 1.4 on every committed case of the base, FREEZE and
+ERRDROP tops (``make compare-outputs``), and the pins, outline, latency and
+locked testbench are unchanged.
+
+What changed:
+
+* ``make power-breakdown`` reads sign-off's power table back by group, unit,
+  cell, net and clock gate on the workload and partition_rotation runs (run
+  A1), and the plan's Power section gives each candidate measure with its
+  predicted saving and each level's power goal.
+* Each SRAM wrapper gates its macro's clock with the registered request and
+  loads its write data register on writes alone (runs L1 and L2). The
+  macros' Liberty views charge their clock pin on every edge, which was 74
+  of the 138 mW above the assumed macro power.
+* The lanes and the gradient form complex products with three multipliers
+  (run L3), and a stage after routing swaps cells with more than 66 ps of
+  setup slack at SS to a higher threshold (runs D1 and L4).
+* Bus cells are placed beside their station or pin after every repair, and
+  the flow stops where a bus cell or wire is off the plan (run B2).
+* A slice's SRAM clock gates stand in for the SRAMs' leaf buffers, the
+  slice's region roots stand nearer its clock pin, and the top takes out a
+  group pad that overshoots (runs K1 and K2). The new gates had made every
+  slice register about 16 ps later (run I2).
+* FREEZE was re-applied by its script and ERRDROP made again as a metal-only
+  change on the new top's spares, which the top now clusters 6 um apart
+  around the control logic (run I1).
+* Design review rows W1 to W10 and K-W1 to K-W6, and runs A1, O1, D1, B2, G1
+  to G3, L1 to L4, I1 to I5, K1, K2, B3 and R13 to R16 are recorded.
+
+R15 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone with an
+empty build folder in 92 minutes. Every level passed every check of the
+sign-off command, its record against ``runs/signoff.csv`` included, but its
+power goal, and the tops also ``levels``, which follows the partitions. A
+release run allows nothing open, so the verdict is SIGNOFF FAIL at every
+level, and no level is signed off. Without ``--release`` the same items read
+SIGNOFF OPEN (run I4, which wrote the record on the same layouts in the
+working build). The goals, Release 1.4's figures less the plan's predicted
+savings, are missed by 0.17 mW a slice, 0.52 mW in the gradient and 2.18 mW
+for the tops, and ``signoff/pending`` gives each miss its cause. Of the
+project's own checks, ``make bus-plan`` fails on a slew buffer of the error
+flags' path routed 48.6 um on M2, and ``make boundary-timing`` by 1.0 ps on
+the models' hold at SS, and both stand in ``signoff/pending``. Every other own
+check passes, the clock insertion open within its row. A second build of the
+same commit gave the same bytes in all 36 layouts and views (run R16).
+
+==================================  ======================  ======================
+Figure                              Release 1.4 (R11)       Release 1.5 (R15)
+==================================  ======================  ======================
+power_mw: slice, gradient           39.240, 19.042          33.062, 14.928
+power_mw: FREEZE, ERRDROP top       229.84, 229.85          184.56, 184.56
+power_mw on partition_rotation:     39.23, 18.87, 229.53    32.52, 14.61, 183.92
+slice, gradient, FREEZE top                                 (run I4)
+clock_power_mw: slice, gradient,    1.927, 0.675, 2.556     1.850, 0.629, 2.479
+top
+Setup at SS: slice, gradient, top   +4.7, +37.7, +61.3 ps   +4.9, +28.8, +63.7 ps
+Hold at FF: slice, gradient, top    +5.1, +12.9, +18.2 ps   +5.4, +13.3, +18.2 ps
+Flat setup / hold                   +33.5 / +12.9 ps        +28.7 / +12.4 ps
+Insertion at SS, flat               372.2 to 408.0 ps       374.7 to 410.4 ps
+Skew at SS / FF                     29.7 / 27.2 ps          27.8 / 30.6 ps
+Cells placed, flat                  137,609                 132,641
+SLVT share: slice, gradient, top    9.3, 8.7, 2.7%          9.1, 5.5, 2.3%
+IR drop: top, slice, gradient       1.46, 0.79, 0.60%       1.23, 0.43, 0.57%
+FREEZE ECO added / removed / nets   19 / 0 / 70             19 / 0 / 51
+ERRDROP ECO added / removed /       0 / 0 / 0 / 69          0 / 0 / 0 / 69
+moved / nets
+==================================  ======================  ======================
+
+The partition_rotation figures are ``make power-breakdown``'s, run A1 on
+R11's layouts and run I4 on the layouts that R15 rebuilt.
+
 Release 1.4
 -----------
 
