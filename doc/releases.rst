@@ -39,7 +39,7 @@ What changed:
   change on the new top's spares, which the top now clusters 6 um apart
   around the control logic (run I1).
 * Design review rows W1 to W10 and K-W1 to K-W6, and runs A1, O1, D1, B2, G1
-  to G3, L1 to L4, I1 to I5, K1, K2, B3 and R13 to R16 are recorded.
+  to G3, L1 to L4, I1 to I5, K1, K2, B3, B4 and R13 to R16 are recorded.
 
 R15 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone with an
 empty build folder in 92 minutes. Every level passed every check of the
