@@ -88,9 +88,13 @@ gates as leaves, in the same scratch build, after R15 had started. ``make
 bus-plan`` passed, the clock report passed with the insertion open at 366.8
 to 407.6 ps at SS (skew 32.2 ps at SS and 33.9 ps at FF), the top's port
 registers moved by 9.8 ps at most and the slices' by 9.9 ps, and ERRDROP
-passed its own checks at +25.4 ps. B4 was not signed off, and it comes too
-late for Release 1.5: a release on it needs the tops' record and a release
-run again. Hold repair after the top's tree stops at its buffer limit (4,986
+passed its own checks at +25.4 ps. Flat timing passed (setup +28.7 ps at SS,
+hold +8.4 ps at FF), and the boundary models read the same -21.0 ps as I4.
+The sign-off command at the ERRDROP top alone, in that scratch build, passed
+slack, ``frozen``, LVS and DRC. Its goals and record failed only because the
+partitions had no runs of their own there, so its power_mw counted the top
+alone (37.248 mW). B4 comes too late for Release 1.5: a release on it needs
+the tops' record and a release run again. Hold repair after the top's tree stops at its buffer limit (4,986
 buffers) in B4, as it does in I4 (4,995) and in K2's variant A (4,977). I4's
 hold passes at sign-off after the routed repair, and B4's hold after routing
 was not read.
