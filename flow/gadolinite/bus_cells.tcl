@@ -404,8 +404,39 @@ proc bus_cells::stage {name} {
     check_places $name
   }
   if { $name eq "detail_route" } {
+    reroute_off_layers
     check_wires $name
   }
+}
+
+# A bus net that the detailed router took off its layers is routed again once, with its wires taken off.
+proc bus_cells::reroute_off_layers {} {
+  set nets {}
+  foreach route [wires] {
+    lassign $route bus layers bus_nets
+    set allowed [layer_set $layers]
+    foreach net $bus_nets {
+      foreach piece [pieces $net] {
+        lassign $piece layer length box
+        if { $length > $::env(BUS_WIRE_ALLOWANCE) && $layer ni $allowed && ![in_pin_band $box] } {
+          lappend nets $net
+          break
+        }
+      }
+    }
+  }
+  utl::info FLW 997 "Bus wires after detail_route: [llength $nets] nets off their layers routed again."
+  if { [llength $nets] == 0 } {
+    return
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
 }
 
 proc bus_cells::check_places {name} {

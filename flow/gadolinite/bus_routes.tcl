@@ -27,6 +27,7 @@ namespace eval bus_routes {
     {error M4-M5 {
       {port {^err_}}
       {station {^u_input_port\.error_(valid|first|data)(\[|\$|$)}}
+      {station {^u_pass_scheduler\.err_write_(valid|half|bin)(\[|\$|$)}}
       {station {^u_error_(control|data)_station\.data_out}}
       {pin {^u_gradient$} {^err_}}}}
     {increment0 M6-M7 {

@@ -96,6 +96,7 @@ include $(COMMON_DIR)/clock.mk
 # A leaf at the top is padded only 15 ps ahead, which saves about half of the pads. The top's region roots
 # hang in pairs under node buffers.
 export CLOCK_REGIONS = 12
+export CLOCK_MACRO_LEAF = 1
 export CLOCK_PAD_THRESHOLD = 15
 # A BUFx16f or BUFx24 draws 8 or 12 uW at typical whatever it drives, against 5.7 uW for a BUFx12, so the
 # top's branches stop at BUFx12 and its gate buffers, which drive one gate each, at BUFx4. Early gate
