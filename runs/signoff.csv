@@ -18,35 +18,35 @@ gadolinite,wire_length_um,403318
 gadolinite_errdrop,bench_block_cycles,512
 gadolinite_errdrop,bench_latency_cycles,20
 gadolinite_errdrop,bench_latency_min_cycles,20
-gadolinite_errdrop,cell_area_um2,3186.11
+gadolinite_errdrop,cell_area_um2,3179.1
 gadolinite_errdrop,core_area_um2,129509
 gadolinite_errdrop,die_area_um2,131236
 gadolinite_errdrop,excepted_endpoints,0
 gadolinite_errdrop,exceptions,3
-gadolinite_errdrop,hold_slack_ns,0.018211
+gadolinite_errdrop,hold_slack_ns,0.008352
 gadolinite_errdrop,latency_spread_cycles,0
 gadolinite_errdrop,period_ns,1
-gadolinite_errdrop,power_mw,184.561
-gadolinite_errdrop,setup_slack_ns,0.063717
+gadolinite_errdrop,power_mw,184.425
+gadolinite_errdrop,setup_slack_ns,0.046492
 gadolinite_errdrop,synth_cells,8557
 gadolinite_errdrop,timed_endpoints,24355
-gadolinite_errdrop,wire_length_um,397909
+gadolinite_errdrop,wire_length_um,398729
 gadolinite_freeze,bench_block_cycles,512
 gadolinite_freeze,bench_latency_cycles,20
 gadolinite_freeze,bench_latency_min_cycles,20
-gadolinite_freeze,cell_area_um2,3186.11
+gadolinite_freeze,cell_area_um2,3179.1
 gadolinite_freeze,core_area_um2,129509
 gadolinite_freeze,die_area_um2,131236
 gadolinite_freeze,excepted_endpoints,0
 gadolinite_freeze,exceptions,3
-gadolinite_freeze,hold_slack_ns,0.018211
+gadolinite_freeze,hold_slack_ns,0.008352
 gadolinite_freeze,latency_spread_cycles,0
 gadolinite_freeze,period_ns,1
-gadolinite_freeze,power_mw,184.555
-gadolinite_freeze,setup_slack_ns,0.063717
+gadolinite_freeze,power_mw,184.419
+gadolinite_freeze,setup_slack_ns,0.063576
 gadolinite_freeze,synth_cells,8555
 gadolinite_freeze,timed_endpoints,24355
-gadolinite_freeze,wire_length_um,397505
+gadolinite_freeze,wire_length_um,398304
 gadolinite_gradient,bench_block_cycles,512
 gadolinite_gradient,bench_latency_cycles,20
 gadolinite_gradient,bench_latency_min_cycles,20
