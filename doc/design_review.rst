@@ -665,7 +665,9 @@ but ran no layout.
      - medium
      - Not fixed. The flat skew at SS is 27.8 ps against 40 ps (run I4). A
        smaller pad cell, or a group share derived from the pad's step, is
-       the fix.
+       the fix. In R17 the gradient stays 11.1 ps ahead at the tree step,
+       because its pad would leave it 7.7 ps behind, and the flat skew at
+       SS reads 32.2 ps.
      - ``make clock-report`` through the 40 ps skew only
    * - K-W3
      - A slice's SRAM gates are sized with the leaves but never padded,

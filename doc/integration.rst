@@ -76,6 +76,36 @@ H6 and the release run R9). Figures of the pins, port paths and scan chains
 keep the run that made them and were not read again on Release 1.3's
 layouts.
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 changes the top's layout alone. Its function, pins, outline,
+supply straps and partitions are Release 1.5's, and both partitions' hand-off
+views and every LEF abstract are the same bytes as Release 1.5's. The top's
+GDS, netlist, Liberty models, SPEF and constraints are new. What the chip sees:
+
+* The error flags' path through the pass scheduler is now laid out as a bus,
+  so ``make bus-plan`` passes. The top's own SRAM clock gates stand in for
+  their leaf buffers, as the slices' do.
+* The clock: insertion at SS is 366.8 to 407.6 ps (Release 1.5: 374.7 to
+  410.4 ps) and 230.4 to 275.1 ps at FF, with 32.2 ps of skew at SS and 33.9
+  ps at FF between registers that talk (run R17). The Clock section below
+  gives Release 1.5.1's figures, and a chip tree balanced for Release 1.3 or
+  1.5 delivers ``clk`` 2 to 3 ps early against it.
+* Power: 184.42 mW for the FREEZE and ERRDROP tops with their four slices
+  and gradient (Release 1.5: 184.56 mW), an estimate on the abstract SRAM
+  models. The static drop reads 1.23% at the top, 0.43% in a slice and 0.57%
+  in the gradient (run R17). The Power section below keeps Release 1.3's
+  tables.
+* Timing at the top: setup +63.6 ps at SS for the FREEZE top and +46.5 ps for
+  the ERRDROP top, and hold +8.4 ps at FF for both, on a scan hop from the
+  east strip's station to the output port register ``out_data[72]`` (Release
+  1.5: +63.7 and +18.2 ps). Flat timing reads +28.7 ps of setup and +8.4 ps of
+  hold on the same hop.
+* FREEZE was re-applied by its script (19 cells added, 71 nets), and ERRDROP
+  made again on the new top's spares (0 cells added, 69 nets, 32 spares in 11
+  clusters, its own check +25.4 ps of setup and +57.2 ps of hold).
+
 Release 1.5
 -----------
 
@@ -106,9 +136,7 @@ placement are Release 1.4's. What the chip sees:
   408.0 ps) and 236.5 to 277.7 ps at FF, with 27.8 ps of skew at SS and 30.6
   ps at FF between registers that talk (run R15). A slice's timing view now
   gives its clock pin 27.6 fF at SS, and its shortest and longest rising clock
-  tree paths are 163.7 and 203.5 ps at the fastest slew of its tables. The figures of the Clock
-  section below are Release 1.3's, and the chip's tree should be balanced
-  again against Release 1.5's views.
+  tree paths are 163.7 and 203.5 ps at the fastest slew of its tables.
 * The models' hold at SS on the slices' result chain hops reads up to 21.0
   ps less slack than flat timing, 1.0 ps beyond the 20 ps that the models
   are held to elsewhere, on paths with 126 ps of hold slack or more.
@@ -264,8 +292,8 @@ Clock
 
 ``clk`` enters on the south edge, on M5 at x = 286.188 um (run P14). The block
 has one clock domain and no generated clock. ``clk`` runs at 1.0 GHz in
-``func`` and at 100 MHz in ``shift``. Its tree reaches 22,099 sinks in both
-levels, 22,073 flops and the clock pins of the 26 macros.
+``func`` and at 100 MHz in ``shift``. Its tree reaches 21,319 sinks in both
+levels, 21,293 flops and the clock pins of the 26 macros (run R17).
 
 From Release 1.3 the tree is of the project's own design (*Gadolinite-FDE
 plan*, section Clocking). Seven placed BUFx24 carry the clock from the pin
@@ -273,15 +301,18 @@ north to the channel under the slices and out to a BUFx12 node 2 um from each
 partition's clock pin, on M5 to M7. Below each partition's pin, and below the
 top's own region roots, a buffer drives each clock gate, the gates are copied
 near their leaves, the ungated registers get two branch levels, and leaf
-buffers drive at most 48 registers. The top's own clock cells are BUFx2 to
-BUFx12 and its gates ICGx2 to ICGx6p67DC. The partitions also use BUFx16f,
-BUFx24 and ICGx8DC. Every clock cell is LVT.
+buffers drive at most 48 registers. In the slices and at the top, each
+SRAM's clock gate hangs on the ungated branches in place of a leaf buffer (at
+the top since Release 1.5.1), while the gradient's SRAM gates stand as its
+other gates do. The top's own clock cells are BUFx2 to BUFx12 and its gates
+ICGx2 to ICGx8DC (run R17), with BUFx24 in the trunk. The partitions also use
+BUFx16f and BUFx24. Every clock cell is LVT.
 
 The chip's tree must treat each instance's ``clk`` pin as a sink with the
 block's insertion delay behind it. The port budgets count from the mean clock
 arrival at the top as sign-off takes it, so the chip should deliver ``clk`` to
 the pin earlier than to the neighbours' registers by the first row of the
-table, at every corner (run C16, the layouts of Release 1.3):
+table, at every corner (run R17, the layouts of Release 1.5.1):
 
 .. list-table::
    :header-rows: 1
@@ -293,73 +324,80 @@ table, at every corner (run C16, the layouts of Release 1.3):
      - Fast (FF, 0.77 V, 0 C)
      - Source
    * - Mean clock arrival at the top, the reference of the port budgets
-     - 380.0
-     - 291.7
-     - 240.3
-     - sign-off
+     - 382.1
+     - 294.3
+     - 243.3
+     - ``make clock-report``, the top's own registers
    * - Mean clock arrival over every register of both levels
-     - 392.2
-     - 302.2
-     - 250.0
+     - 389.6
+     - 300.9
+     - 249.9
      - ``make clock-report``
    * - Insertion over all sinks, earliest to latest
-     - 371.7 to 412.1
-     - 283.9 to 320.9
-     - 230.8 to 270.7
+     - 366.8 to 407.6
+     - 281.3 to 322.9
+     - 230.4 to 275.1
      - ``make clock-report``
    * - Worst skew between two registers that talk
-     - 34.5
-     - 24.9
-     - 22.3
+     - 32.2
+     - 31.6
+     - 33.9
      - ``make clock-report``
 
-Sign-off reads the largest offset of a port register from that mean as
-16.2 ps. Against Release 1.2 the mean arrival at the top is 64.6 ps earlier at
-SS, 50.4 ps at TT and 43.6 ps at FF, so a chip tree built for Release 1.2 must
-be rebalanced.
+Sign-off's reference register for the port budgets lies within 1 ps of the
+first row at every corner. Every port register lies within 19.6 ps of its
+level's mean at SS and FF, and moves against that mean by at most 9.9 ps from
+SS to FF (``make clock-report``). Release 1.3's table (run C16) gave 380.0,
+291.7 and 240.3 ps for the first row, so a chip tree built for Release 1.3
+delivers the clock 2 to 3 ps early against Release 1.5.1, within the port
+budgets' margins.
 
 The clock report times the tree on extracted wires without the OCV derates.
 Sign-off takes each register's arrival midway between early and late, so its
 derates cancel in the mean. Both start at the ``clk`` pin with the constraints'
 BUFx4 driving it, so a chip driver of another strength moves the insertion by
-the difference in its delay and slew. The worst clock pin slew is 45.1 ps at
+the difference in its delay and slew. The worst clock pin slew is 52.9 ps at
 typical against a limit of 60 ps (``make clock-report``). The mean over every
-register of both levels lies 10 to 12 ps after sign-off's mean, which counts
-the top's own registers only.
+register of both levels lies 6.6 to 7.5 ps after the top's own mean, which
+sign-off takes as its reference.
 
-At SS the trunk reaches the slices' region roots at 201.5 to 214.6 ps and the
-gradient's at 236.5 to 241.1 ps (run C16):
+At SS the trunk reaches the slices' region roots at 203.4 to 212.1 ps and the
+gradient's at 222.5 to 229.6 ps (run R17):
 
-==========  ==================  ================  ==================
-Part        Region roots (ps)   Inside (ps)       Insertion (ps)
-==========  ==================  ================  ==================
-top         none                none              371.7 to 401.6
-gradient    236.5 to 241.1      150 to 170        386.3 to 410.9
-slices      201.5 to 214.6      172 to 198        373.3 to 412.1
-==========  ==================  ================  ==================
+==========  ==================  ==================  ==================
+Part        Region roots, SS    Insertion, SS (ps)  Insertion, FF (ps)
+            (ps)
+==========  ==================  ==================  ==================
+top         none                366.8 to 398.2      230.4 to 254.7
+gradient    222.5 to 229.6      369.1 to 390.4      235.1 to 251.7
+slices      203.4 to 212.1      376.2 to 407.6      240.6 to 275.1
+==========  ==================  ==================  ==================
 
 The partitions' timing views carry their insertion from the clock pin as the
-shortest and longest clock tree path, read at the pin's slew. At 40 ps of slew
-these are 171.9 to 214.0 ps in a slice and 150.4 to 181.9 ps in the gradient
-at SS, and 105.6 to 135.6 ps and 88.7 to 107.7 ps at FF. The top's tree was
-balanced against them, so the registers of every part and the top's own lie
-within 10 ps of each other by their means.
+shortest and longest clock tree path, read at the pin's slew. At 40 ps of
+rising slew these are 170.9 to 211.8 ps in a slice and 145.1 to 174.5 ps in
+the gradient at SS, and 105.4 to 140.7 ps and 86.2 to 105.9 ps at FF (the
+hand-off views of run R17). The top's tree was
+balanced against them. By their means at SS, the gradient's registers (380.6
+ps), the top's own (382.1 ps) and each slice's (391.2 to 394.3 ps) lie within
+13.7 ps of each other, since a part is padded only when it is more than 10 ps
+ahead of the latest and a pad is about 19 ps.
 
-The insertion falls by 34 to 38% from the slow to the fast corner. A chip tree of
+The insertion falls by 32 to 37% from the slow to the fast corner. A chip tree of
 other cells or wires will not track it exactly, and because each port's
 minimum delay is 0 ps, a mismatch at the fast corner comes straight out of the
 ports' hold margin (see Port budgets).
 
-The insertion misses the plan's budget of 350 ps at SS by 62 ps, and the miss
+The insertion misses the plan's budget of 350 ps at SS by 57.6 ps, and the miss
 stands open in ``signoff/pending`` as ``clock_insertion``. Eight cells of 45 to
 55 ps from the pin, with 312 um from the pin to the far slices' pins, do not
 reach a register in 350 ps. Release 1.2's tree, the tree builder's, read 420.0
 to 466.3 ps. Seventeen designs were tried (runs C1 to C17 in
 ``runs/c1_clock_designs.rst``).
 
-The skew between talking registers is 34.5 ps at SS and 22.3 ps at FF, within
-the 40 ps budget. Sign-off at every level passes, and the insertion changes
-only the delay that the chip's tree must match.
+The skew between talking registers is 32.2 ps at SS and 33.9 ps at FF,
+within the 40 ps budget. Sign-off's timing passes at every level, and the
+insertion changes only the delay that the chip's tree must match.
 
 Reset
 -----
@@ -709,32 +747,34 @@ The port budgets count from the clock arrival at the top's reference register
 not visible, so a budget becomes a delay from the edge at the block's ``clk``
 pin with the reference register's arrival added: late to the maximum delays
 and early to the minimum ones, as the timer takes a reference pin. On the
-final layouts of Release 1.3, with ``BUFx4_ASAP7_75t_R`` driving ``clk`` and
-5% OCV, the reference register is ``u_output_port.out_data[37]`` (run C16;
-Release 1.2's was ``u_delay_line.feed_data[44]``, at 411.3 to 477.1 ps at SS):
+final layouts of Release 1.5.1, with ``BUFx4_ASAP7_75t_R`` driving ``clk`` and
+5% OCV, the hand-off constraints name
+``u_delay_line.g_slot[3].u_sram.write_data_q[59]`` as the reference register
+(Release 1.3's was ``u_output_port.out_data[37]``, at 354.0 to 405.5 ps at
+SS). Its arrival, timed on the hand-off views of run R17:
 
 =======================================  ==========  ==========  ==========
 Reference register arrival (ps)          Slow        Typical     Fast
 =======================================  ==========  ==========  ==========
-early                                    354.0       271.4       223.8
-late                                     405.5       310.4       255.5
+early                                    347.9       268.7       222.5
+late                                     400.9       309.0       255.3
 =======================================  ==========  ==========  ==========
 
 The insertion that the model carries at ``clk``, with the arrival at the pin
-added, against the routed top and the clock report (without derates, run C16
-on the FREEZE top):
+added, against the routed top and the clock report (without derates, run R17
+on the ERRDROP top):
 
 =========  =====================  =====================  =====================
 Corner     Model (ps)             Routed top (ps)        Clock report (ps)
 =========  =====================  =====================  =====================
-slow       355.1 to 412.1         355.2 to 412.1         371.7 to 412.1
-typical    272.3 to 321.0         272.3 to 320.9         283.9 to 320.9
-fast       222.3 to 270.7         222.3 to 270.7         230.8 to 270.7
+slow       352.3 to 407.5         352.3 to 407.6         366.8 to 407.6
+typical    270.1 to 323.0         270.1 to 322.9         281.3 to 322.9
+fast       221.8 to 275.1         221.8 to 275.1         230.4 to 275.1
 =========  =====================  =====================  =====================
 
 The model's earliest path is the early analysis of the earliest register. The
 clock report gives the late analysis of every sink, which puts the same
-register 17 ps later at SS.
+register about 15 ps later at SS.
 
 Two checks hold the models to the layouts, each within 5 ps above and 20 ps
 below the layout's slack (*Gadolinite-FDE plan*, section Boundary timing of
@@ -744,9 +784,11 @@ setup and hold slack with the routed top and its partitions. It also holds the
 clock tree paths within 5 ps of the routed top and of the clock report's
 latest figure. ``make boundary-timing`` does the same for every partition pin
 at the slow and fast corners, against flat timing of the whole hierarchy. On
-the final layouts of Release 1.3 the top's ports read -9.9 to +0.4 ps and the
-partitions' pins -19.4 to +3.2 ps against the layouts (runs C16 and H6, with
-the FREEZE top).
+the final layouts of Release 1.5.1 the top's ports read -10.2 to +0.4 ps and
+the partitions' pins -21.0 to +4.9 ps against the layouts (run R17, with the
+ERRDROP top). The partitions' figure misses the -20 ps bound by 1.0 ps for
+hold at SS on the result chain hops between slices, where the models are the
+more pessimistic (``signoff/pending``).
 
 The models leave out the block's inner paths between its own registers, which
 sign-off and flat timing cover, and carry no power or noise data. The

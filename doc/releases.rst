@@ -6,6 +6,65 @@ view and figure from a clean clone of that commit with an empty build folder.
 Figures keep the run that made them. The clock insertion at SS has stayed open
 against the specification's 350 ps in every release.
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 is commit 904e54a, from which runs R17 and R18 made every view
+and figure; later commits change documents and records only. It lays out
+Release 1.5's top again so that its bus plan passes. The RTL, constraints,
+partitions and pins are Release 1.5's, and both partitions' layouts and views
+and every LEF abstract are the same bytes.
+
+What changed:
+
+* The pass scheduler's ``err_write`` registers are stations of the error bus
+  in the flow's table, so the slew buffer on ``err_write_valid`` stands beside
+  its register and keeps to the bus's layers, and a bus net that the detailed
+  router took off its layers is routed once more before the flow's check
+  (run B3). In Release 1.5 that buffer's net ran 48.6 um on M2.
+* The top's own SRAM clock gates stand in for their leaf buffers, as the
+  slices' do. With B3 alone the top's registers came about 8 ps later and the
+  insertion reached 425.3 ps (run I5). With both, the insertion reads 366.8
+  to 407.6 ps at SS (run B4).
+* The FREEZE and ERRDROP tops were recorded on these layouts (run I6).
+
+R17 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone with an
+empty build folder in 70 minutes. As in Release 1.5, every level passed every
+check of the sign-off command, its record included, but its power goal, and
+the tops also ``levels``, which follows the partitions, so the verdict is
+SIGNOFF FAIL at every level and SIGNOFF OPEN without ``--release`` (run I6).
+Every own check passed, ``make bus-plan`` among them, but ``make
+boundary-timing``, which reads -21.0 ps against -20 ps on the result chain
+hops as in Release 1.5 (``signoff/pending``). A second build of the same
+commit gave the same bytes in all 36 layouts and views (run R18).
+
+==================================  ======================  ======================
+Figure                              Release 1.5 (R15)       Release 1.5.1 (R17)
+==================================  ======================  ======================
+power_mw: FREEZE, ERRDROP top       184.56, 184.56          184.42, 184.42
+power_mw on partition_rotation,     183.92 (I4)             183.78 (I6)
+FREEZE top
+clock_power_mw, top                 2.479                   2.466
+Setup at SS: FREEZE, ERRDROP top    +63.7, +63.7 ps         +63.6, +46.5 ps
+Hold at FF, top                     +18.2 ps                +8.4 ps
+Flat setup / hold                   +28.7 / +12.4 ps        +28.7 / +8.4 ps
+Insertion at SS / FF                374.7-410.4 /           366.8-407.6 /
+                                    236.5-277.7 ps          230.4-275.1 ps
+Skew at SS / FF                     27.8 / 30.6 ps          32.2 / 33.9 ps
+Cells placed, flat                  132,641                 132,711
+IR drop, top                        1.23%                   1.23%
+FREEZE ECO added / removed / nets   19 / 0 / 51             19 / 0 / 71
+ERRDROP ECO added / removed /       0 / 0 / 0 / 69          0 / 0 / 0 / 69
+moved / nets
+ERRDROP's own check, setup          +123.0 ps               +25.4 ps
+``make bus-plan``                   fails (48.6 um on M2)   passes
+==================================  ======================  ======================
+
+The partitions' figures are Release 1.5's (slice 33.062 mW, gradient 14.928
+mW, setup +4.9 and +28.8 ps, hold +5.4 and +13.3 ps). The flat hold and the
+top's hold at FF fell to +8.4 ps, on the scan hop from the east strip's
+station to ``out_data[72]``'s port register.
+
 Release 1.5
 -----------
 

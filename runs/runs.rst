@@ -134,6 +134,12 @@ R15  ``gadolinite_slice``     release    +4.9      0         +5.4       not read
 R15  ``gadolinite_gradient``  release    +28.8     0         +13.3      not read  0         8,786   80.6 x 95.0    r15_release_1_5.rst
 R15  ``gadolinite``           release    +63.7     0         +18.2      not read  0         8,552   572.5 x 229.2  r15_release_1_5.rst
 R16  every level              rebuild    as R15    0         as R15     not read  not run   --      572.5 x 229.2  r15_release_1_5.rst
+B4   ``gadolinite``           GDS        not run   not run   not run    not read  not run   --      572.5 x 229.2  r15_release_1_5.rst
+I6   ``gadolinite``           sign-off   +46.5     0         +8.4       not read  0         8,552   572.5 x 229.2  r17_release_1_5_1.rst
+R17  ``gadolinite_slice``     release    +4.9      0         +5.4       not read  0         16,393  128.5 x 117.5  r17_release_1_5_1.rst
+R17  ``gadolinite_gradient``  release    +28.8     0         +13.3      not read  0         8,786   80.6 x 95.0    r17_release_1_5_1.rst
+R17  ``gadolinite``           release    +46.5     0         +8.4       not read  0         8,552   572.5 x 229.2  r17_release_1_5_1.rst
+R18  every level              rebuild    as R17    0         as R17     not read  not run   --      572.5 x 229.2  r17_release_1_5_1.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -201,6 +207,12 @@ flow's bus table in a scratch build, and I5's sign-off on it was stopped when
 its clock report failed. R13 and R14 were clean builds under ``make -j2``,
 R15 is the release run of Release 1.5 and R16 a second clean build of the
 same commit (``r15_release_1_5.rst``).
+
+B4 laid out the top with B3's bus table and its own SRAM clock gates as
+leaves in a scratch build. I6 recorded the FREEZE and ERRDROP tops on B4's
+layouts in the working build; its line is the ERRDROP top's sign-off. R17 is
+the release run of Release 1.5.1, whose top line is the ERRDROP top's, and R18
+a second clean build of the same commit (``r17_release_1_5_1.rst``).
 
 A1 read sign-off's power check on R11's layouts, on the workload and the
 partition_rotation runs, into groups, units, cells and clock gates (run record
