@@ -2,19 +2,19 @@ name,figure,value
 gadolinite,bench_block_cycles,512
 gadolinite,bench_latency_cycles,20
 gadolinite,bench_latency_min_cycles,20
-gadolinite,cell_area_um2,3248.91
+gadolinite,cell_area_um2,3177.23
 gadolinite,core_area_um2,129509
 gadolinite,die_area_um2,131236
 gadolinite,excepted_endpoints,0
 gadolinite,exceptions,3
-gadolinite,hold_slack_ns,0.018166
+gadolinite,hold_slack_ns,0.008352
 gadolinite,latency_spread_cycles,0
 gadolinite,period_ns,1
-gadolinite,power_mw,229.835
-gadolinite,setup_slack_ns,0.063688
-gadolinite,synth_cells,8593
-gadolinite,timed_endpoints,24284
-gadolinite,wire_length_um,403318
+gadolinite,power_mw,184.409
+gadolinite,setup_slack_ns,0.063576
+gadolinite,synth_cells,8546
+gadolinite,timed_endpoints,24350
+gadolinite,wire_length_um,397400
 gadolinite_errdrop,bench_block_cycles,512
 gadolinite_errdrop,bench_latency_cycles,20
 gadolinite_errdrop,bench_latency_min_cycles,20
