@@ -26,6 +26,17 @@ SS +63.6 ps for FREEZE and +46.5 ps for ERRDROP (I4: +63.7 for both), and hold
 at FF +8.4 ps (I4: +18.2). The pending rows for the tops' power goals took
 I6's figure, and the bus plan's row was removed (commit 904e54a).
 
+After R17, I6 recorded the base top's own configuration on the same layout as
+well. ``make signoff`` does not run it, and its rows still held Release 1.4's
+power (229.835 mW)::
+
+    SIGNOFF FAIL gadolinite (not signed off): 27 passed; failed: goals; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+It read 184.41 mW, setup +63.6 ps at SS and hold +8.4 ps at FF. Its power goal
+failed rather than stood open because ``signoff/pending`` had no row for it.
+Rows for the base top's power goal and levels were added, and a run of the
+goals and levels checks alone then matched both rows.
+
 The hold figure is a scan hop in the east strip. The station register
 ``u_east_data.data_out[72]`` launches through two hold buffers into the scan
 input of the output port register ``out_data[72]``::
