@@ -84,6 +84,11 @@ clean::
 # from their patched copies, the slice's flow through global placement with its equivalence, floorplan, scan
 # shift and Vt checks, and early sign-off at every level.
 CI_LEVELS := gadolinite gadolinite_slice gadolinite_gradient gadolinite_freeze gadolinite_errdrop
+# The sign-off command's function checks run on a fixed number of cores. On all 15 cores the command twice
+# failed to start a bench script of the FREEZE top's mutant check ("Text file busy"), which points to a race
+# inside it between writing one script and starting another. Fewer cores leave fewer starts in flight; the
+# FREEZE top passed six runs in a row on eight, about 30 s slower, which does not rule the race out.
+CI_SIGNOFF_CORES := 8
 
 .PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout early
@@ -97,7 +102,8 @@ ci-function:
 	$(MAKE) four-state
 	$(MAKE) four-state TOP_VARIANT=base
 	for level in $(CI_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$$level || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/ci/$$level || exit 1; \
 	done
 
 ci-layout:
