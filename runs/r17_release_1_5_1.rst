@@ -139,9 +139,15 @@ Not run
 The partitions' sign-off rows were not recorded again, since their layouts
 did not change. The CI run on commit aedf289, before this release, failed
 once in the sign-off command's mutant check of the FREEZE top, whose bench
-did not start (``prlimit: failed to execute ... Text file busy``). Four runs
-of that check afterwards, on the same sources, passed. The message comes from
-starting a bench script that was still open for writing, inside the command.
+did not start (``prlimit: failed to execute ... Text file busy``). It failed
+the same way once more, in a local CI run of commit 63981ac, while four runs of
+the mutant check alone, six runs of the FREEZE top's CI checks and two other
+CI runs passed. The message means that the command started a bench script that
+was still open for writing, which points to a race between its own workers.
+CI now runs the command's checks on eight cores instead of all 15 (commit
+a5f6b4a), which leaves fewer starts in flight. The FREEZE top's checks passed
+six runs in a row that way, about 30 s slower each, which does not rule the
+race out.
 
 Before and after
 ----------------
