@@ -54,6 +54,9 @@ endef
 # PLACED NETLIST EQUIVALENCE
 # The placed netlist carries scan chains and repair buffers. It is proved against the RTL with scan_en held at 0
 # and the scan outputs taken off both sides, because the RTL ties them low until the chains are stitched.
+# Synthesis's stages go along as hints, which the checker uses only to pair registers. Without them, one CI run
+# of an unchanged placed slice ended "INCONCLUSIVE (exit 2): no relation between the registers was found",
+# which about 40 runs here on the same inputs, under load, on one core and with an empty HOME did not repeat.
 EQUIVALENCE_PLACED_JOB := tools/equivalence/placed.yaml
 
 define check_placed_equivalence
@@ -61,6 +64,7 @@ define check_placed_equivalence
   $(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(call libraries,$(1))) $(addprefix --blackbox ,$(BLOCKS_$(1))) \
     --remove-port scan_out -o $$work/in/$(1).ref.v $(call design_files,$(1)) > $$work/reference.log 2>&1 && \
   $(PYTHON) scripts/drop_ports.py $(2) $$work/in/$(1).v --top $(1) --port scan_out && \
+  cp -r $(BUILD)/$(1)/synth/stages $$work/in/ && \
   sed -e "s|@TOP@|$(1)|g" -e "s|@LIBRARIES@|$(call quoted_libraries,$(1))|" -e "s|@WALL_S@|$(EQUIVALENCE_WALL_S)|" \
     -e "s|@THREADS@|$(SYNTHESIS_THREADS)|" $(EQUIVALENCE_PLACED_JOB) > $$work/job.yaml && \
   cd $$work && { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; grep -m1 Verdict run.log; exit $$status; }
