@@ -140,6 +140,16 @@ R17  ``gadolinite_slice``     release    +4.9      0         +5.4       not read
 R17  ``gadolinite_gradient``  release    +28.8     0         +13.3      not read  0         8,786   80.6 x 95.0    r17_release_1_5_1.rst
 R17  ``gadolinite``           release    +46.5     0         +8.4       not read  0         8,552   572.5 x 229.2  r17_release_1_5_1.rst
 R18  every level              rebuild    as R17    0         as R17     not read  not run   --      572.5 x 229.2  r17_release_1_5_1.rst
+J1   every level              GDS        not run   not run   not run    not read  not run   --      572.5 x 229.2  j1_hold_and_models.rst
+J2   ``gadolinite``           route      not run   not run   +15.2      not read  0         --      572.5 x 229.2  j1_hold_and_models.rst
+J3   ``gadolinite_slice``     slack      -0.8      -0.8      +3.2       not read  not run   --      128.5 x 117.5  j1_hold_and_models.rst
+J3   ``gadolinite``           stopped    not run   not run   not run    not read  not run   --      572.5 x 229.2  j1_hold_and_models.rst
+J4   ``gadolinite_slice``     slack      +4.4      0         +5.4       not read  not run   --      128.5 x 117.5  j1_hold_and_models.rst
+J4   ``gadolinite_gradient``  slack      +28.8     0         +14.3      not read  not run   --      80.6 x 95.0    j1_hold_and_models.rst
+J4   ``gadolinite``           slack      +57.2     0         +16.2      not read  not run   --      572.5 x 229.2  j1_hold_and_models.rst
+J5   ``gadolinite_slice``     route      -8.8      -240.7    +1.0       not read  not run   --      128.5 x 117.5  j1_hold_and_models.rst
+J6   ``gadolinite``           stopped    not run   not run   not run    not read  not run   --      572.5 x 229.2  j1_hold_and_models.rst
+J7   ``gadolinite``           stopped    not run   not run   not run    not read  not run   --      572.5 x 229.2  j1_hold_and_models.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -213,6 +223,13 @@ leaves in a scratch build. I6 recorded the FREEZE and ERRDROP tops on B4's
 layouts in the working build; its line is the ERRDROP top's sign-off. R17 is
 the release run of Release 1.5.1, whose top line is the ERRDROP top's, and R18
 a second clean build of the same commit (``r17_release_1_5_1.rst``).
+
+J1 to J7 tried port buffers beside their pins, chain registers at their
+input pins and delay cells on register hops, in scratch builds from Release
+1.5.1's stages (``j1_hold_and_models.rst``). J2's hold is the top's lowest
+register hop in the flow's own session after the delay cells; the slack rows
+of J3 and J4 are sign-off's slack check alone, and J5's is the slice's routed
+repair in the flow's session. None was taken.
 
 A1 read sign-off's power check on R11's layouts, on the workload and the
 partition_rotation runs, into groups, units, cells and clock gates (run record
