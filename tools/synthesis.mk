@@ -56,7 +56,7 @@ endef
 # and the scan outputs taken off both sides, because the RTL ties them low until the chains are stitched.
 # Synthesis's stages go along as hints, which the checker uses only to pair registers. Without them, one CI run
 # of an unchanged placed slice ended "INCONCLUSIVE (exit 2): no relation between the registers was found",
-# which about 40 runs here on the same inputs, under load, on one core and with an empty HOME did not repeat.
+# which over 40 runs here on the same inputs, under load, on one core and with an empty HOME did not repeat.
 EQUIVALENCE_PLACED_JOB := tools/equivalence/placed.yaml
 
 define check_placed_equivalence
