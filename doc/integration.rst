@@ -95,8 +95,7 @@ GDS, netlist, Liberty models, SPEF and constraints are new. What the chip sees:
 * Power: 184.42 mW for the FREEZE and ERRDROP tops with their four slices
   and gradient (Release 1.5: 184.56 mW), an estimate on the abstract SRAM
   models. The static drop reads 1.23% at the top, 0.43% in a slice and 0.57%
-  in the gradient (run R17). The Power section below keeps Release 1.3's
-  tables.
+  in the gradient (run R17), as the Power section below gives them.
 * Timing at the top: setup +63.6 ps at SS for the FREEZE top and +46.5 ps for
   the ERRDROP top, and hold +8.4 ps at FF for both, on a scan hop from the
   east strip's station to the output port register ``out_data[72]`` (Release
@@ -602,37 +601,42 @@ another offset from the chip's bumps needs its drop read again.
 The static drop is shared between the levels because their drops add: 2.0% to
 the top and 1.0% to each partition, 3% per rail in all. Sign-off measured
 these drops at the typical corner with the activity of the testbench's
-workload run (estimates, on Release 1.3's layouts, the FREEZE top's record
-run of C16):
+workload run (estimates, on Release 1.5.1's layouts, the FREEZE top of run
+R17):
 
 ===========  ======  ==========================  ==========================
 Level        Share   ``VDD``                     ``VSS``
 ===========  ======  ==========================  ==========================
-top          2.0%    1.46% (10.2 mV, over        1.32% (9.23 mV, over
+top          2.0%    1.23% (8.59 mV, over        1.11% (7.78 mV, over
                      ``u_slice3``)               ``u_slice0``)
-slice        1.0%    0.42%                       0.41%
-gradient     1.0%    0.42%                       0.42%
+slice        1.0%    0.43%                       0.43%
+gradient     1.0%    0.57%                       0.56%
 ===========  ======  ==========================  ==========================
 
-The worst sum, through the top into a partition, is 1.88% on ``VDD`` and
-1.74% on ``VSS``, against the 3% limit.
+The worst sum, through the top into a partition, is 1.79% on ``VDD`` and
+1.67% on ``VSS``, against the 3% limit.
 
 The fakeram models carry no real power, so the plan assumes 4 mW for each of
 the 18 256x128 macros and 2.5 mW for each of the eight 256x64 macros, 92 mW
 in all. Sign-off adds these figures to what each macro's Liberty gives at the
-workload's activity (about 2.85 mW). It therefore counts about 6.85 mW for a
-256x128 and 5.3 mW for a 256x64 macro, and its power and drop lean high.
+workload's activity. Since Release 1.5 a macro is clocked only in its access
+cycles, and the Liberty part is about 1.7 mW for a slice's 256x128 macro, 1.0
+mW for the gradient's and 0.8 mW for a 256x64 macro (2.85 mW each before).
+Sign-off therefore counts about 5.0 to 5.7 mW for a 256x128 and 3.3 mW for a
+256x64 macro, and its power and drop lean high.
 
 ========================================  ==========  =====================
 Part (estimates)                          Power (mW)  Of which macros (mW)
 ========================================  ==========  =====================
-each slice (Release 1.3)                  39.2        27.4
-gradient (Release 1.3)                    19.0        13.7
-top's own logic and delay line (1.3)      52.9        42.7
-instance (Release 1.3)                    228.8       166.0
+each slice                                33.06       22.72
+gradient                                  14.93       9.98
+top's own logic and delay line            37.24       26.70
+instance                                  184.42      127.55
 ========================================  ==========  =====================
 
-Sixteen instances draw about 3.7 W at these assumptions.
+The figures are run R17's, on Release 1.5.1's FREEZE top, whose ERRDROP
+change reads 184.42 mW as well. Sixteen instances draw about 3.0 W at these
+assumptions (3.7 W in Release 1.3).
 
 Routing layers and blockages
 ----------------------------
