@@ -12,12 +12,13 @@ netlist = $(BUILD)/$(1)/synth/$(1).v
 block_view = $(BUILD)/$(1)/views/$(1)_slow.lib
 
 # THE TOP UNDER SIGN-OFF
-# The top under sign-off is the routed top with the FREEZE register added by a functional ECO and the ERRDROP
-# change made on it by a metal-only ECO, each under a sign-off configuration of its own. TOP_VARIANT=freeze
-# TOP_SIGNOFF=gadolinite_freeze checks the top before the metal-only change, and TOP_VARIANT=base
-# TOP_SIGNOFF=gadolinite the top before both.
-TOP_VARIANT ?= errdrop
-TOP_SIGNOFF ?= gadolinite_errdrop
+# The RTL stays as it froze, and later changes are patches applied to a copy (flow/eco.mk). The top is laid
+# out from the copy TOP_SOURCE, which holds every change, and signed off under its own configuration. The
+# checks read the top's layout variant TOP_VARIANT and its sign-off run TOP_SIGNOFF.
+TOP_SOURCE := numbering
+TOP_VARIANT ?= base
+TOP_SIGNOFF ?= gadolinite_$(TOP_SOURCE)
+LAYOUT_NETLIST_gadolinite := $(BUILD)/eco/$(TOP_SOURCE)_synth/gadolinite.v
 
 # CONTENT STAMPS
 # Rules depend on a stamp of each committed file instead of the file, because a checkout gives every file a
@@ -69,8 +70,8 @@ equiv: $(addprefix equiv-,$(LEVELS))
 # A level is checked on its placed design where the layout names one (EARLY_INPUT_LEVEL), else on its netlist.
 early: $(addprefix early-,$(LEVELS))
 
-bench:
-	$(SIGNOFF) run signoff/gadolinite.toml --only design,bench
+bench: eco-source
+	$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --only design,bench --out $(BUILD)/bench
 
 validate:
 	for level in $(LEVELS); do $(SIGNOFF) validate signoff/$$level.toml || exit 1; done
@@ -80,14 +81,14 @@ clean::
 
 # CONTINUOUS INTEGRATION
 # Model and cases, the output comparison with Release 1.4's RTL, the four-state reset check, the sign-off
-# command's lock, design, bench, coverage and mutant checks at every level and on the FREEZE and ERRDROP tops
-# from their patched copies, the slice's flow through global placement with its equivalence, floorplan, scan
-# shift and Vt checks, and early sign-off at every level.
-CI_LEVELS := gadolinite gadolinite_slice gadolinite_gradient gadolinite_freeze gadolinite_errdrop
+# command's lock, design, bench, coverage and mutant checks at every level and on the patched copy that the top
+# is laid out from, the slice's flow through global placement with its equivalence, floorplan, scan shift and
+# Vt checks, and early sign-off at every level.
+CI_LEVELS := gadolinite gadolinite_slice gadolinite_gradient $(TOP_SIGNOFF)
 # The sign-off command's function checks run on a fixed number of cores. On all 15 cores the command twice
-# failed to start a bench script of the FREEZE top's mutant check ("Text file busy"), which points to a race
-# inside it between writing one script and starting another. Fewer cores leave fewer starts in flight; the
-# FREEZE top passed six runs in a row on eight, about 30 s slower, which does not rule the race out.
+# failed to start a bench script of the top's mutant check ("Text file busy"), which points to a race inside
+# it between writing one script and starting another. Fewer cores leave fewer starts in flight; six runs in a
+# row passed on eight, about 30 s slower, which does not rule the race out.
 CI_SIGNOFF_CORES := 8
 
 .PHONY: ci ci-function ci-layout
@@ -100,7 +101,7 @@ ci-function:
 	$(foreach variant,$(ECO_VARIANTS),cd $(call eco_source,$(variant)) && $(PYTHON) -m pytest -q tests && cd $(CURDIR) &&) true
 	$(MAKE) compare-outputs
 	$(MAKE) four-state
-	$(MAKE) four-state TOP_VARIANT=base
+	$(MAKE) four-state FOUR_STATE_RTL='$(call design_files,gadolinite)'
 	for level in $(CI_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/ci/$$level || exit 1; \
@@ -119,23 +120,21 @@ layout:
 	$(MAKE) synth-gadolinite_slice synth-gadolinite_gradient
 	$(MAKE) final-gadolinite_slice final-gadolinite_gradient
 	$(MAKE) views-gadolinite_slice views-gadolinite_gradient
-	$(MAKE) synth-gadolinite
+	$(MAKE) eco-source
+	$(MAKE) eco-synth
 	$(MAKE) final-gadolinite
-	$(if $(filter-out base,$(TOP_VARIANT)),$(MAKE) eco-source eco-synth eco-layout)
 	$(MAKE) picture-gadolinite_slice picture-gadolinite_gradient picture-gadolinite
 
 # Every level's sign-off and every own check runs, and the target fails at the end if any of them failed.
 SIGNOFF_CHECKS := four-state four-state-final flat-cells $(foreach level,$(LEVELS),scan-$(level) vt-$(level) check-floorplan-$(level)) \
   flat-timing clock-report bus-plan bump-sources-check handoff boundary-timing top-model
 
-# SIGNOFF_FLAGS passes options to every sign-off run, such as --release or --record. The FREEZE top is signed
-# off as well as the changed top, since the metal-only change starts from it.
-SIGNOFF_TOPS := gadolinite_freeze $(filter-out gadolinite_freeze,$(TOP_SIGNOFF))
+# SIGNOFF_FLAGS passes options to every sign-off run, such as --release or --record.
 SIGNOFF_FLAGS ?=
 
 signoff: layout
 	failed=""; \
-	for level in gadolinite_slice gadolinite_gradient $(SIGNOFF_TOPS); do \
+	for level in gadolinite_slice gadolinite_gradient $(TOP_SIGNOFF); do \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \

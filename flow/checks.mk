@@ -18,7 +18,7 @@ CHECK_STAGE ?= final
 check_results = $(abspath $(BUILD))/$(1)/results/asap7/$(1)/base
 final_netlist = $(or $(CHECK_NETLIST_$(1)),$(call final_results,$(1))/6_final.v)
 final_def = $(or $(CHECK_DEF_$(1)),$(call final_results,$(1))/6_final.def)
-final_synth = $(if $(and $(filter gadolinite,$(1)),$(filter-out base,$(TOP_VARIANT))),$(ECO_SYNTH),$(abspath $(BUILD))/$(1)/synth)/$(1).v
+final_synth = $(if $(filter gadolinite,$(1)),$(abspath $(ECO_SYNTH)),$(abspath $(BUILD))/$(1)/synth)/$(1).v
 
 ifeq ($(CHECK_STAGE),final)
 check_netlist = $(call final_netlist,$(1))
@@ -84,10 +84,10 @@ endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_level,$(level))))
 
 # FOUR-STATE RESET
-# four-state runs the top's RTL, and FOUR_STATE_RTL can name a changed copy of it. four-state-final runs the
-# top's routed netlist with its partitions' routed netlists, whose ports must be exactly those that the bench
-# connects.
-FOUR_STATE_RTL ?= $(if $(filter-out base,$(TOP_VARIANT)),$(eco_design_files),$(call design_files,gadolinite))
+# four-state runs the RTL of the copy that the top is laid out from, and FOUR_STATE_RTL can name other
+# sources, such as the frozen RTL. four-state-final runs the top's routed netlist with its partitions' routed
+# netlists, whose ports must be exactly those that the bench connects.
+FOUR_STATE_RTL ?= $(eco_design_files)
 FOUR_STATE_WORK := $(abspath $(BUILD))/gadolinite/four_state
 FOUR_STATE_FINAL_WORK := $(abspath $(BUILD))/gadolinite/four_state_final
 FOUR_STATE_NETLISTS = $(foreach level,$(CHECK_BLOCKS_gadolinite) gadolinite,$(call final_netlist,$(level)))
@@ -116,8 +116,8 @@ four-state-final: $(CELL_MODELS) $(MACRO_MODELS) tests/four_state_tb.sv
 	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_FINAL_WORK)/four_state.log
 
 # OUTPUT STREAMS AGAINST A RELEASE
-# Every case of the top and of the FREEZE and ERRDROP copies runs on the RTL of COMPARE_RELEASE and on the
-# working tree's, and every output port must match in every cycle after the first reset. COMPARE_ALTER names a
+# Every case of the top and of its patched copy runs on the RTL of COMPARE_RELEASE and on the working tree's,
+# each with the same patches, and every output port must match in every cycle after the first reset. COMPARE_ALTER names a
 # patch for the working tree's copy alone, such as tests/response_bit.patch, which must make the comparison fail.
 COMPARE_RELEASE ?= f54af09
 COMPARE_WORK := $(abspath $(BUILD))/compare
@@ -197,11 +197,10 @@ bump-sources-check: scripts/bump_sources.py
 # A diagnosis of where each level's power goes, on the workload run and on the partition_rotation run. Each is a
 # power run of the sign-off command in a folder of its own, from a copy of the level's configuration with only
 # the workload changed. The script reads back its power table, activity and parasitics, so the figures are
-# sign-off's own. The ERRDROP top's bench leaves partition_rotation to the FREEZE top, which is read for it. The
-# top's power counts each partition with the power of that partition's last full sign-off.
+# sign-off's own. The top's power counts each partition with the power of that partition's last full sign-off.
 POWER_WORK := $(abspath $(BUILD))/power
 POWER_JOBS ?= gadolinite_slice:workload gadolinite_slice:partition_rotation gadolinite_gradient:workload \
-  gadolinite_gradient:partition_rotation $(TOP_SIGNOFF):workload gadolinite_freeze:partition_rotation
+  gadolinite_gradient:partition_rotation $(TOP_SIGNOFF):workload $(TOP_SIGNOFF):partition_rotation
 POWER_LEFS := $(filter-out %tech_1x_201209.lef,$(LEFS)) \
   $(foreach block,$(CHECK_BLOCKS_gadolinite),$(abspath $(BUILD))/$(block)/views/$(block).lef)
 

@@ -14,6 +14,9 @@ layout_work = $(abspath $(BUILD))/$(1)
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
 layout_views = $(call layout_work,$(1))/views
 
+# A level is laid out from its own synthesis unless LAYOUT_NETLIST_LEVEL names another netlist.
+layout_netlist = $(or $(LAYOUT_NETLIST_$(1)),$(BUILD)/$(1)/synth/$(1).v)
+
 # The final layout of a level, which for the top is the variant under sign-off.
 TOP_VARIANT ?= base
 final_results = $(call layout_work,$(1))/results/asap7/$(1)/$(if $(filter gadolinite,$(1)),$(TOP_VARIANT),base)
@@ -65,9 +68,9 @@ final-$(1): $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.gds
 # taking them as renewed.
 $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc: $$($(1)_RESULTS)/1_2_yosys.compared ; +@:
 
-$$($(1)_RESULTS)/1_2_yosys.compared: $(BUILD)/$(1)/synth/$(1).v $(call content,constraints/$(1)_func.sdc)
+$$($(1)_RESULTS)/1_2_yosys.compared: $(call layout_netlist,$(1)) $(call content,constraints/$(1)_func.sdc)
 	mkdir -p $$(@D)
-	cmp -s $(BUILD)/$(1)/synth/$(1).v $$(@D)/1_2_yosys.v || cp $(BUILD)/$(1)/synth/$(1).v $$(@D)/1_2_yosys.v
+	cmp -s $(call layout_netlist,$(1)) $$(@D)/1_2_yosys.v || cp $(call layout_netlist,$(1)) $$(@D)/1_2_yosys.v
 	cmp -s constraints/$(1)_func.sdc $$(@D)/1_2_yosys.sdc || cp constraints/$(1)_func.sdc $$(@D)/1_2_yosys.sdc
 	touch $$@
 
@@ -164,7 +167,7 @@ $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/6_1_fill.odb $(call content,flow/
 
 $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.spef: $$($(1)_RESULTS)/6_final.odb ;
 
-# The constraints come with the downsizing stage, and the ECO steps need a rule for them under make -j. The
+# The constraints come with the downsizing stage, and need a rule of their own under make -j. The
 # no-op is marked recursive, so that make -n reads their date again instead of taking them as renewed.
 $$($(1)_RESULTS)/6_final.sdc: $$($(1)_RESULTS)/6_1_fill.odb ; +@:
 

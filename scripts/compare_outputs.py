@@ -72,13 +72,14 @@ def apply_patches(folder, patches):
 
 
 def eco_copy(source, folder, patches):
-    """Patched copy of one version's sources, made as the ECO rules make it, with the cases of its own model."""
+    """Patched copy of one version's sources, made as the ECO rules make it, with the cases of its own model.
+    Both versions take the working tree's patches, since a release may predate a patch."""
     (folder / "tests").mkdir(parents=True)
     for name in ECO_FOLDERS:
         shutil.copytree(source / name, folder / name, ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
     for test in sorted((source / "tests").glob("*.py")):
         shutil.copy(test, folder / "tests")
-    apply_patches(folder, [source / patch for patch in patches])
+    apply_patches(folder, [ROOT / patch for patch in patches])
     run_tool([sys.executable, "model/cases.py"], folder, log=folder / "cases.log")
 
 
@@ -87,11 +88,12 @@ def eco_copy(source, folder, patches):
 class Top:
     """One top of one version: its compile list, its bench and the folder of its cases."""
 
-    def __init__(self, variant, source, copy):
+    def __init__(self, variant, source, copy, designs=None):
         self.variant = variant
         self.source = source
         self.copy = copy
-        design_path = source / "designs" / ("gadolinite.json" if variant == "base" else f"gadolinite_{variant}.json")
+        designs = designs or source / "designs"
+        design_path = designs / ("gadolinite.json" if variant == "base" else f"gadolinite_{variant}.json")
         if not design_path.is_file():
             raise CompareError(f"{design_path} is missing")
         design = json.loads(design_path.read_text())
@@ -271,10 +273,12 @@ def prepare(args, work):
         for result in [pool.submit(eco_copy, *job) for job in jobs]:
             result.result()
 
+    # A copy's design description is the working tree's on both sides, since a release may predate the copy.
     tops = [(Top("base", release / "source", None), Top("base", working / "source", None))]
+    designs = working / "source" / "designs"
     for variant, _ in ecos:
-        tops.append((Top(variant, release / "source", release / variant),
-                     Top(variant, working / "source", working / variant)))
+        tops.append((Top(variant, release / "source", release / variant, designs),
+                     Top(variant, working / "source", working / variant, designs)))
     return commit, tops
 
 

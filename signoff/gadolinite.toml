@@ -1,10 +1,10 @@
 include = ["signoff/gadolinite.limits.toml", "signoff/gadolinite.bumps.toml"]
 design = "designs/gadolinite.json"
 
+# The frozen RTL is synthesized but no longer laid out: the top is laid out from its patched copy, under
+# signoff/gadolinite_numbering.toml.
 [files]
 synth = "build/gadolinite/synth/gadolinite.v"
-def = "build/gadolinite/results/asap7/gadolinite/base/6_final.def"
-gds = "build/gadolinite/results/asap7/gadolinite/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -44,12 +44,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's four chains are stitched after the first global placement, and scan_en is low in functional mode"
-
-[power]
-workload = "test=workload"
-
-# POWER GOAL
-# Release 1.4's figure less the savings that the plan's Power section predicts.
-[[goal]]
-figure = "power_mw"
-max = 182.38

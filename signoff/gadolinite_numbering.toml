@@ -1,10 +1,10 @@
 include = ["signoff/gadolinite.limits.toml", "signoff/gadolinite.bumps.toml"]
-design = "designs/gadolinite_errdrop.json"
+design = "designs/gadolinite_numbering.json"
 
 [files]
-synth = "build/eco/errdrop_synth/gadolinite.v"
-def = "build/gadolinite/results/asap7/gadolinite/errdrop/6_final.def"
-gds = "build/gadolinite/results/asap7/gadolinite/errdrop/6_final.gds"
+synth = "build/eco/numbering_synth/gadolinite.v"
+def = "build/gadolinite/results/asap7/gadolinite/base/6_final.def"
+gds = "build/gadolinite/results/asap7/gadolinite/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -53,29 +53,3 @@ workload = "test=workload,cases=cases"
 [[goal]]
 figure = "power_mw"
 max = 182.38
-
-# CHANGE AGAINST THE FREEZE TOP
-# A metal-only change: the cells stay as they are, and the masks from V6 up are held because the changed nets
-# are routed on M2 to M4 against every other net held as fixed wiring (plan, Spare cells).
-[frozen]
-start = "build/gadolinite/results/asap7/gadolinite/freeze/6_final.def"
-keep = ["base_layers", "pins", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-
-# ECO TARGETS
-# No cell added, removed or moved, and at most twice the nets that the plan counts from the patch.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 138

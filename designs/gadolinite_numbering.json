@@ -11,8 +11,8 @@
     "rtl/output_port.sv",
     "rtl/top_block_counter.sv",
     "rtl/top_word_pipeline.sv",
-    "build/eco/errdrop/rtl/config_unit.sv",
-    "build/eco/errdrop/rtl/pass_scheduler.sv",
+    "build/eco/numbering/rtl/config_unit.sv",
+    "build/eco/numbering/rtl/pass_scheduler.sv",
     "rtl/delay_line.sv",
     "rtl/complex_multiplier.sv",
     "rtl/slice_lanes.sv",
@@ -22,7 +22,7 @@
     "rtl/error_buffer.sv",
     "rtl/gradient_products.sv",
     "rtl/gadolinite_gradient.sv",
-    "build/eco/errdrop/rtl/gadolinite.sv"
+    "build/eco/numbering/rtl/gadolinite.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,26 +44,26 @@
     ],
     "inc": [],
     "data": [
-      "build/eco/errdrop/tests/cases"
+      "build/eco/numbering/tests/cases"
     ],
     "plusargs": [
-      "+test=workload +cases=build/eco/errdrop/tests/cases",
-      "+test=adapt_d4 +cases=build/eco/errdrop/tests/cases",
-      "+test=config_pass +cases=build/eco/errdrop/tests/cases",
-      "+test=reset_mid +cases=build/eco/errdrop/tests/cases",
-      "+test=malformed +cases=build/eco/errdrop/tests/cases",
-      "+test=partition_rotation +cases=build/eco/errdrop/tests/cases",
-      "+test=freeze_boundary +cases=build/eco/errdrop/tests/cases",
-      "+test=freeze_hold +cases=build/eco/errdrop/tests/cases",
-      "+test=freeze_release +cases=build/eco/errdrop/tests/cases",
-      "+test=errdrop_saturate +cases=build/eco/errdrop/tests/cases",
-      "+test=errdrop_clear +cases=build/eco/errdrop/tests/cases",
-      "+test=errdrop_reads +cases=build/eco/errdrop/tests/cases"
+      "+test=workload +cases=build/eco/numbering/tests/cases",
+      "+test=adapt_d4 +cases=build/eco/numbering/tests/cases",
+      "+test=error_phase +cases=build/eco/numbering/tests/cases",
+      "+test=config_pass +cases=build/eco/numbering/tests/cases",
+      "+test=reset_mid +cases=build/eco/numbering/tests/cases",
+      "+test=malformed +cases=build/eco/numbering/tests/cases",
+      "+test=odd_gaps +cases=build/eco/numbering/tests/cases",
+      "+test=continuous_errors +cases=build/eco/numbering/tests/cases",
+      "+test=continuous_errors_d4 +cases=build/eco/numbering/tests/cases",
+      "+test=partition_rotation +cases=build/eco/numbering/tests/cases",
+      "+test=freeze +cases=build/eco/numbering/tests/cases",
+      "+test=errdrop +cases=build/eco/numbering/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco/errdrop/model/gadolinite_model.py",
+  "model": "build/eco/numbering/model/gadolinite_model.py",
   "macros": [
     {
       "name": "fakeram_256x64",
