@@ -186,7 +186,8 @@ cases through it on the routed layout of run C5. Bench runs are named by their
        since the last word is taken before that bin 0, but serves no pass,
        since a last word serves only a bin 0 after it. It covers its two
        blocks until the next bin 0 empties it, as the RTL does. The model
-       does not take such a stimulus.
+       does not take such a stimulus. Release 1.6 states the outcome in the
+       interface, section Error blocks.
      - none; listed in *Gadolinite-FDE verification*
    * - K1
      - In a slice, ``spec_data_q`` behind its clock gate and ``spec_valid_q``
@@ -703,3 +704,66 @@ but ran no layout.
      - The rows, the table and the Release 1.5 record were brought up to
        date with run I4.
      - this document's commit
+
+N1 to N4 come from a reviewer who had no part in the Release 1.6 change of the
+error numbering at D = 4. The reviewer worked the change through the
+specification, the RTL and the model, and ran the patched RTL against the
+patched model on the cases and on 789 random runs of 22 blocks (DELAY,
+FREEZE and ERRDROP writes around bin 0, paced, burst, short and overlapping
+error blocks), all of which passed. The reviewer did not look at the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - N1
+     - At D = 4 with one error block every input block, passes start at
+       blocks 4, 6, 9, 11, 14 and 16, two in five blocks, so a filter
+       partition waits ten blocks for its update. An error block numbered
+       b - 1 holds a half from block n + 1 to bin 0 of block n + 6, and
+       three passes in a row would need three halves.
+     - high
+     - Fixed. An error block is numbered b - 2 at D = 4, so a half is held
+       four blocks at most and a pass starts every two blocks at every D.
+       The loop window at D = 4 moves one block later (1,005 to 1,516
+       cycles, paced).
+     - ``continuous_errors_d4``, which fails on the RTL before the change
+   * - N2
+     - An error block whose words trickle in over more than about ten
+       blocks, for example 256 words 23 cycles apart at D = 4 with the
+       first word one cycle after bin 0 of block 1, completes in block 12.
+       Its s is 3, but the RTL compares block numbers modulo 16, reads s as
+       later than block 12, makes the half ready and starts a pass at block
+       19 on an error block 18 blocks old. The model empties the half, and
+       the bench reads 523 mismatches. The fault predates Release 1.6: at
+       D = 3, and at D = 4 before the change from a spacing of 25 cycles,
+       the same case fails.
+     - low
+     - Not fixed in Release 1.6, which changes the numbering alone. A bit
+       per half, set at a bin 0 that finds a filling half's s not later
+       than the block, and required clear at its last word, is the fix. No
+       case plays such a block.
+     - none; listed in the README's open items
+   * - N3
+     - The plan said a half is held at most four blocks at D = 3 and 4. A
+       write of DELAY from 3 to 4 after E_4's first word in block 5 moves
+       its pass to blocks 8 and 9, so the half is held over blocks 5 to 9.
+     - low
+     - The plan says so for a constant D, and that a write of DELAY can add
+       a block. Ages, tags and the pass rate are not affected.
+     - the plan's section Pass scheduling
+   * - N4
+     - A chip that ran Release 1.5 at D = 4 with a loop of 493 to 1,004
+       cycles gets its error blocks numbered one too low in Release 1.6, so
+       every pass pairs E_n with the spectra of block n - 1 while PASSES
+       and ERRDROP look normal.
+     - medium
+     - The Release 1.6 notes tell integrators to set D = 3 for a loop of
+       493 to 1,004 cycles, and D = 4 now needs 1,005 to 1,516.
+     - *Gadolinite-FDE releases*, Release 1.6; integration notes, section
+       Latency and throughput

@@ -147,7 +147,8 @@ Release 1.4 adds clusters of spare cells to every level and makes the
 ``ERRDROP`` change of *Gadolinite-FDE interface*, section Configuration, as a
 metal-only ECO on the FREEZE top. ``ERRDROP`` now stops at 255 and clears on a
 register write to 0x05, so firmware can poll it slowly: read it, and write
-0x05 to restart the count. A write and a discard in the same cycle leave 0.
+0x05 to restart the count. Discards from the read's cycle through the write's
+cycle are cleared unread. A write and a discard in the same cycle leave 0.
 Earlier releases wrapped at 256 and ignored the write. What the chip sees:
 
 * Every level was laid out again with its spares, so all views of every
@@ -159,12 +160,13 @@ Earlier releases wrapped at 256 and ignored the write. What the chip sees:
   top's own logic, each 14 gates, a scan flop and two tie cells (*Gadolinite-FDE
   plan*, section Spare cells). Their flops are on ``clk`` and in the scan
   chains, so every chain is longer (section Scan).
-* The ERRDROP change alters the top's masks V1, M2, V2, M3, V3 and M4 only,
-  with M1 where a pin is reached. The base layers, V4 to V8 and M5 to M9 are
-  the FREEZE top's, and no cell was added, removed or moved (run M1, and the
-  sign-off's ``[frozen]`` check in the release run). The partitions do not
-  change with it. Of the hand-off views, the top's GDS, netlist, Liberty
-  models, SPEF and SDC change with it, and its LEF does not.
+* The ERRDROP change alters the top's masks V1 to M4, with M1 where a pin is
+  reached, and V4 to M6 where a net that it taps already runs on M5 or M6.
+  V6 to V8, M7 to M9 and the base layers are the FREEZE top's, and no cell
+  was added, removed or moved (run M1, and the sign-off's ``[frozen]`` check
+  in the release run). The partitions do not change with it. Of the hand-off
+  views, the top's GDS, netlist, Liberty models, SPEF and SDC change with it,
+  and its LEF does not.
 * A later metal-only fix in a partition would change that partition's GDS
   and timing views, and the top would be streamed again with them.
 
@@ -689,25 +691,32 @@ At full rate an instance takes one bin every two cycles, so 16 instances
 together cover the 4,096 bins of one transform every 512 cycles.
 
 The error loop has a window that the chip must meet. An error block takes its
-number from the latest input block whose bin 0 came before its first word (one
-less than that block's), and its last word must be on the port before bin 0 of
-the block that starts its pass (interface, section Error blocks). At full rate,
-with bin 0 of block m at cycle 512m, error block E_n must start after cycle
-512(n + 1) and end by cycle 512(n + D) - 1. If the error bins come back paced
-like the output, one every two cycles, each must return this many cycles after
-its output bin:
+number from the latest input block whose bin 0 came before its first word, one
+less than that block's at D = 2 and 3 and two less at D = 4. Its last word
+must be on the port before bin 0 of the block that starts its pass (interface,
+section Error blocks). At full rate, with bin 0 of block m in cycle 512m, the
+first word of error block E_n must therefore come after cycle 512(n + o) and
+no later than cycle 512(n + o + 1), where o is 1 at D = 2 and 3 and 2 at
+D = 4, and its last word must come by cycle 512(n + D) - 1. Output bin k of
+block n leaves in cycle 512n + 2k + 20. An error block paced like the output
+(one bin every two cycles) or sent as a burst (256 consecutive words) must
+then return this many cycles after the output:
 
-=====  ==========================
-D      Error bin after output bin
-=====  ==========================
-2      exactly 493
-3      493 to 1,005
-4      493 to 1,517
-=====  ==========================
+=====  ==============================  ==============================
+D      Paced, each error bin after     Burst, error bin 0 after
+       its output bin                  output bin 0
+=====  ==============================  ==============================
+2      exactly 493                     493 to 748
+3      493 to 1,004                    493 to 1,004
+4      1,005 to 1,516                  1,005 to 1,516
+=====  ==============================  ==============================
 
-An error block sent as a burst of 256 consecutive words may start up to 255
-cycles later than a paced one. A loop faster than 493 cycles numbers the block
-one too low, so its pass either uses it with the wrong spectra or drops it.
+Only at D = 2 does the last word set the upper end, so only there can a burst
+start up to 255 cycles later than a paced block. A loop faster than the lower
+end numbers the block one too low, and at D = 3 or 4 a loop slower than the
+upper end numbers it one too high. Its pass then either uses it with the wrong
+spectra or drops it. At D = 2 a slower loop brings the last word too late for
+the pass at block n + 2.
 
 Timing models
 -------------
@@ -814,18 +823,11 @@ README, section Tools.
 * ``make layout`` builds each level from its RTL through synthesis,
   placement with its spare cells, clock tree, routing and fill to GDS,
   partitions first, into ``build/LEVEL/``. Each partition's timing views and
-  abstract go to ``build/LEVEL/views/``. It then applies the FREEZE patch, and
-  the FREEZE and ERRDROP patches, to copies of the sources (``make
-  eco-source``), synthesizes both patched tops (``make eco-synth``) and runs
-  both ECOs (``make eco-layout``): FREEZE on the routed base top, and ERRDROP
-  on the FREEZE top. Their layouts are the variants ``freeze`` and
-  ``errdrop`` under ``build/gadolinite/results/asap7/gadolinite/``. A stage is
-  redone only when the content of its inputs or scripts changes.
-* Every later step reads the top from the ``errdrop`` variant, which is what
-  the chip receives. ``TOP_VARIANT=freeze TOP_SIGNOFF=gadolinite_freeze`` on
-  make's command line takes the FREEZE top and its sign-off configuration
-  instead, and ``TOP_VARIANT=base TOP_SIGNOFF=gadolinite`` the top before
-  both ECOs.
+  abstract go to ``build/LEVEL/views/``. The top is laid out from a copy of
+  the sources with the FREEZE, ERRDROP and numbering patches applied (``make
+  eco-source``), which is synthesized as the frozen top was (``make
+  eco-synth``). A stage is redone only when the content of its inputs or
+  scripts changes.
 * ``make handoff`` builds the hand-off set in ``build/handoff/`` from the
   final layout of each level: the top's GDS, which already holds both
   partitions and all macros and is handed over only once each of them stands

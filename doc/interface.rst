@@ -124,8 +124,8 @@ Adaptation
 
 The gradient pass updates one filter partition p of all four slices over two
 consecutive input blocks. A pass that starts at block s is based on error block
-E_n with n = s - D, where D is the error-loop delay (register ``DELAY``, 2 to
-4). In its first block (s) it updates channels 0 and 1, in its second (s + 1)
+E_n with n = s - D, where D is the error-loop delay (register ``DELAY``). In
+its first block (s) it updates channels 0 and 1, in its second (s + 1)
 channels 2 and 3. For each bin k that arrives during the pass, the channel
 being updated gets, for each input i,
 
@@ -159,11 +159,13 @@ bins 1, 2, and so on. Bins after bin 255 are ignored, as are error words before
 the first ``err_first`` after reset and words of a discarded block. Error words
 can arrive in any cycle, up to one per cycle, independently of the input.
 
-An error block is numbered n = b - 1, where b is the number of the latest input
-block whose bin 0 arrived in a cycle before the error block's first word. Its
-pass can start at block s = n + D only. The block is buffered in one of two
-halves of the error buffer. Each half is empty, filling, ready (complete, with
-its number n) or being read by a pass. Block numbers are compared modulo 16.
+An error block is numbered n = b - 1 when D is 2 or 3, and n = b - 2 when D
+is 4. Here b is the number of the latest input block whose bin 0 arrived in a
+cycle before the error block's first word, and D is the value latched at that
+bin 0. Before Release 1.6 the number was b - 1 at every D. The block's pass can
+start at block s = n + D only. The block is buffered in one of two halves of
+the error buffer. Each half is empty, filling, ready (complete, with its number
+n) or being read by a pass. Block numbers are compared modulo 16.
 
 An error block whose first word arrives before the first bin 0 after reset,
 or in the same cycle as that bin 0, has no number. It is ignored with all its
@@ -181,7 +183,10 @@ At the first word of an error block (cycle t):
 Register ``ERRDROP`` counts the blocks discarded in steps 2 and 3 (see
 Configuration for its limit and its clear). A filling half becomes ready when
 its bin 255 is written, provided that s is still later than the current input
-block; otherwise it becomes empty.
+block; otherwise it becomes empty. A last word in the same cycle as a bin 0 is
+judged on the block and D before that bin 0, and that bin 0 does not see the
+half. A half made ready then starts no pass at that bin 0, and it covers its
+blocks until a later bin 0 acts on it.
 
 At bin 0 of input block b:
 
@@ -194,10 +199,10 @@ At bin 0 of input block b:
 Register ``PASSES`` counts passes started. An error block whose last word is
 on the port in cycle t can serve a pass whose first bin is on the input port
 in cycle t + 1 or later. With errors arriving continuously, one block every
-input block, every other error block is used: with D = 3, E_0 serves the pass
-at block 3, E_1 is discarded because block 4 is taken, E_2 serves the pass at
-block 5, and so on. D and FREEZE are latched at bin 0 of every input block and
-used for every decision in that block.
+input block, every other error block is used at every D. With D = 4, for
+example, E_0 serves the pass at block 4, E_1 is discarded because block 5 is
+taken, E_2 serves the pass at block 6, and so on. D and FREEZE are latched at
+bin 0 of every input block and used for every decision in that block.
 
 Freezing adaptation
 ~~~~~~~~~~~~~~~~~~~
@@ -221,7 +226,7 @@ Everything else goes on as without FREEZE:
   ``ERRDROP`` even where the half is later emptied by FREEZE. Once a frozen
   bin 0 has emptied a half, no pass covers the next block, so with D = 2 and
   an error block every input block no block is discarded while frozen, and
-  with D = 3 every other one still is.
+  with D = 3 or 4 every other one still is.
 * A half that is ready when FREEZE returns to 0 serves its pass if its block
   n + D has not yet begun.
 * The filter, the output stream and coefficient writes and reads are not
@@ -233,9 +238,9 @@ cycle right before a bin 0 already counts for that block, and a write in any
 later cycle counts from the next bin 0.
 
 An error block whose first word arrives in the same cycle as a bin 0 is taken
-by the steps at its first word on the halves as they were before that bin 0.
-A half that this bin 0 empties, by FREEZE or by steps 1 and 2, therefore
-still covers its blocks and is not yet free for it.
+by the steps at its first word on the halves and D as they were before that
+bin 0. A half that this bin 0 empties, by FREEZE or by steps 1 and 2,
+therefore still covers its blocks and is not yet free for it.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -255,11 +260,11 @@ Bits         Field
 ``[7:0]``    bin k (coefficient operations)
 ===========  ===========================================================
 
-A register write or register read packet is the header alone. A coefficient
-write is the header followed by two data words, W[63:0] and then W[127:64]. A
-coefficient read is the header followed by one more word of any content. A
-packet cut by reset is dropped, and the first configuration word after reset
-is a header.
+Bits outside the operation's fields are ignored. A register write or register
+read packet is the header alone. A coefficient write is the header followed by
+two data words, W[63:0] and then W[127:64]. A coefficient read is the header
+followed by one more word of any content. A packet cut by reset is dropped,
+and the first configuration word after reset is a header.
 
 Registers:
 
@@ -269,8 +274,8 @@ Address  Name         Bits   Reset    Meaning
 0x00     ``STEP``     4      8        gradient step, a right shift
 0x01     ``LEAK``     4      0        coefficient leak shift, 0 for none
 0x02     ``ACTIVE``   2      3        active partitions A minus one
-0x03     ``DELAY``    3      2        error-loop delay D; a write below 2
-                                      stores 2, above 4 stores 4
+0x03     ``DELAY``    3      2        error-loop delay D, 2 to 4; a write
+                                      below 2 stores 2, above 4 stores 4
 0x04     ``PASSES``   8      0        passes started, wraps, read only
 0x05     ``ERRDROP``  8      0        error blocks discarded, stays at
                                       255; a write sets 0; changed in
@@ -280,12 +285,14 @@ Address  Name         Bits   Reset    Meaning
 =======  ===========  =====  =======  =====================================
 
 A register write in cycle t is seen by every bin 0 that arrives after cycle t,
-and by every read of that register whose header arrives after cycle t. A write
-to STEP, LEAK, ACTIVE or FREEZE stores the low bits of the value (bit 0 alone
-for ``FREEZE``). A write to DELAY compares the whole 32-bit value, so 9 stores
-4. A read returns the register zero-extended. Writes to read-only or unknown
-addresses are ignored. A read of an unknown address returns 0. Before Release
-1.2, address 0x06 was unknown.
+and by every read of that register whose header arrives after cycle t. A pass
+started by a bin 0 in cycle t is seen by every read of ``PASSES`` whose header
+arrives after cycle t. A write to STEP, LEAK, ACTIVE or FREEZE stores the low
+bits of the value (bit 0 alone for ``FREEZE``). A write to DELAY compares the
+whole 32-bit value as an unsigned number, so 9 and 0x80000000 store 4. A read
+returns the register zero-extended. Writes to read-only or unknown addresses
+are ignored. A read of an unknown address returns 0. Before Release 1.2,
+address 0x06 was unknown.
 
 ``ERRDROP`` (Release 1.4) counts discarded error blocks up to 255 and then
 stays at 255. A register write to address 0x05 sets it to 0, whatever the
@@ -372,14 +379,14 @@ Reset
 
 ``rst_n`` is sampled like any input and must stay low for at least 8 cycles.
 While it is low, ``in_ready`` is 0. From the fourth cycle with ``rst_n`` low,
-``out_valid`` is 0 and stays 0 until the first bin accepted after reset reaches
-the output. Reset returns every register to its reset value, drops every word
-and packet in flight, marks every stored spectrum empty and both error halves
-empty, ends any pass, and resets the partition rotation and the block
-numbering. The macros are not reset. Instead every coefficient word is cleared
-to zero after reset: if ``rst_n`` is high from cycle r on, ``in_ready`` is 1
-from cycle r + 272 on. The delay-line and error-buffer contents are never read
-before they are written, by the marks above.
+``out_valid`` is 0 and stays 0 until the output word of the first bin or read
+request accepted after reset. Reset returns every register to its reset value,
+drops every word and packet in flight, marks every stored spectrum empty and
+both error halves empty, ends any pass, and resets the partition rotation and
+the block numbering. The macros are not reset. Instead every coefficient word
+is cleared to zero after reset: if ``rst_n`` is high from cycle r on,
+``in_ready`` is 1 from cycle r + 272 on. The delay-line and error-buffer
+contents are never read before they are written, by the marks above.
 
 Partition ports
 ---------------

@@ -73,13 +73,21 @@ Because one unit owns the rotation, a pass skipped for lack of a ready error
 block cannot leave a slice and the gradient working on different partitions.
 
 Error words arrive at up to one per cycle and independently of the input. The
-bookkeeping tags each error block with n = b - 1, where b is the latest input
-block whose bin 0 arrived before the error block's first word. A block is
-written into a half only if its pass start block n + D is still free, and is
-otherwise discarded. A half is empty, filling, ready or being read, and a pass
-starts only on a ready half. No half is therefore written while a pass reads
-it. With an error block in each input block, every other one is used. Tags are
-four bits and compare modulo 16.
+bookkeeping tags each error block with n = b - 1 when the error-loop delay D
+(register ``DELAY``) is 2 or 3, and n = b - 2 when D is 4. Here b is the latest
+input block whose bin 0 arrived before the error block's first word, and D is
+the value latched at that bin 0. A block is written into a half only if its
+pass start block n + D is still free, and is otherwise discarded. A half is
+empty, filling, ready or being read, and a pass starts only on a ready half.
+No half is therefore written while a pass reads it. Tags are four bits and
+compare modulo 16.
+
+A half is held from its block's first word, which comes after bin 0 of block
+b, until its pass ends at bin 0 of block n + D + 2. With D held, that is at
+most four blocks at D = 3 and 4, and three at D = 2. A write of DELAY between
+the first word and the pass can add a block. With an error block in each input
+block, every other one is used and a pass starts every two blocks at every D,
+so each of four active partitions is refreshed every eight blocks.
 
 The pass reads X_n-p at age D + p in its first block and D + p + 1 in its
 second. With D from 2 to 4 and p up to 3, the feed reads ages 2 to 8.
@@ -1349,13 +1357,42 @@ gradient  scan_out          output  1       650     5000    173.3     103.2    5
 Changes after sign-off
 ----------------------
 
-A change after sign-off leaves the signed-off release buildable as it is. Its
-RTL, model and testbench changes are a patch in ``eco/`` that make applies to
-a copy (``make eco-source``), and the change to the layout is a script that
-runs on the routed database that the release's scripts rebuild. The changed
-top has a sign-off configuration of its own with the same limits and a
-``[frozen]`` table that starts from the release's routed top, so the sign-off
-shows what moved.
+A change after sign-off leaves the signed-off RTL as it is. Its RTL, model and
+testbench changes are a patch in ``eco/`` that make applies, after the earlier
+ones, to a copy (``make eco-source``), whose model then writes the copy's
+cases. The layout then takes the change in one of two ways:
+
+* as an ECO script on the routed database that the release's scripts rebuild,
+  with a sign-off configuration of its own whose ``[frozen]`` table starts
+  from the release's routed top, so the sign-off shows what moved. FREEZE
+  (Release 1.2) was made this way with new cells, and ERRDROP (Release 1.4)
+  in the metal masks alone;
+* by laying the top out again from the patched copy. Release 1.6 does this
+  with all three patches (``eco/freeze.patch``, ``eco/errdrop.patch`` and
+  ``eco/numbering.patch``), so its top holds every change in its netlist and
+  uses no spare. The copy is synthesized as the frozen top was, and the
+  layout starts from that netlist (``LAYOUT_NETLIST_gadolinite``). The
+  partitions do not change.
+
+The ECO scripts of FREEZE and ERRDROP (``eco/freeze.tcl``, ``eco/errdrop.tcl``,
+``eco/held_route.tcl`` and ``eco/queries.tcl``) made the tops of Releases 1.2
+to 1.5.1. The build no longer runs them, and they run as they did at commit
+01316f6. The two sections below describe them as they ran there.
+
+Error numbering at D = 4 (Release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch (``eco/numbering.patch``) changes ``pass_scheduler`` alone, with
+the model, the cases and the model's tests. Two 4-bit registers hold the
+number of an error block that starts in the current block and the number
+below it, loaded at each bin 0 from the block-number registers by the D that
+the bin 0 latches (b - 1 and b - 2, or b - 2 and b - 3 at D = 4). They take
+the place of the old b - 1 and b - 2 tags in the discard comparison and in a
+half's tag and delay-line slot, so the decision at a first word gains no
+logic. The change adds 8 flops with their next-value logic to the top. We
+laid the top out again rather than make a third ECO on the two before it, so
+that one netlist and one layout hold every change and every spare stays free
+(run R19).
 
 Functional ECO: FREEZE (Release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1372,7 +1409,8 @@ patch (``eco/freeze.patch``) changes three top modules and no partition:
 * ``gadolinite`` connects the two.
 
 ``eco/freeze.tcl`` makes the same change in the routed top
-(``make eco-layout``) and writes it as the layout variant ``freeze``:
+(``make eco-layout`` at that commit) and writes it as the layout variant
+``freeze``:
 
 * The register is a scan flop named as synthesis names it in the patched top.
   It is placed beside the other configuration registers, on DELAY's clock leaf
@@ -1473,8 +1511,9 @@ the inverters. It gets 16 clusters at a 6 um pitch, the grid points nearest
 to the median of the registers that the changes joined (the configuration
 unit's packet state and DELAY, the scheduler's due and overdue flags and
 ERRDROP). This is the rule for the base top, before a change takes spares.
-ERRDROP takes 24 of the dense clusters' 64 NOR2 and leaves 40, and the
-clusters of the normal grid around them hold more. The partitions have taken
+On Release 1.5.1's top ERRDROP took 24 of the dense clusters' 64 NOR2 and
+left 40, and the clusters of the normal grid around them hold more. Release
+1.6's top takes ERRDROP in its netlist and uses no spare. The partitions have taken
 no change yet, so their count follows from the grid alone. Up to Release 1.4
 the dense clusters stood 15 um apart. On Release 1.5's base top that left
 ERRDROP's late-path spares 14 to 26 um from the counter, and with the wires
@@ -1646,6 +1685,6 @@ nets rerouted     69         33 new nets, 18 existing nets that gain a pin
 
 The changed top's sign-off holds the change to no cell added, removed or moved,
 to at most twice the predicted nets, and to the base layers and the masks from
-V6 to M9 of the FREEZE top (signoff/gadolinite_errdrop.toml). On the release
+V6 to M9 of the FREEZE top. On the release
 layouts it took 32 spares of 11 clusters (the nearest reset copy is active
 low, so no inverter), and 69 nets changed, as predicted.
