@@ -807,7 +807,11 @@ wires 30 to 40 ps late.
 
 At the top, each partition's registers see the clock at its pin plus the
 insertion that its timing view gives (the middle of its shortest and longest
-clock tree paths, read for the slew at the pin). The top's own registers, each
+clock tree paths, read for the slew at the pin). The view has no derate, while
+the pin's arrival carries the constraints' 5% late derate, so the view's share
+is derated alike before the comparison. Without that a slice read about 9 ps
+earlier than it is against the top's own registers, took a pad, and came 13
+to 20 ps behind them on the routed top (runs R19 and C18). The top's own registers, each
 slice and the gradient are compared by their mean arrival at SS, and a group
 more than 10 ps ahead of the latest gets pads in front of its node (or of the
 top's side buffers). A pad that does not bring the group closer, or leaves it

@@ -36,6 +36,9 @@ export CLOCK_PAD_THRESHOLD = 10
 export CLOCK_PAD_LEVELS = leaves
 export CLOCK_SIZE_TOLERANCE = 2
 export CLOCK_GROUP_THRESHOLD = 10
+# The pin's arrival carries the constraints' late derate, and a partition's view gives its insertion without
+# one, so the view's share is derated alike before the groups are compared.
+export CLOCK_VIEW_DERATE = 1.05
 
 # Where a partition's region roots stand, as a share of the way from its clock pin to the centre of their
 # loads, and whether a gate in front of one SRAM's clock pin stands in for the pin's leaf buffer. The levels

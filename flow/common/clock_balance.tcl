@@ -74,7 +74,7 @@ proc clock_group_mean { group } {
   if { $group ne "top" } {
     set pin [get_pins $group/clk]
     set master [get_property [get_cells $group] ref_name]
-    return [expr { [get_property $pin arrival_max_rise] + \
+    return [expr { [get_property $pin arrival_max_rise] + $::env(CLOCK_VIEW_DERATE) * \
       [clock_view_latency $master $::env(SLOW_LIB_FILES) [get_property $pin slew_max]] }]
   }
   set arrivals [lmap pin [all_registers -edge_triggered -clock_pins] {
