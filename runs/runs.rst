@@ -150,6 +150,12 @@ J4   ``gadolinite``           slack      +57.2     0         +16.2      not read
 J5   ``gadolinite_slice``     route      -8.8      -240.7    +1.0       not read  not run   --      128.5 x 117.5  j1_hold_and_models.rst
 J6   ``gadolinite``           stopped    not run   not run   not run    not read  not run   --      572.5 x 229.2  j1_hold_and_models.rst
 J7   ``gadolinite``           stopped    not run   not run   not run    not read  not run   --      572.5 x 229.2  j1_hold_and_models.rst
+R19  ``gadolinite``           sign-off   +63.2     0         +15.3      not read  0         8,660   572.5 x 229.2  r19_release_1_6.rst
+C18  ``gadolinite``           GDS        not read  not read  not read   not read  not run   8,660   572.5 x 229.2  r19_release_1_6.rst
+R20  ``gadolinite_slice``     release    +4.9      0         +5.4       not read  0         16,400  128.5 x 117.5  r19_release_1_6.rst
+R20  ``gadolinite_gradient``  release    +28.8     0         +13.3      not read  0         8,791   80.6 x 95.0    r19_release_1_6.rst
+R20  ``gadolinite``           release    +63.2     0         +15.0      not read  0         8,660   572.5 x 229.2  r19_release_1_6.rst
+R21  ``gadolinite``           record     as R20    0         as R20     not read  0         8,660   572.5 x 229.2  r19_release_1_6.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -224,6 +230,13 @@ layouts in the working build; its line is the ERRDROP top's sign-off. R17 is
 the release run of Release 1.5.1, whose top line is the ERRDROP top's, and R18
 a second clean build of the same commit (``r17_release_1_5_1.rst``).
 
+R19 laid out the top of Release 1.6 from the numbering copy in a new working
+build and signed it off with ``--record``. C18 laid it out again in a scratch
+build with each partition view's insertion derated at the clock tree step,
+and was read by ``make clock-report`` and ``make flat-timing`` alone. R20 is
+the release run of Release 1.6, and R21 recorded the top's figures on R20's
+layouts (``r19_release_1_6.rst``).
+
 J1 to J7 tried port buffers beside their pins, chain registers at their
 input pins and delay cells on register hops, in scratch builds from Release
 1.5.1's stages (``j1_hold_and_models.rst``). J2's hold is the top's lowest
@@ -264,10 +277,9 @@ level in a separate build folder to try other partition clock trees and were
 not kept. Their slack was read by sign-off's slack check alone, and their DRC
 was not run. P5 re-read the P4 layout with the bump array as feed points.
 
-Layout pictures of R15, the layouts of Release 1.5 (``make picture-LEVEL``),
-the same bytes as R16's:
-``gadolinite.png``, ``gadolinite_slice.png``, ``gadolinite_gradient.png`` in
-this folder. The top's shows the base top, before the ECOs.
+Layout pictures (``make picture-LEVEL``) in this folder: ``gadolinite.png``
+from R20, the top of Release 1.6, and ``gadolinite_slice.png`` and
+``gadolinite_gradient.png`` from R15, the same bytes as R20's.
 
 RTL freeze
 ----------
