@@ -76,6 +76,40 @@ H6 and the release run R9). Figures of the pins, port paths and scan chains
 keep the run that made them and were not read again on Release 1.3's
 layouts.
 
+Release 1.6
+-----------
+
+Release 1.6 changes the error numbering at D = 4 and lays the top out again.
+Its pins, outline, supply straps and partitions are Release 1.5.1's. What the
+chip sees:
+
+* At D = 4 an error block is numbered two less than the latest input block
+  before its first word, so the error loop must take 1,005 to 1,516 cycles at
+  D = 4 (section Latency and throughput), and a pass starts every two blocks
+  with one error block every input block. A chip that ran D = 4 with a loop
+  of 493 to 1,004 cycles must now set D = 3.
+* The top's GDS, netlist, Liberty models, SPEF and constraints are new, since
+  its netlist now holds FREEZE, ERRDROP and the new numbering and its layout
+  is new. Its LEF abstract is the same bytes as Release 1.5.1's top's, and the
+  partitions' sources and settings are Release 1.5.1's.
+* The clock: insertion at SS is 376.9 to 420.6 ps and 240.0 to 278.8 ps at
+  FF, with 27.8 ps of skew at SS and 28.1 ps at FF (run R20, Release 1.5.1:
+  366.8 to 407.6 ps, 32.2 and 33.9 ps). The mean arrival at the top, from
+  which the port budgets count, is 395.1 ps at SS (Release 1.5.1: 382.1 ps),
+  so a chip tree balanced for Release 1.5.1 must be balanced again: the
+  block's registers now see ``clk`` 13.0 ps later behind the pin.
+* Power: 184.56 mW with the four slices and the gradient (Release 1.5.1:
+  184.42 mW), an estimate on the abstract SRAM models, and the same static
+  drop as Release 1.5.1 (1.23% at the top, run R20).
+* Timing at the top: setup +63.2 ps at SS and hold +15.0 ps at FF (Release
+  1.5.1's ERRDROP top: +46.5 and +8.4 ps). Flat timing reads +28.7 ps of
+  setup and +12.4 ps of hold.
+* Scan: every chain is as long as before or shorter, and the top's four
+  chains hold 961 or 962 flops (section Scan).
+
+The sections below give Release 1.6's figures where they changed and name the
+run of each.
+
 Release 1.5.1
 -------------
 
@@ -89,13 +123,12 @@ GDS, netlist, Liberty models, SPEF and constraints are new. What the chip sees:
   their leaf buffers, as the slices' do.
 * The clock: insertion at SS is 366.8 to 407.6 ps (Release 1.5: 374.7 to
   410.4 ps) and 230.4 to 275.1 ps at FF, with 32.2 ps of skew at SS and 33.9
-  ps at FF between registers that talk (run R17). The Clock section below
-  gives Release 1.5.1's figures, and a chip tree balanced for Release 1.3 or
-  1.5 delivers ``clk`` 2 to 3 ps early against it.
+  ps at FF between registers that talk (run R17). A chip tree balanced for
+  Release 1.3 or 1.5 delivered ``clk`` 2 to 3 ps early against it.
 * Power: 184.42 mW for the FREEZE and ERRDROP tops with their four slices
   and gradient (Release 1.5: 184.56 mW), an estimate on the abstract SRAM
   models. The static drop reads 1.23% at the top, 0.43% in a slice and 0.57%
-  in the gradient (run R17), as the Power section below gives them.
+  in the gradient (run R17).
 * Timing at the top: setup +63.6 ps at SS for the FREEZE top and +46.5 ps for
   the ERRDROP top, and hold +8.4 ps at FF for both, on a scan hop from the
   east strip's station to the output port register ``out_data[72]`` (Release
@@ -293,8 +326,8 @@ Clock
 
 ``clk`` enters on the south edge, on M5 at x = 286.188 um (run P14). The block
 has one clock domain and no generated clock. ``clk`` runs at 1.0 GHz in
-``func`` and at 100 MHz in ``shift``. Its tree reaches 21,319 sinks in both
-levels, 21,293 flops and the clock pins of the 26 macros (run R17).
+``func`` and at 100 MHz in ``shift``. Its tree reaches 21,325 sinks in both
+levels, 21,299 flops and the clock pins of the 26 macros (run R20).
 
 From Release 1.3 the tree is of the project's own design (*Gadolinite-FDE
 plan*, section Clocking). Seven placed BUFx24 carry the clock from the pin
@@ -313,7 +346,7 @@ The chip's tree must treat each instance's ``clk`` pin as a sink with the
 block's insertion delay behind it. The port budgets count from the mean clock
 arrival at the top as sign-off takes it, so the chip should deliver ``clk`` to
 the pin earlier than to the neighbours' registers by the first row of the
-table, at every corner (run R17, the layouts of Release 1.5.1):
+table, at every corner (run R20, the layouts of Release 1.6):
 
 .. list-table::
    :header-rows: 1
@@ -325,33 +358,36 @@ table, at every corner (run R17, the layouts of Release 1.5.1):
      - Fast (FF, 0.77 V, 0 C)
      - Source
    * - Mean clock arrival at the top, the reference of the port budgets
-     - 382.1
-     - 294.3
-     - 243.3
+     - 395.1
+     - 305.1
+     - 252.6
      - ``make clock-report``, the top's own registers
    * - Mean clock arrival over every register of both levels
-     - 389.6
-     - 300.9
-     - 249.9
+     - 395.9
+     - 306.2
+     - 254.5
      - ``make clock-report``
    * - Insertion over all sinks, earliest to latest
-     - 366.8 to 407.6
-     - 281.3 to 322.9
-     - 230.4 to 275.1
+     - 376.9 to 420.6
+     - 291.3 to 327.2
+     - 240.0 to 278.8
      - ``make clock-report``
    * - Worst skew between two registers that talk
-     - 32.2
-     - 31.6
-     - 33.9
+     - 27.8
+     - 27.3
+     - 28.1
      - ``make clock-report``
 
-Sign-off's reference register for the port budgets lies within 1 ps of the
-first row at every corner. Every port register lies within 19.6 ps of its
-level's mean at SS and FF, and moves against that mean by at most 9.9 ps from
-SS to FF (``make clock-report``). Release 1.3's table (run C16) gave 380.0,
-291.7 and 240.3 ps for the first row, so a chip tree built for Release 1.3
-delivers the clock 2 to 3 ps early against Release 1.5.1, within the port
-budgets' margins.
+Sign-off's reference register for the port budgets lies within 1.5 ps of the
+first row at every corner. Every port register of a partition lies within
+19.6 ps of its level's mean at SS and FF and moves against that mean by at
+most 9.9 ps from SS to FF. The top's output port registers lie up to 25.5 ps
+after the top's mean at SS and 14.6 ps at FF, and 25 of them move by more
+than the plan's 10 ps, up to 13.2 ps (``make clock-report``, open in
+``signoff/pending``). Release 1.5.1's table (run R17) gave 382.1, 294.3 and
+243.3 ps for the first row, so a chip tree built for Release 1.5.1 delivers
+the clock 9 to 13 ps early against Release 1.6, and must be balanced
+again.
 
 The clock report times the tree on extracted wires without the OCV derates.
 Sign-off takes each register's arrival midway between early and late, so its
@@ -359,44 +395,47 @@ derates cancel in the mean. Both start at the ``clk`` pin with the constraints'
 BUFx4 driving it, so a chip driver of another strength moves the insertion by
 the difference in its delay and slew. The worst clock pin slew is 52.9 ps at
 typical against a limit of 60 ps (``make clock-report``). The mean over every
-register of both levels lies 6.6 to 7.5 ps after the top's own mean, which
+register of both levels lies 0.8 to 1.9 ps after the top's own mean, which
 sign-off takes as its reference.
 
-At SS the trunk reaches the slices' region roots at 203.4 to 212.1 ps and the
-gradient's at 222.5 to 229.6 ps (run R17):
+At SS the trunk reaches the slices' clock pins at 204.0 to 217.0 ps and the
+gradient's at 239.7 to 246.8 ps (run R20):
 
 ==========  ==================  ==================  ==================
-Part        Region roots, SS    Insertion, SS (ps)  Insertion, FF (ps)
-            (ps)
+Part        Clock pin, SS (ps)  Insertion, SS (ps)  Insertion, FF (ps)
 ==========  ==================  ==================  ==================
-top         none                366.8 to 398.2      230.4 to 254.7
-gradient    222.5 to 229.6      369.1 to 390.4      235.1 to 251.7
-slices      203.4 to 212.1      376.2 to 407.6      240.6 to 275.1
+top         none                382.0 to 420.6      240.0 to 270.0
+gradient    239.7 to 246.8      386.3 to 407.6      245.8 to 262.4
+slices      204.0 to 217.0      376.9 to 412.8      241.7 to 278.8
 ==========  ==================  ==================  ==================
 
 The partitions' timing views carry their insertion from the clock pin as the
 shortest and longest clock tree path, read at the pin's slew. At 40 ps of
 rising slew these are 170.9 to 211.8 ps in a slice and 145.1 to 174.5 ps in
 the gradient at SS, and 105.4 to 140.7 ps and 86.2 to 105.9 ps at FF (the
-hand-off views of run R17). The top's tree was
-balanced against them. By their means at SS, the gradient's registers (380.6
-ps), the top's own (382.1 ps) and each slice's (391.2 to 394.3 ps) lie within
-13.7 ps of each other, since a part is padded only when it is more than 10 ps
-ahead of the latest and a pad is about 19 ps.
+hand-off views of run R17, the same partitions). The top's tree was
+balanced against them, with their insertion derated as the pin's arrival is
+(run C18). By their means at SS, each slice's registers (391.9 to 399.5 ps),
+the top's own (395.1 ps) and the gradient's (397.8 ps) lie within 7.6 ps of
+each other. The gradient took two pads in front of its node and the slices
+none.
 
 The insertion falls by 32 to 37% from the slow to the fast corner. A chip tree of
 other cells or wires will not track it exactly, and because each port's
 minimum delay is 0 ps, a mismatch at the fast corner comes straight out of the
 ports' hold margin (see Port budgets).
 
-The insertion misses the plan's budget of 350 ps at SS by 57.6 ps, and the miss
-stands open in ``signoff/pending`` as ``clock_insertion``. Eight cells of 45 to
+The insertion misses the plan's budget of 350 ps at SS by 70.6 ps (Release
+1.5.1: 57.6 ps), and the miss stands open in ``signoff/pending`` as
+``clock_insertion``. The latest sinks are the top's output port registers in
+the east strip, behind two BUFx2 pads that the tree step put in where their
+branch looked early (run record R19, C18 and R20). Eight cells of 45 to
 55 ps from the pin, with 312 um from the pin to the far slices' pins, do not
 reach a register in 350 ps. Release 1.2's tree, the tree builder's, read 420.0
 to 466.3 ps. Seventeen designs were tried (runs C1 to C17 in
 ``runs/c1_clock_designs.rst``).
 
-The skew between talking registers is 32.2 ps at SS and 33.9 ps at FF,
+The skew between talking registers is 27.8 ps at SS and 28.1 ps at FF,
 within the 40 ps budget. Sign-off's timing passes at every level, and the
 insertion changes only the delay that the chip's tree must match.
 
@@ -525,24 +564,24 @@ generated on those.
 ASAP7 scan flops have only a QN output, so each flop inverts the bit that it
 passes on. The output polarity of every chain matches the parity of its
 length. The lengths below were traced back from each ``scan_out`` through the
-routed DEFs of runs S4 (top) and S2 (partitions), and ``make scan-LEVEL``
-shifted through every chain of the routed netlists of every level on those
-layouts. Every spare cluster's flop is in a chain (Release 1.4), so each
-chain is longer than in Release 1.3 by the spare flops of its stripe. Chain 21
-holds the FREEZE register of Release 1.2 right after DELAY's bit 0, so it is
-one flop longer than its neighbours.
+routed DEFs of Release 1.6 (run R20), and ``make scan-LEVEL`` shifted through
+every chain of the routed netlists of every level on those layouts. Every
+spare cluster's flop is in a chain (Release 1.4), so each chain holds the
+spare flops of its stripe. The FREEZE register and the eight flops of the
+error numbering at D = 4 are placed and stitched as any other register of the
+top.
 
 ===============  =====================  ============  =========
 Chains           Flops of               Flops each    Output
 ===============  =====================  ============  =========
-0 to 15          slices, four each      1,024         true
-16, 18           gradient               525           inverted
-17, 19           gradient               526           true
-20, 22, 23       top                    958           true
-21               top                    959           inverted
+0 to 15          slices, four each      964           true
+16, 18           gradient               507           inverted
+17, 19           gradient               508           true
+20, 21, 22       top                    961           inverted
+23               top                    962           true
 ===============  =====================  ============  =========
 
-The longest chain sets one load or unload at 1,024 shift cycles, 10.24 us at
+The longest chain sets one load or unload at 964 shift cycles, 9.64 us at
 100 MHz.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of every
@@ -603,8 +642,7 @@ another offset from the chip's bumps needs its drop read again.
 The static drop is shared between the levels because their drops add: 2.0% to
 the top and 1.0% to each partition, 3% per rail in all. Sign-off measured
 these drops at the typical corner with the activity of the testbench's
-workload run (estimates, on Release 1.5.1's layouts, the FREEZE top of run
-R17):
+workload run (estimates, on Release 1.6's layouts, run R20):
 
 ===========  ======  ==========================  ==========================
 Level        Share   ``VDD``                     ``VSS``
@@ -632,12 +670,12 @@ Part (estimates)                          Power (mW)  Of which macros (mW)
 ========================================  ==========  =====================
 each slice                                33.06       22.72
 gradient                                  14.93       9.98
-top's own logic and delay line            37.24       26.70
-instance                                  184.42      127.55
+top's own logic and delay line            37.38       26.70
+instance                                  184.56      127.56
 ========================================  ==========  =====================
 
-The figures are run R17's, on Release 1.5.1's FREEZE top, whose ERRDROP
-change reads 184.42 mW as well. Sixteen instances draw about 3.0 W at these
+The figures are run R20's (Release 1.5.1's FREEZE and ERRDROP tops read
+184.42 mW in run R17). Sixteen instances draw about 3.0 W at these
 assumptions (3.7 W in Release 1.3).
 
 Routing layers and blockages
@@ -760,11 +798,13 @@ The port budgets count from the clock arrival at the top's reference register
 not visible, so a budget becomes a delay from the edge at the block's ``clk``
 pin with the reference register's arrival added: late to the maximum delays
 and early to the minimum ones, as the timer takes a reference pin. On the
-final layouts of Release 1.5.1, with ``BUFx4_ASAP7_75t_R`` driving ``clk`` and
-5% OCV, the hand-off constraints name
-``u_delay_line.g_slot[3].u_sram.write_data_q[59]`` as the reference register
-(Release 1.3's was ``u_output_port.out_data[37]``, at 354.0 to 405.5 ps at
-SS). Its arrival, timed on the hand-off views of run R17:
+final layouts of Release 1.6, with ``BUFx4_ASAP7_75t_R`` driving ``clk`` and
+5% OCV, the hand-off constraints name ``u_delay_line.bin_edge1[5]`` as the
+reference register, which the clock report puts at 396.1, 306.6 and 254.6 ps
+at SS, TT and FF without derates (run R20). Its early and late arrivals on
+the hand-off views were not timed again. Release 1.5.1's reference register,
+``u_delay_line.g_slot[3].u_sram.write_data_q[59]``, read as follows on the
+hand-off views of run R17:
 
 =======================================  ==========  ==========  ==========
 Reference register arrival (ps)          Slow        Typical     Fast
@@ -774,15 +814,15 @@ late                                     400.9       309.0       255.3
 =======================================  ==========  ==========  ==========
 
 The insertion that the model carries at ``clk``, with the arrival at the pin
-added, against the routed top and the clock report (without derates, run R17
-on the ERRDROP top):
+added, against the routed top and the clock report (without derates, run
+R20):
 
 =========  =====================  =====================  =====================
 Corner     Model (ps)             Routed top (ps)        Clock report (ps)
 =========  =====================  =====================  =====================
-slow       352.3 to 407.5         352.3 to 407.6         366.8 to 407.6
-typical    270.1 to 323.0         270.1 to 322.9         281.3 to 322.9
-fast       221.8 to 275.1         221.8 to 275.1         230.4 to 275.1
+slow       356.3 to 420.4         356.4 to 420.6         376.9 to 420.6
+typical    278.5 to 327.3         278.5 to 327.2         291.3 to 327.2
+fast       231.2 to 278.8         231.2 to 278.8         240.0 to 278.8
 =========  =====================  =====================  =====================
 
 The model's earliest path is the early analysis of the earliest register. The
@@ -797,11 +837,11 @@ setup and hold slack with the routed top and its partitions. It also holds the
 clock tree paths within 5 ps of the routed top and of the clock report's
 latest figure. ``make boundary-timing`` does the same for every partition pin
 at the slow and fast corners, against flat timing of the whole hierarchy. On
-the final layouts of Release 1.5.1 the top's ports read -10.2 to +0.4 ps and
-the partitions' pins -21.0 to +4.9 ps against the layouts (run R17, with the
-ERRDROP top). The partitions' figure misses the -20 ps bound by 1.0 ps for
-hold at SS on the result chain hops between slices, where the models are the
-more pessimistic (``signoff/pending``).
+the final layouts of Release 1.6 the top's ports read -9.0 to +0.4 ps and
+the partitions' pins -20.8 to +4.8 ps against the layouts (run R20). The
+partitions' figure misses the -20 ps bound by 0.8 ps for hold at SS on the
+result chain hops between slices, where the models are the more pessimistic
+(``signoff/pending``).
 
 The models leave out the block's inner paths between its own registers, which
 sign-off and flat timing cover, and carry no power or noise data. The

@@ -1048,8 +1048,8 @@ stays the same in every cycle, and the latency stays 20 cycles.
 
 Each level's sign-off configuration holds a power goal of Release 1.4's
 figure less the total predicted for that level: 32.89 mW for the slice, 14.41
-mW for the gradient, and 182.38 mW for the FREEZE and ERRDROP tops, which
-count four slices and the gradient. The predicted savings are 27% of the
+mW for the gradient, and 182.38 mW for the top, which counts four slices
+and the gradient. The predicted savings are 27% of the
 slice's power above the assumed macro figure, 42% of the gradient's and 34% of
 the whole block's.
 
@@ -1255,18 +1255,19 @@ What remains on the final layouts:
 ============  =====  =====================  =====================
 Models        Check  Slow, model less flat  Fast, model less flat
 ============  =====  =====================  =====================
-partitions    setup  -14.8 to +2.1 ps       -14.5 to +1.5 ps
-partitions    hold   -21.0 to +4.9 ps       -11.8 to +3.6 ps
-top, ports    setup  -6.7 to +0.4 ps        -5.1 to +0.2 ps
-top, ports    hold   -10.2 to +0.0 ps       -3.1 to +0.0 ps
+partitions    setup  -14.7 to +1.7 ps       -14.5 to +1.0 ps
+partitions    hold   -20.8 to +4.8 ps       -11.6 to +3.4 ps
+top, ports    setup  -2.5 to +0.4 ps        -2.4 to +0.0 ps
+top, ports    hold   -9.0 to +0.0 ps        -3.4 to +0.0 ps
 ============  =====  =====================  =====================
 
-The figures are from the release run R17, with the ERRDROP top of Release
-1.5.1. Both modes give the same figures, and the typical corner of the top
-lies between the two. The largest optimistic figure, +4.9 ps of hold, is on a
-result chain output of slice 3. The largest pessimistic one, -21.0 ps of hold
-at SS on the result chain hops from ``result_data_q[88]`` of one slice to
-``result_data_q[64]`` of the next, is 1.0 ps beyond the bound, and ``make
+The figures are from the release run R20, with the top of Release 1.6 (R17,
+Release 1.5.1: -21.0 to +4.9 ps for the partitions' hold at SS). Both modes
+give the same figures, and the typical corner of the top lies between the
+two. The largest optimistic figure, +4.8 ps of hold, is on a result chain
+output of slice 3. The largest pessimistic one, -20.8 ps of hold at SS on the
+result chain hops from ``result_data_q[88]`` of one slice to
+``result_data_q[64]`` of the next, is 0.8 ps beyond the bound, and ``make
 boundary-timing`` fails on it (``signoff/pending``). In the capturing slice,
 ``result_in_data[88]`` runs 46 um from its pin to its first cell, a hold
 buffer, on its way to the chain register at the east edge. The model counts

@@ -6,6 +6,73 @@ view and figure from a clean clone of that commit with an empty build folder.
 Figures keep the run that made them. The clock insertion at SS has stayed open
 against the specification's 350 ps in every release.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit a48420c, from which run R20 made every view and figure;
+later commits change documents and records only. It numbers an error block
+b - 2 at an error-loop delay of 4, so that with one error block every input
+block a pass starts every two blocks at every D, as it did only at D = 2 and
+3 (*Gadolinite-FDE interface*, section Error blocks). Before, two passes
+started in five blocks at D = 4, and a partition waited up to ten blocks for
+its update.
+
+What a chip that used Release 1.5.1 must do:
+
+* At D = 4 the error loop must now take 1,005 to 1,516 cycles from an output
+  bin to its error bin, paced, one block later than at D = 3 (integration
+  notes, section Latency and throughput). A loop of 493 to 1,004 cycles, which
+  Release 1.5.1 took at D = 4, must use D = 3. Left at D = 4, its error blocks
+  are numbered one too low and every pass pairs E_n with the spectra of block
+  n - 1, while PASSES and ERRDROP look normal.
+* Nothing else changes at the ports: pins, outline, supply straps, latency,
+  registers and every rule at D = 2 and 3 are Release 1.5.1's.
+
+What changed:
+
+* The change is a third patch, ``eco/numbering.patch``, on a copy of the
+  frozen RTL after the FREEZE and ERRDROP patches. It adds two 4-bit
+  registers to the pass scheduler, with the model, the cases and the model's
+  tests. The frozen RTL and its locked cases stay as they were.
+* The top is laid out again from that copy, so its netlist holds FREEZE,
+  ERRDROP and the new numbering, and it carries no ECO. The FREEZE and ERRDROP
+  ECO scripts and their sign-off configurations are no longer in the build;
+  they run at commit 01316f6. The partitions' sources and settings are
+  Release 1.5.1's, and so are their sign-off figures.
+* The top's clock tree step derates a partition's view insertion as it
+  derates the pin's arrival before it compares the groups (run C18).
+* The cases at D = 4 send their errors in the new window, a case of one error
+  block every input block at D = 4 is new, and the FREEZE and ERRDROP cases
+  play in two chained runs, so the top's bench runs every case in the twelve
+  runs that the sign-off command allows.
+
+R20 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone with an
+empty build folder in 75 minutes. Every level passed every check of the
+sign-off command but its power goal, and the top also ``levels`` and
+``record``, whose rows the commit lacked (run R21 recorded them), so the
+verdict is SIGNOFF FAIL at every level. Of the own checks, ``make
+boundary-timing`` fails as before (-20.8 ps against -20 ps), and ``make
+clock-report`` failed on the new top's insertion and on its output port
+registers, which now stand in ``signoff/pending`` with R20's figures. Every
+other own check passed.
+
+==================================  ======================  ======================
+Figure                              Release 1.5.1 (R17)     Release 1.6 (R20)
+==================================  ======================  ======================
+power_mw, top                       184.42                  184.56
+clock_power_mw, top                 2.466                   2.515
+Setup at SS, top                    +46.5 ps (ERRDROP)      +63.2 ps
+Hold at FF, top                     +8.4 ps                 +15.0 ps
+Flat setup / hold                   +28.7 / +8.4 ps         +28.7 / +12.4 ps
+Insertion at SS / FF                366.8-407.6 /           376.9-420.6 /
+                                    230.4-275.1 ps          240.0-278.8 ps
+Skew at SS / FF                     32.2 / 33.9 ps          27.8 / 28.1 ps
+Top's port registers, SS to FF      9.8 ps                  13.2 ps
+Cells placed, flat                  132,711                 133,621
+IR drop, top                        1.23%                   1.23%
+``make bus-plan``                   passes                  passes
+==================================  ======================  ======================
+
 Release 1.5.1
 -------------
 
