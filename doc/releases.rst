@@ -9,7 +9,7 @@ against the specification's 350 ps in every release.
 Release 1.6
 -----------
 
-Release 1.6 is commit a48420c, from which run R20 made every view and figure;
+Release 1.6 is commit a48420c, from which runs R20 and R22 made every view and figure;
 later commits change documents and records only. It numbers an error block
 b - 2 at an error-loop delay of 4, so that with one error block every input
 block a pass starts every two blocks at every D, as it did only at D = 2 and
@@ -54,7 +54,8 @@ verdict is SIGNOFF FAIL at every level. Of the own checks, ``make
 boundary-timing`` fails as before (-20.8 ps against -20 ps), and ``make
 clock-report`` failed on the new top's insertion and on its output port
 registers, which now stand in ``signoff/pending`` with R20's figures. Every
-other own check passed.
+other own check passed. A second build of the same commit gave the same
+bytes in all 59 layouts, views and hand-off files (run R22).
 
 ==================================  ======================  ======================
 Figure                              Release 1.5.1 (R17)     Release 1.6 (R20)

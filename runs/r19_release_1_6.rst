@@ -171,9 +171,17 @@ top's rows into ``runs/signoff.csv``, in a folder of its own beside R20's::
 It read the same figures as R20 (184.56 mW, +63.2 ps, +15.0 ps), and its
 mutant draw caught 27 of 30 with the same three survivors.
 
+R22: the same bytes
+-------------------
+
+R22 ran ``make -j2 layout`` and ``make handoff`` from a second clean clone of
+commit a48420c with an empty build folder, from 12:52 to 13:09 (13 minutes
+for the layout, 2 for the hand-off). All 59 files compared, every level's
+final database, DEF, netlist, SPEF and GDS, both partitions' views and every
+hand-off file, are the same bytes as R20's.
+
 Not run
 -------
 
-No second build of the release commit was made to compare the bytes. The
-routed clock ECO named above was not tried. The partitions' records stand
+The routed clock ECO named above was not tried. The partitions' records stand
 from run I4, since their figures did not move.

@@ -156,6 +156,7 @@ R20  ``gadolinite_slice``     release    +4.9      0         +5.4       not read
 R20  ``gadolinite_gradient``  release    +28.8     0         +13.3      not read  0         8,791   80.6 x 95.0    r19_release_1_6.rst
 R20  ``gadolinite``           release    +63.2     0         +15.0      not read  0         8,660   572.5 x 229.2  r19_release_1_6.rst
 R21  ``gadolinite``           record     as R20    0         as R20     not read  0         8,660   572.5 x 229.2  r19_release_1_6.rst
+R22  every level              rebuild    as R20    0         as R20     not read  not run   --      572.5 x 229.2  r19_release_1_6.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -234,8 +235,9 @@ R19 laid out the top of Release 1.6 from the numbering copy in a new working
 build and signed it off with ``--record``. C18 laid it out again in a scratch
 build with each partition view's insertion derated at the clock tree step,
 and was read by ``make clock-report`` and ``make flat-timing`` alone. R20 is
-the release run of Release 1.6, and R21 recorded the top's figures on R20's
-layouts (``r19_release_1_6.rst``).
+the release run of Release 1.6, R21 recorded the top's figures on R20's
+layouts, and R22 built the same commit again to the same bytes
+(``r19_release_1_6.rst``).
 
 J1 to J7 tried port buffers beside their pins, chain registers at their
 input pins and delay cells on register hops, in scratch builds from Release
