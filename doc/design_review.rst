@@ -744,11 +744,14 @@ error blocks), all of which passed. The reviewer did not look at the layout.
        D = 3, and at D = 4 before the change from a spacing of 25 cycles,
        the same case fails.
      - low
-     - Not fixed in Release 1.6, which changes the numbering alone. A bit
-       per half, set at a bin 0 that finds a filling half's s not later
-       than the block, and required clear at its last word, is the fix. No
-       case plays such a block.
-     - none; listed in the README's open items
+     - Fixed in Release 1.7. Each half has an expired bit, set at the bin 0
+       at which its block becomes five blocks old, past s at every D, and
+       cleared when the half takes a new block. A half with the bit set
+       becomes empty at its last word. The bit goes by age rather than by s,
+       because a write of DELAY while the block fills can move s later
+       again (row N3).
+     - ``error_phase``, whose trickled blocks at D = 2, 3 and 4 fail on the
+       RTL before the fix
    * - N3
      - The plan said a half is held at most four blocks at D = 3 and 4. A
        write of DELAY from 3 to 4 after E_4's first word in block 5 moves

@@ -864,8 +864,8 @@ README, section Tools.
   placement with its spare cells, clock tree, routing and fill to GDS,
   partitions first, into ``build/LEVEL/``. Each partition's timing views and
   abstract go to ``build/LEVEL/views/``. The top is laid out from a copy of
-  the sources with the FREEZE, ERRDROP and numbering patches applied (``make
-  eco-source``), which is synthesized as the frozen top was (``make
+  the sources with the FREEZE, ERRDROP, numbering and late-completion
+  patches applied (``make eco-source``), which is synthesized as the frozen top was (``make
   eco-synth``). A stage is redone only when the content of its inputs or
   scripts changes.
 * ``make handoff`` builds the hand-off set in ``build/handoff/`` from the

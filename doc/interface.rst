@@ -165,7 +165,8 @@ cycle before the error block's first word, and D is the value latched at that
 bin 0. Before Release 1.6 the number was b - 1 at every D. The block's pass can
 start at block s = n + D only. The block is buffered in one of two halves of
 the error buffer. Each half is empty, filling, ready (complete, with its number
-n) or being read by a pass. Block numbers are compared modulo 16.
+n) or being read by a pass. Block numbers are held modulo 16, and the rules
+below hold however many input blocks an error block takes to arrive.
 
 An error block whose first word arrives before the first bin 0 after reset,
 or in the same cycle as that bin 0, has no number. It is ignored with all its

@@ -80,7 +80,11 @@ the value latched at that bin 0. A block is written into a half only if its
 pass start block n + D is still free, and is otherwise discarded. A half is
 empty, filling, ready or being read, and a pass starts only on a ready half.
 No half is therefore written while a pass reads it. Tags are four bits and
-compare modulo 16.
+compare modulo 16. That alone would read an error block completing nine or
+more blocks after its s as still ahead, so each half also has an expired bit,
+set at the bin 0 at which its block becomes five blocks old (past s at every
+D) and cleared when the half takes a new block. A half with the bit set
+becomes empty at its last word, however slowly its words came.
 
 A half is held from its block's first word, which comes after bin 0 of block
 b, until its pass ends at bin 0 of block n + D + 2. With D held, that is at
@@ -1375,17 +1379,18 @@ cases. The layout then takes the change in one of two ways:
   from the release's routed top, so the sign-off shows what moved. FREEZE
   (Release 1.2) was made this way with new cells, and ERRDROP (Release 1.4)
   in the metal masks alone;
-* by laying the top out again from the patched copy. Release 1.6 does this
-  with all three patches (``eco/freeze.patch``, ``eco/errdrop.patch`` and
-  ``eco/numbering.patch``), so its top holds every change in its netlist and
-  uses no spare. The copy is synthesized as the frozen top was, and the
-  layout starts from that netlist (``LAYOUT_NETLIST_gadolinite``). The
-  partitions do not change.
+* by laying the top out again from the patched copy. Releases 1.6 and 1.7
+  do this. The top of Release 1.7 is laid out from the copy with all four
+  patches (``eco/freeze.patch``, ``eco/errdrop.patch``,
+  ``eco/numbering.patch`` and ``eco/late_completion.patch``), so it holds
+  every change in its netlist and uses no spare. The copy is synthesized as
+  the frozen top was, and the layout starts from that netlist
+  (``LAYOUT_NETLIST_gadolinite``). The partitions do not change.
 
 The ECO scripts of FREEZE and ERRDROP (``eco/freeze.tcl``, ``eco/errdrop.tcl``,
 ``eco/held_route.tcl`` and ``eco/queries.tcl``) made the tops of Releases 1.2
 to 1.5.1. The build no longer runs them, and they run as they did at commit
-01316f6. The two sections below describe them as they ran there.
+01316f6. Their two sections below describe them as they ran there.
 
 Error numbering at D = 4 (Release 1.6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1401,6 +1406,21 @@ logic. The change adds 8 flops with their next-value logic to the top. We
 laid the top out again rather than make a third ECO on the two before it, so
 that one netlist and one layout hold every change and every spare stays free
 (run R19).
+
+Late error blocks (Release 1.7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch (``eco/late_completion.patch``) changes ``pass_scheduler`` and the
+cases. The half's readiness at its last word was judged by the 4-bit
+distance from the current block to s, which wraps for a block that completes
+nine or more blocks after s, so such a block was made ready and a pass could
+start on it up to seven blocks later, on the wrong spectra. Each half now has
+an expired bit, set at the bin 0 at which its block becomes five blocks old
+and cleared when the half takes a new block, and a half with the bit set
+becomes empty at its last word (section Pass scheduling). The change adds two
+flops to the top. The due and overdue flags and the discard comparison need
+no change, since a ready half is at most four blocks old. The other block
+counters (the delay-line slot, the bin count) are not compared across a wrap.
 
 Functional ECO: FREEZE (Release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,10 +1,10 @@
 # CHANGES AFTER SIGN-OFF
 # Each change keeps the signed-off sources as they are. Its RTL, model and testbench changes are patches that
 # are applied, in order, to a copy whose cases the patched model then writes. The top is laid out from the copy
-# that holds every change: FREEZE (Release 1.2), ERRDROP (Release 1.4) and the error numbering at D = 4
-# (Release 1.6).
+# that holds every change: FREEZE (Release 1.2), ERRDROP (Release 1.4), the error numbering at D = 4
+# (Release 1.6) and the expiry of late error blocks (Release 1.7).
 ECO_VARIANTS := numbering
-ECO_PATCHES_numbering := eco/freeze.patch eco/errdrop.patch eco/numbering.patch
+ECO_PATCHES_numbering := eco/freeze.patch eco/errdrop.patch eco/numbering.patch eco/late_completion.patch
 ECO_COPIED := $(wildcard rtl/*.sv model/*.py tb/*.sv tests/*.py)
 
 eco_source = $(BUILD)/eco/$(1)
