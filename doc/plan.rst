@@ -755,14 +755,17 @@ BUFx24             pins of the two slices on that side         top's nodes on th
                                                                gradient's node on the east side)
 partition nodes,   2 um outside each partition's clock pin     the partition's clock pin
 BUFx12
-top nodes          at the centre of each pair of the top's     two region roots
-                   region roots
+top nodes          at the centre of each pair of the top's     two region roots on the same side of
+                   region roots on one side of the port        the port, or one
 =================  ==========================================  ======================================
 
 The two long legs, 101 um north from the port and 141 um east or west along
 the channel, each carry one buffer's input. The four slice pins are 70 um from
-their side buffer. The trunk and the partition nodes keep their cells through
-the balance. A partition's own constraints keep the specification's BUFx4 as
+their side buffer. The top's roots are paired on each side of the port
+separately, because a node that drove a root on each side stood near the port,
+reached two roots 142 um apart and set the level's target for every other
+root (run R20). The partition nodes keep their cells through the balance, and
+the trunk keeps its own but for the top's two side buffers (below). A partition's own constraints keep the specification's BUFx4 as
 the driver of every input, ``clk`` included, which sign-off checks. Its tree is
 therefore laid out and signed off with a slower edge at the pin than the node
 gives it at the top, which moves its registers evenly and changes no balance.
@@ -821,7 +824,14 @@ more than 10 ps ahead of the latest gets pads in front of its node (or of the
 top's side buffers). A pad that does not bring the group closer, or leaves it
 more than 5 ps behind the latest, is taken out again: one pad is about 19 ps
 at SS, and in run I3 it moved slices 2 and 3 from 10.3 ps ahead to 9.6 ps
-behind, which set the insertion (runs I3 and K2).
+behind, which set the insertion (runs I3 and K2). The top's own registers
+are then brought closer by the size of the top's two side buffers (BUFx8 to
+BUFx24), which moves them in steps of about 10 ps, with at most 100 ps of
+slew at the nodes that they drive. Left 7.5 ps ahead of the slices at this
+step, the top's registers were 11.3 ps ahead after routing, and the increment
+stations set the skew against the slices at 34.0 ps (run C19). With BUFx12
+the top's mean came within 3.1 ps of the latest group after routing (run
+C20).
 
 Release 1.5 put a clock gate in front of each coefficient SRAM. As a gate
 under the region roots, with its own gate buffer at the SRAM's clock pin on

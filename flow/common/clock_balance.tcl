@@ -25,8 +25,9 @@ proc clock_drives_macro { gate } {
 }
 set leaf_gates [lmap gate $gates { expr { [clock_drives_macro $gate] ? $gate : [continue] } }]
 set gates [lmap gate $gates { expr { [clock_drives_macro $gate] ? [continue] : $gate } }]
-# The trunk and the partitions' nodes keep their cells: a partition's constraints name its node's cell as the
-# driver of its clock pin. The top's own nodes are sized with the levels below.
+# The partitions' nodes keep their cells: a partition's constraints name its node's cell as the driver of its
+# clock pin. The trunk is sized only where the groups are compared, and the top's own nodes with the levels
+# below.
 set levels [list \
   nodes [lmap inst [clock_cells_named clock_node_*] { expr { [string match clock_node_u_* [$inst getName]] ? [continue] : $inst } }] \
   roots [clock_cells_named clock_root_*] \
@@ -137,6 +138,35 @@ if { [llength $groups] > 0 } {
           ps ahead without it, so it is taken out again." $group [expr { -$padded_lead }] $lead]
         break
       }
+    }
+
+    # The top's own registers are then moved by the size of the trunk's two top buffers, in steps of a few ps
+    # where a pad takes about 19. Left 7.5 ps ahead of the slices at this step, they were 11.3 ps ahead after
+    # routing, and the increment stations then set the skew against the slices' registers (run C19).
+    if { $group eq "top" } {
+      set buffers [lmap input [clock_group_inputs top] { $input getInst }]
+      set best [[lindex $buffers 0] getMaster]
+      set best_lead [expr { $latest - [clock_group_mean top] }]
+      foreach name $::env(CLOCK_TRUNK_SIZES) {
+        set master [[ord::get_db] findMaster $name]
+        foreach buffer $buffers {
+          $buffer swapMaster $master
+        }
+        set lead [expr { $latest - [clock_group_mean top] }]
+        set slew [tcl::mathfunc::max {*}[lmap buffer $buffers { lindex [clock_load_arrival $buffer] 1 }]]
+        utl::info FLW 1013 [format "Clock top: with %s the registers are %.1f ps ahead, slew %.1f ps." $name $lead $slew]
+        if { $slew <= $::env(CLOCK_TRUNK_SLEW) && $lead >= -$::env(CLOCK_GROUP_THRESHOLD) / 2.0 \
+          && abs($lead) < abs($best_lead) } {
+          set best $master
+          set best_lead $lead
+        }
+      }
+      foreach buffer $buffers {
+        $buffer swapMaster $best
+      }
+      detailed_placement
+      estimate_parasitics -placement
+      utl::info FLW 1012 [format "Clock top: the trunk's top buffers take %s." [$best getName]]
     }
     utl::info FLW 1006 [format "Clock %s: registers %.1f ps ahead of the latest group at the slow corner after %d\
       pads." $group [expr { $latest - [clock_group_mean $group] }] $round]

@@ -82,8 +82,15 @@ foreach point [concat $slice_pins [list $gradient_pin]] {
   }
   dict lappend loads $group [clock_pin_point [$node findITerm A]]
 }
-foreach node [clock_level $roots $::env(CLOCK_NODE_FANOUT) $::env(CLOCK_TOP_NODE_CELL) clock_node] {
-  dict lappend loads [expr { [lindex $node 1] < $port_x ? "west_top" : "east_top" }] $node
+# The roots are split by side before they are paired, because a node that drives a root on each side stands
+# near the port and reaches both over long wires: one that drove two roots 142 um apart set the top's latest
+# region, and the level's target followed it (run R20).
+foreach side {west east} {
+  set side_roots [lmap root $roots { expr { ([lindex $root 1] < $port_x) == ($side eq "west") ? $root : [continue] } }]
+  if { [llength $side_roots] == 0 } continue
+  foreach node [clock_level $side_roots $::env(CLOCK_NODE_FANOUT) $::env(CLOCK_TOP_NODE_CELL) clock_node] {
+    dict lappend loads ${side}_top $node
+  }
 }
 
 foreach side {west east} first {0 2} {

@@ -109,6 +109,12 @@ export CLOCK_NODE_FANOUT = 2
 export CLOCK_NODE_CELL = BUFx12_ASAP7_75t_L
 export CLOCK_TOP_NODE_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
+# Sizes that the trunk's two top buffers choose from, when the top's registers are brought level with the
+# latest partition, and the slew they may leave at their loads at SS. These are node buffers 60 to 140 um
+# away, which a BUFx24 already reaches at 82 ps (run C19), far inside the cells' limits, so the aim of the
+# levels below does not apply.
+export CLOCK_TRUNK_SIZES = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_SLEW = 100
 # The trunk keeps to M6 and M7. On M5 to M7 its west leg changed track nine times through M5 and M4 in the
 # band under slices 0 and 1, where its double spacing found no free M6 neighbours, and reached the slices'
 # pins up to 6.9 ps after the east leg (runs C16 and S2).
