@@ -14,6 +14,22 @@ gadolinite_gradient,setup_slack_ns,0.028781
 gadolinite_gradient,synth_cells,8791
 gadolinite_gradient,timed_endpoints,11641
 gadolinite_gradient,wire_length_um,71673.4
+gadolinite_numbering,bench_block_cycles,512
+gadolinite_numbering,bench_latency_cycles,20
+gadolinite_numbering,bench_latency_min_cycles,20
+gadolinite_numbering,cell_area_um2,3280.19
+gadolinite_numbering,core_area_um2,129509
+gadolinite_numbering,die_area_um2,131236
+gadolinite_numbering,excepted_endpoints,0
+gadolinite_numbering,exceptions,3
+gadolinite_numbering,hold_slack_ns,0.018883
+gadolinite_numbering,latency_spread_cycles,0
+gadolinite_numbering,period_ns,1
+gadolinite_numbering,power_mw,184.632
+gadolinite_numbering,setup_slack_ns,0.062122
+gadolinite_numbering,synth_cells,8690
+gadolinite_numbering,timed_endpoints,24402
+gadolinite_numbering,wire_length_um,399072
 gadolinite_slice,bench_block_cycles,512
 gadolinite_slice,bench_latency_cycles,20
 gadolinite_slice,bench_latency_min_cycles,20
@@ -29,19 +45,3 @@ gadolinite_slice,setup_slack_ns,0.004899
 gadolinite_slice,synth_cells,16400
 gadolinite_slice,timed_endpoints,21103
 gadolinite_slice,wire_length_um,258499
-gadolinite_numbering,bench_block_cycles,512
-gadolinite_numbering,bench_latency_cycles,20
-gadolinite_numbering,bench_latency_min_cycles,20
-gadolinite_numbering,cell_area_um2,3252.83
-gadolinite_numbering,core_area_um2,129509
-gadolinite_numbering,die_area_um2,131236
-gadolinite_numbering,excepted_endpoints,0
-gadolinite_numbering,exceptions,3
-gadolinite_numbering,hold_slack_ns,0.014991
-gadolinite_numbering,latency_spread_cycles,0
-gadolinite_numbering,period_ns,1
-gadolinite_numbering,power_mw,184.56
-gadolinite_numbering,setup_slack_ns,0.063176
-gadolinite_numbering,synth_cells,8660
-gadolinite_numbering,timed_endpoints,24392
-gadolinite_numbering,wire_length_um,400382
