@@ -157,6 +157,12 @@ R20  ``gadolinite_gradient``  release    +28.8     0         +13.3      not read
 R20  ``gadolinite``           release    +63.2     0         +15.0      not read  0         8,660   572.5 x 229.2  r19_release_1_6.rst
 R21  ``gadolinite``           record     as R20    0         as R20     not read  0         8,660   572.5 x 229.2  r19_release_1_6.rst
 R22  every level              rebuild    as R20    0         as R20     not read  not run   --      572.5 x 229.2  r19_release_1_6.rst
+C19  ``gadolinite``           GDS        not read  not read  not read   not read  not run   8,690   572.5 x 229.2  c19_release_1_7.rst
+C20  ``gadolinite``           GDS        +62.1     0         +18.9      not read  not run   8,690   572.5 x 229.2  c19_release_1_7.rst
+R23  ``gadolinite``           record     +62.1     0         +18.9      not read  0         8,690   572.5 x 229.2  c19_release_1_7.rst
+R24  ``gadolinite_slice``     release    +4.9      0         +5.4       not read  0         16,400  128.5 x 117.5  c19_release_1_7.rst
+R24  ``gadolinite_gradient``  release    +28.8     0         +13.3      not read  0         8,791   80.6 x 95.0    c19_release_1_7.rst
+R24  ``gadolinite``           release    +62.1     0         +18.9      not read  0         8,690   572.5 x 229.2  c19_release_1_7.rst
 ===  =======================  =========  ========  ========  =========  ========  ========  ======  =============  ======================
 
 Cells are the synthesized netlist's, without the partitions at the top. Area is
@@ -239,6 +245,14 @@ the release run of Release 1.6, R21 recorded the top's figures on R20's
 layouts, and R22 built the same commit again to the same bytes
 (``r19_release_1_6.rst``).
 
+C19 laid out the top of Release 1.7 in the working build from the numbering
+copy with the late-completion patch, with the top's region roots paired by
+side, and was read by ``make clock-report`` alone. C20 added the sizing of
+the top's side buffers and was read by ``make clock-report``, ``make
+flat-timing`` and the sign-off command's slack check. R23 signed C20's top
+off with ``--record``, and R24 is the release run of Release 1.7, whose
+layouts are the same bytes as C20's (``c19_release_1_7.rst``).
+
 J1 to J7 tried port buffers beside their pins, chain registers at their
 input pins and delay cells on register hops, in scratch builds from Release
 1.5.1's stages (``j1_hold_and_models.rst``). J2's hold is the top's lowest
@@ -280,8 +294,8 @@ not kept. Their slack was read by sign-off's slack check alone, and their DRC
 was not run. P5 re-read the P4 layout with the bump array as feed points.
 
 Layout pictures (``make picture-LEVEL``) in this folder: ``gadolinite.png``
-from R20, the top of Release 1.6, and ``gadolinite_slice.png`` and
-``gadolinite_gradient.png`` from R15, the same bytes as R20's.
+from R24, the top of Release 1.7, and ``gadolinite_slice.png`` and
+``gadolinite_gradient.png`` from R15, the same bytes as R24's.
 
 RTL freeze
 ----------
