@@ -76,6 +76,36 @@ H6 and the release run R9). Figures of the pins, port paths and scan chains
 keep the run that made them and were not read again on Release 1.3's
 layouts.
 
+Release 1.7
+-----------
+
+Release 1.7 mends two faults of Release 1.6 and lays the top out again. Its
+pins, outline, supply straps and partitions are Release 1.6's. What the chip
+sees:
+
+* An error block whose words trickle in over many input blocks, so that it
+  completes nine or more blocks after its start block s, is now emptied, as
+  *Gadolinite-FDE interface*, section Error blocks, always said. Release 1.6
+  could make it ready and start a pass on it up to seven blocks later,
+  pairing it with the spectra of another block. Error blocks that complete
+  within eight blocks of s behave as before.
+* The clock: insertion at SS is 375.4 to 408.7 ps and 231.2 to 273.4 ps at
+  FF, with 27.8 ps of skew at SS and 28.3 ps at FF (run R24, Release 1.6:
+  376.9 to 420.6 ps, 27.8 and 28.1 ps). The mean arrival at the top, from
+  which the port budgets count, is 390.3 ps at SS (Release 1.6: 395.1 ps), so
+  the block's registers now see ``clk`` 4.8 ps earlier behind the pin, and a
+  chip tree balanced for Release 1.6 must be balanced again (section Clock).
+* The top's GDS, netlist, Liberty models, SPEF and constraints are new. Its
+  LEF abstract is the same bytes as Release 1.6's.
+* Power: 184.63 mW (Release 1.6: 184.56 mW), an estimate, and the same
+  static drop (1.23% at the top). Timing at the top: setup +62.1 ps at SS and
+  hold +18.9 ps at FF (Release 1.6: +63.2 and +15.0 ps). Flat timing reads
+  +28.7 ps of setup and +12.4 ps of hold, as before.
+* Scan: the top's four chains hold 962 flops each (section Scan).
+
+The sections below give Release 1.7's figures where they changed and name the
+run of each.
+
 Release 1.6
 -----------
 
@@ -107,8 +137,7 @@ chip sees:
 * Scan: every chain is as long as before or shorter, and the top's four
   chains hold 961 or 962 flops (section Scan).
 
-The sections below give Release 1.6's figures where they changed and name the
-run of each.
+Release 1.6's figures were run R20's.
 
 Release 1.5.1
 -------------
@@ -326,8 +355,8 @@ Clock
 
 ``clk`` enters on the south edge, on M5 at x = 286.188 um (run P14). The block
 has one clock domain and no generated clock. ``clk`` runs at 1.0 GHz in
-``func`` and at 100 MHz in ``shift``. Its tree reaches 21,325 sinks in both
-levels, 21,299 flops and the clock pins of the 26 macros (run R20).
+``func`` and at 100 MHz in ``shift``. Its tree reaches 21,328 sinks in both
+levels, 21,302 flops and the clock pins of the 26 macros (run R24).
 
 From Release 1.3 the tree is of the project's own design (*Gadolinite-FDE
 plan*, section Clocking). Seven placed BUFx24 carry the clock from the pin
@@ -339,14 +368,15 @@ buffers drive at most 48 registers. In the slices and at the top, each
 SRAM's clock gate hangs on the ungated branches in place of a leaf buffer (at
 the top since Release 1.5.1), while the gradient's SRAM gates stand as its
 other gates do. The top's own clock cells are BUFx2 to BUFx12 and its gates
-ICGx2 to ICGx8DC (run R17), with BUFx24 in the trunk. The partitions also use
-BUFx16f and BUFx24. Every clock cell is LVT.
+ICGx2 to ICGx8DC (run R17), with BUFx24 in the trunk but for the top's two
+side buffers, which are BUFx12 (run R24). The partitions also use BUFx16f and
+BUFx24. Every clock cell is LVT.
 
 The chip's tree must treat each instance's ``clk`` pin as a sink with the
 block's insertion delay behind it. The port budgets count from the mean clock
 arrival at the top as sign-off takes it, so the chip should deliver ``clk`` to
 the pin earlier than to the neighbours' registers by the first row of the
-table, at every corner (run R20, the layouts of Release 1.6):
+table, at every corner (run R24, the layouts of Release 1.7):
 
 .. list-table::
    :header-rows: 1
@@ -358,36 +388,35 @@ table, at every corner (run R20, the layouts of Release 1.6):
      - Fast (FF, 0.77 V, 0 C)
      - Source
    * - Mean clock arrival at the top, the reference of the port budgets
-     - 395.1
-     - 305.1
-     - 252.6
+     - 390.3
+     - 296.7
+     - 242.9
      - ``make clock-report``, the top's own registers
    * - Mean clock arrival over every register of both levels
-     - 395.9
-     - 306.2
-     - 254.5
+     - 391.8
+     - 301.8
+     - 249.9
      - ``make clock-report``
    * - Insertion over all sinks, earliest to latest
-     - 376.9 to 420.6
-     - 291.3 to 327.2
-     - 240.0 to 278.8
+     - 375.4 to 408.7
+     - 286.3 to 321.5
+     - 231.2 to 273.4
      - ``make clock-report``
    * - Worst skew between two registers that talk
      - 27.8
      - 27.3
-     - 28.1
+     - 28.3
      - ``make clock-report``
 
-Sign-off's reference register for the port budgets lies within 1.5 ps of the
+Sign-off's reference register for the port budgets lies within 0.7 ps of the
 first row at every corner. Every port register of a partition lies within
 19.6 ps of its level's mean at SS and FF and moves against that mean by at
-most 9.9 ps from SS to FF. The top's output port registers lie up to 25.5 ps
-after the top's mean at SS and 14.6 ps at FF, and 25 of them move by more
-than the plan's 10 ps, up to 13.2 ps (``make clock-report``, open in
-``signoff/pending``). Release 1.5.1's table (run R17) gave 382.1, 294.3 and
-243.3 ps for the first row, so a chip tree built for Release 1.5.1 delivers
-the clock 9 to 13 ps early against Release 1.6, and must be balanced
-again.
+most 9.9 ps from SS to FF. In ``func`` the top's port registers lie within
+11.6 ps of the top's mean at SS and FF and move by at most 7.8 ps (``make
+clock-report``). Release 1.6's table (run R20) gave 395.1, 305.1 and 252.6 ps
+for the first row, so behind a chip tree built for Release 1.6 the block's
+registers see the clock 4.8 to 9.7 ps earlier than the port budgets assume,
+and the tree must be balanced again.
 
 The clock report times the tree on extracted wires without the OCV derates.
 Sign-off takes each register's arrival midway between early and late, so its
@@ -395,18 +424,19 @@ derates cancel in the mean. Both start at the ``clk`` pin with the constraints'
 BUFx4 driving it, so a chip driver of another strength moves the insertion by
 the difference in its delay and slew. The worst clock pin slew is 52.9 ps at
 typical against a limit of 60 ps (``make clock-report``). The mean over every
-register of both levels lies 0.8 to 1.9 ps after the top's own mean, which
-sign-off takes as its reference.
+register of both levels lies 1.6 ps after the top's own mean at SS and 7.0 ps
+at FF, since the top's tree falls more from SS to FF than the partitions'.
+Sign-off takes the top's own mean as its reference.
 
-At SS the trunk reaches the slices' clock pins at 204.0 to 217.0 ps and the
-gradient's at 239.7 to 246.8 ps (run R20):
+At SS the trunk reaches the slices' clock pins at 203.5 to 210.6 ps and the
+gradient's at 235.3 to 242.4 ps (run R24):
 
 ==========  ==================  ==================  ==================
 Part        Clock pin, SS (ps)  Insertion, SS (ps)  Insertion, FF (ps)
 ==========  ==================  ==================  ==================
-top         none                382.0 to 420.6      240.0 to 270.0
-gradient    239.7 to 246.8      386.3 to 407.6      245.8 to 262.4
-slices      204.0 to 217.0      376.9 to 412.8      241.7 to 278.8
+top         none                375.4 to 408.7      231.2 to 255.6
+gradient    235.3 to 242.4      381.9 to 403.2      241.9 to 258.6
+slices      203.5 to 210.6      376.2 to 406.4      240.6 to 273.4
 ==========  ==================  ==================  ==================
 
 The partitions' timing views carry their insertion from the clock pin as the
@@ -415,27 +445,26 @@ rising slew these are 170.9 to 211.8 ps in a slice and 145.1 to 174.5 ps in
 the gradient at SS, and 105.4 to 140.7 ps and 86.2 to 105.9 ps at FF (the
 hand-off views of run R17, the same partitions). The top's tree was
 balanced against them, with their insertion derated as the pin's arrival is
-(run C18). By their means at SS, each slice's registers (391.9 to 399.5 ps),
-the top's own (395.1 ps) and the gradient's (397.8 ps) lie within 7.6 ps of
-each other. The gradient took two pads in front of its node and the slices
-none.
+(run C18). By their means at SS, each slice's registers (391.1 to 393.1 ps),
+the top's own (390.3 ps) and the gradient's (393.4 ps) lie within 3.1 ps of
+each other. The gradient took one pad in front of its node and the slices
+none, and the top's two side buffers were sized to bring the top's registers
+level with them (run C20).
 
-The insertion falls by 32 to 37% from the slow to the fast corner. A chip tree of
+The insertion falls by 33 to 38% from the slow to the fast corner. A chip tree of
 other cells or wires will not track it exactly, and because each port's
 minimum delay is 0 ps, a mismatch at the fast corner comes straight out of the
 ports' hold margin (see Port budgets).
 
-The insertion misses the plan's budget of 350 ps at SS by 70.6 ps (Release
-1.5.1: 57.6 ps), and the miss stands open in ``signoff/pending`` as
-``clock_insertion``. The latest sinks are the top's output port registers in
-the east strip, behind two BUFx2 pads that the tree step put in where their
-branch looked early (run record R19, C18 and R20). Eight cells of 45 to
-55 ps from the pin, with 312 um from the pin to the far slices' pins, do not
+The insertion misses the plan's budget of 350 ps at SS by 58.7 ps (Release
+1.6: 70.6 ps), and the miss stands open in ``signoff/pending`` as
+``clock_insertion``. The latest sink is a spare flop of the top, and slice
+registers reach 406.4 ps. Eight cells of 45 to 55 ps from the pin, with 312 um from the pin to the far slices' pins, do not
 reach a register in 350 ps. Release 1.2's tree, the tree builder's, read 420.0
 to 466.3 ps. Seventeen designs were tried (runs C1 to C17 in
 ``runs/c1_clock_designs.rst``).
 
-The skew between talking registers is 27.8 ps at SS and 28.1 ps at FF,
+The skew between talking registers is 27.8 ps at SS and 28.3 ps at FF,
 within the 40 ps budget. Sign-off's timing passes at every level, and the
 insertion changes only the delay that the chip's tree must match.
 
@@ -564,12 +593,12 @@ generated on those.
 ASAP7 scan flops have only a QN output, so each flop inverts the bit that it
 passes on. The output polarity of every chain matches the parity of its
 length. The lengths below were traced back from each ``scan_out`` through the
-routed DEFs of Release 1.6 (run R20), and ``make scan-LEVEL`` shifted through
+routed DEFs of Release 1.7 (run R24), and ``make scan-LEVEL`` shifted through
 every chain of the routed netlists of every level on those layouts. Every
 spare cluster's flop is in a chain (Release 1.4), so each chain holds the
-spare flops of its stripe. The FREEZE register and the eight flops of the
-error numbering at D = 4 are placed and stitched as any other register of the
-top.
+spare flops of its stripe. The FREEZE register, the eight flops of the error
+numbering at D = 4 and the two expired bits are placed and stitched as any
+other register of the top.
 
 ===============  =====================  ============  =========
 Chains           Flops of               Flops each    Output
@@ -577,8 +606,7 @@ Chains           Flops of               Flops each    Output
 0 to 15          slices, four each      964           true
 16, 18           gradient               507           inverted
 17, 19           gradient               508           true
-20, 21, 22       top                    961           inverted
-23               top                    962           true
+20 to 23         top                    962           true
 ===============  =====================  ============  =========
 
 The longest chain sets one load or unload at 964 shift cycles, 9.64 us at
@@ -642,7 +670,7 @@ another offset from the chip's bumps needs its drop read again.
 The static drop is shared between the levels because their drops add: 2.0% to
 the top and 1.0% to each partition, 3% per rail in all. Sign-off measured
 these drops at the typical corner with the activity of the testbench's
-workload run (estimates, on Release 1.6's layouts, run R20):
+workload run (estimates, on Release 1.7's layouts, run R24):
 
 ===========  ======  ==========================  ==========================
 Level        Share   ``VDD``                     ``VSS``
@@ -670,12 +698,12 @@ Part (estimates)                          Power (mW)  Of which macros (mW)
 ========================================  ==========  =====================
 each slice                                33.06       22.72
 gradient                                  14.93       9.98
-top's own logic and delay line            37.38       26.70
-instance                                  184.56      127.56
+top's own logic and delay line            37.46       26.70
+instance                                  184.63      127.56
 ========================================  ==========  =====================
 
-The figures are run R20's (Release 1.5.1's FREEZE and ERRDROP tops read
-184.42 mW in run R17). Sixteen instances draw about 3.0 W at these
+The figures are run R24's (Release 1.6 read 184.56 mW in run R20, and
+Release 1.5.1's FREEZE and ERRDROP tops 184.42 mW in run R17). Sixteen instances draw about 3.0 W at these
 assumptions (3.7 W in Release 1.3).
 
 Routing layers and blockages
@@ -798,11 +826,12 @@ The port budgets count from the clock arrival at the top's reference register
 not visible, so a budget becomes a delay from the edge at the block's ``clk``
 pin with the reference register's arrival added: late to the maximum delays
 and early to the minimum ones, as the timer takes a reference pin. On the
-final layouts of Release 1.6, with ``BUFx4_ASAP7_75t_R`` driving ``clk`` and
-5% OCV, the hand-off constraints name ``u_delay_line.bin_edge1[5]`` as the
-reference register, which the clock report puts at 396.1, 306.6 and 254.6 ps
-at SS, TT and FF without derates (run R20). Its early and late arrivals on
-the hand-off views were not timed again. Release 1.5.1's reference register,
+final layouts of Release 1.7, with ``BUFx4_ASAP7_75t_R`` driving ``clk`` and
+5% OCV, the hand-off constraints name
+``u_delay_line.g_slot[7].u_sram.write_data_q[34]`` as the reference
+register, which the clock report puts at 390.2, 296.3 and 242.7 ps at SS, TT
+and FF without derates (run R24). Its early and late arrivals on the
+hand-off views were not timed again. Release 1.5.1's reference register,
 ``u_delay_line.g_slot[3].u_sram.write_data_q[59]``, read as follows on the
 hand-off views of run R17:
 
@@ -815,14 +844,14 @@ late                                     400.9       309.0       255.3
 
 The insertion that the model carries at ``clk``, with the arrival at the pin
 added, against the routed top and the clock report (without derates, run
-R20):
+R24):
 
 =========  =====================  =====================  =====================
 Corner     Model (ps)             Routed top (ps)        Clock report (ps)
 =========  =====================  =====================  =====================
-slow       356.3 to 420.4         356.4 to 420.6         376.9 to 420.6
-typical    278.5 to 327.3         278.5 to 327.2         291.3 to 327.2
-fast       231.2 to 278.8         231.2 to 278.8         240.0 to 278.8
+slow       356.2 to 408.7         356.3 to 408.7         375.4 to 408.7
+typical    275.9 to 321.5         275.9 to 321.5         286.3 to 321.5
+fast       224.4 to 273.4         224.4 to 273.4         231.2 to 273.4
 =========  =====================  =====================  =====================
 
 The model's earliest path is the early analysis of the earliest register. The
@@ -837,9 +866,9 @@ setup and hold slack with the routed top and its partitions. It also holds the
 clock tree paths within 5 ps of the routed top and of the clock report's
 latest figure. ``make boundary-timing`` does the same for every partition pin
 at the slow and fast corners, against flat timing of the whole hierarchy. On
-the final layouts of Release 1.6 the top's ports read -9.0 to +0.4 ps and
-the partitions' pins -20.8 to +4.8 ps against the layouts (run R20). The
-partitions' figure misses the -20 ps bound by 0.8 ps for hold at SS on the
+the final layouts of Release 1.7 the top's ports read -9.1 to +0.5 ps and
+the partitions' pins -21.0 to +4.6 ps against the layouts (run R24). The
+partitions' figure misses the -20 ps bound by 1.0 ps for hold at SS on the
 result chain hops between slices, where the models are the more pessimistic
 (``signoff/pending``).
 

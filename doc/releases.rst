@@ -6,14 +6,77 @@ view and figure from a clean clone of that commit with an empty build folder.
 Figures keep the run that made them. The clock insertion at SS has stayed open
 against the specification's 350 ps in every release.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit ccec333, from which run R24 made every view and figure;
+later commits change documents and records only. It mends two faults of
+Release 1.6:
+
+* An error block that completes nine or more blocks after its start block s
+  is emptied, as the interface says (*Gadolinite-FDE interface*, section
+  Error blocks). Release 1.6 compared block numbers modulo 16 at the last
+  word, could make such a block ready and start a pass on it up to seven
+  blocks later, on another block's spectra. Each error-buffer half now has an
+  expired bit (``eco/late_completion.patch``, a fourth patch after the
+  numbering patch), and the case ``error_phase`` plays such blocks at D = 2, 3
+  and 4.
+* The top's clock tree pairs its region roots on each side of the port and
+  sizes its two side buffers against the partitions. Insertion at SS falls
+  from 376.9 to 420.6 ps to 375.4 to 408.7 ps, and the top's port registers
+  move by at most 7.8 ps from SS to FF against its mean (13.2 ps before).
+
+What a chip that used Release 1.6 must do:
+
+* Balance its clock tree again: the mean arrival at the top, from which the
+  port budgets count, is 4.8 ps earlier at SS and 9.7 ps earlier at FF
+  (integration notes, section Clock).
+* Nothing else changes at the ports: pins, outline, supply straps, latency,
+  registers and every other rule are Release 1.6's, and the top's LEF is the
+  same bytes.
+
+R24 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone with an
+empty build folder. Every level passed every check of the sign-off command
+but its power goal, and the top also ``levels``, so the verdict is SIGNOFF
+FAIL at every level. Of the own checks, ``make boundary-timing`` fails as
+before (-21.0 ps against -20 ps). Every other own check passed, ``make
+clock-report`` with the insertion open. Its layouts are the same bytes as
+those of the working build that R23 signed off with ``--record``.
+
+Four figures came out slightly worse, each from the new placement and its
+repair, not from the changes themselves: setup at the top, set by the port
+path from ``rst_n`` to ``in_ready`` whose input buffer the repair sized
+BUFx3 where it had been BUFx6f; power, where the routed repair put 868
+repeaters into the channels between the slices against 399; the skew at FF,
+now between slice 3's result chain and the east strip; and the partition
+models' hold bound on the same chain hops.
+
+==================================  ======================  ======================
+Figure                              Release 1.6 (R20)       Release 1.7 (R24)
+==================================  ======================  ======================
+power_mw, top                       184.56                  184.63
+clock_power_mw, top                 2.515                   2.474
+Setup at SS, top                    +63.2 ps                +62.1 ps
+Hold at FF, top                     +15.0 ps                +18.9 ps
+Flat setup / hold                   +28.7 / +12.4 ps        +28.7 / +12.4 ps
+Insertion at SS / FF                376.9-420.6 /           375.4-408.7 /
+                                    240.0-278.8 ps          231.2-273.4 ps
+Skew at SS / FF                     27.8 / 28.1 ps          27.8 / 28.3 ps
+Top's port registers, SS to FF      13.2 ps                 7.8 ps
+Partition models, hold at SS        -20.8 ps                -21.0 ps
+Cells placed, flat                  133,621                 133,861
+IR drop, top                        1.23%                   1.23%
+``make bus-plan``                   passes                  passes
+==================================  ======================  ======================
+
 Release 1.6
 -----------
 
-Release 1.6 is commit a48420c, from which runs R20 and R22 made every view and figure;
-later commits change documents and records only. It numbers an error block
-b - 2 at an error-loop delay of 4, so that with one error block every input
-block a pass starts every two blocks at every D, as it did only at D = 2 and
-3 (*Gadolinite-FDE interface*, section Error blocks). Before, two passes
+Release 1.6 is commit a48420c, from which runs R20 and R22 made every view
+and figure. It numbers an error block b - 2 at an error-loop delay of 4, so
+that with one error block every input block a pass starts every two blocks at
+every D, as it did only at D = 2 and 3 (*Gadolinite-FDE interface*, section
+Error blocks). Before, two passes
 started in five blocks at D = 4, and a partition waited up to ten blocks for
 its update.
 
