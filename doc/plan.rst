@@ -1422,16 +1422,15 @@ Late error blocks (Release 1.7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The patch (``eco/late_completion.patch``) changes ``pass_scheduler`` and the
-cases. The half's readiness at its last word was judged by the 4-bit
-distance from the current block to s, which wraps for a block that completes
-nine or more blocks after s, so such a block was made ready and a pass could
-start on it up to seven blocks later, on the wrong spectra. Each half now has
-an expired bit, set at the bin 0 at which its block becomes five blocks old
-and cleared when the half takes a new block, and a half with the bit set
-becomes empty at its last word (section Pass scheduling). The change adds two
-flops to the top. The due and overdue flags and the discard comparison need
-no change, since a ready half is at most four blocks old. The other block
-counters (the delay-line slot, the bin count) are not compared across a wrap.
+case ``error_phase``. Each half has an expired bit, set at the bin 0 at which
+its block becomes five blocks old and cleared when the half takes a new
+block, and a half with the bit set becomes empty at its last word (section
+Pass scheduling). The 4-bit distance to s, by which the last word is also
+judged, wraps only for a block nine or more blocks past s, which the bit has
+marked by then. The change adds two flops to the top. The due and overdue
+flags and the discard comparison see only ready halves, which are at most
+four blocks old, and the other block counters (the delay-line slot, the bin
+count) are not compared across a wrap.
 
 Functional ECO: FREEZE (Release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
